@@ -1,0 +1,344 @@
+Moers-LPM specification
+=======================
+
+Moers-LPM is the longest-prefix-match lookup of a 32-port avionics switch in
+IHP SG13G2. The ports form four segregated domains of eight ports, and each
+domain has its own lookup partition, ``lpm_domain``, with its own tables. The
+partition is hardened once and placed four times. The top, ``lpm_top``, holds
+the four partitions, the update engine with one route store per domain, the
+APB register block, the memory BIST sequencer and the clock muxes. Ports and
+registers are in the interface manual (doc/interface.rst); the derivation of
+sizes and budgets is in the plan (doc/plan.rst).
+
+Lookup
+------
+
+Each port presents 64-bit requests on valid/ready and receives a 51-bit result
+for each, in request order. A request whose address lies inside 10.0.0.0/8 is
+looked up on its low 24 bits. Any other address returns result entry 0, the
+domain default, with default taken set. Every request passes through every
+stage of the pipeline, whatever its address.
+
+Trie format
+~~~~~~~~~~~
+
+Each table memory holds two copies, 0 and 1. Lookups read the active copy and
+the update engine writes the other one, the shadow copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - entries per copy
+     - entry
+     - code
+     - placement of the copies
+   * - root
+     - 256, indexed by address bits 23:16
+     - 11 data bits
+     - (16,11)
+     - bits 15:0 of macro word a hold copy 0 of entry a, bits 31:16 copy 1
+   * - level k (1 to 4)
+     - 128 nodes
+     - 57 data bits
+     - (64,57)
+     - macro address {copy, node index}
+   * - result
+     - 256 results
+     - 26 data bits
+     - (32,26)
+     - bits 31:0 of macro word a hold copy 0 of result a, bits 63:32 copy 1
+
+A root entry is a leaf or a pointer. Bit 10 is 1 for a pointer, with the
+level-1 node index in bits 6:0. A leaf holds a result index in bits 7:0, and
+leaf 0 means that no route covers the /16. Other bits are 0.
+
+A node at level k covers a prefix of length 16 + 4(k − 1) and looks at the
+nibble n of address bits (15 − 4(k − 1)) down to (12 − 4(k − 1)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - child bitmap: bit c set when the nibble c leads to a child node (levels
+       1 to 3) or to a /32 route (level 4)
+   * - 30:16
+     - internal bitmap: a prefix of length j (0 to 3) below the node's own
+       prefix, with value v (the top j bits of the nibble), is bit 2^j − 1 + v
+   * - 37:31
+     - child base: node index of the first child at level k + 1
+   * - 45:38
+     - result base: result index of the node's first result
+   * - 56:46
+     - 0
+
+The results of a node are contiguous from its result base: its internal
+prefixes in bitmap order (which is length order), then at level 4 its /32
+routes in nibble order. Its children are contiguous from its child base in
+nibble order.
+
+Walk
+~~~~
+
+The walk starts at the root entry. A leaf ends it with that result index. A
+pointer leads to a level-1 node. In a node, the longest set internal prefix
+that matches the nibble (positions 7 + n[3:1], 3 + n[3:2], 1 + n[3], 0, in that
+order) gives a result index, result base plus the number of set internal bits
+below it, which replaces the best match so far. If child bit n is set, the
+walk goes on to node child base plus the number of set child bits below n; at
+level 4 the /32 route wins, at result base plus the count of internal bits
+plus the number of set child bits below n. Otherwise the walk ends with the
+best match so far. A walk that ends with result index 0, and a walk that
+found no match, returns entry 0 with default taken.
+
+A pointer's level-1 node holds the best match for lengths of /16 and below
+as its length-0 prefix, so the best match so far starts empty at level 1.
+
+Every lookup reads each of the six memories exactly once, in fixed cycles of
+its pipeline, whether or not its walk has ended. Error correction, checking
+and counting act only on the reads that the walk uses.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Every code is an extended Hamming code of length n (16, 32 or 64). Bit 0 of
+the code word is the overall parity of the word. Bits at positions 2^i hold
+check bit i, which is the even parity of all positions that have bit i set in
+their index. The data bits fill the other positions in ascending order, data
+bit 0 at position 3. An all-zero word is a valid code word of data 0.
+
+A read with a syndrome and odd overall parity has a single error, which is
+corrected (a syndrome of 0 points to bit 0). A non-zero syndrome with even
+overall parity is an uncorrectable error. An uncorrectable error on any used
+read ends the walk with result entry 0, default taken and uncorrectable.
+Result entry 0 of both copies is kept in a register in the partition as well,
+written with the memory, so the default never needs another read.
+
+The partition records the first error after reset or after ``sts_clear``:
+memory, table address, copy, and whether it was uncorrectable. Two 8-bit
+counters count corrected and uncorrectable errors and stop at 255. When
+several used reads of one lookup have errors, each is counted, and the
+earliest memory in walk order is recorded first.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline is the same for every port. A request accepted at edge 0 is
+handled as follows (each line is the edge that loads the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - port input register
+   * - 1
+     - key FIFO of the port
+   * - 2
+     - issue register (earliest); copy select latched
+   * - 3, 4, 5
+     - root: address into the macro, data captured at the pins, corrected and decoded
+   * - 6 to 17
+     - levels 1 to 4, three edges each
+   * - 18, 19, 20
+     - result: address, capture, correction
+   * - 21
+     - result formatted
+   * - 22
+     - ``rsp{l}_valid`` in the port's output register
+
+A lookup issued at its earliest edge passes a one-cycle compensation register
+after formatting. A lookup issued one or more cycles after its earliest edge,
+for any reason, skips it. An uncontended lookup, one delayed at most by the
+write slot, therefore has a latency of exactly 22 cycles. A lookup delayed by
+d ≥ 1 cycles has a latency of 21 + d. Two results of one port never fall in
+the same cycle, and results of one port come out in request order.
+
+Issue
+~~~~~
+
+An 8-cycle slot counter runs from reset. Slots 0 to 6 issue a lookup from the
+ports whose key FIFO is not empty, round-robin starting after the port last
+served. Slot 7 is the write slot: it issues the entry of the update buffer if
+there is one and no lookup. A domain therefore issues at most 7 lookups in 8
+cycles, 875 per 1000 cycles.
+
+The key FIFO of each port holds ``KEY_FIFO_DEPTH`` requests (a parameter of
+``lpm_domain``, accepted range 2 to 12). ``req{l}_ready`` is high while the
+FIFO and the input register can take another request, and low while the
+partition is in reset, in its table clear or in BIST.
+
+Table update
+------------
+
+Route store and commands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update engine at the top keeps each domain's routes in its route store,
+a 256 x 64 macro in which route slot s uses words 2s and 2s + 1, each in the
+(64,57) code. Routes occupy slots 0 to count − 1 without gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 2s
+     - 23:0
+     - address bits 23:0 of the prefix, bits below the length 0
+   * - 2s
+     - 28:24
+     - length − 8 (0 to 24)
+   * - 2s + 1
+     - 25:0
+     - result entry
+   * - both
+     - other
+     - 0
+
+A command is written through APB and runs on one domain. The engine serves one
+command at a time.
+
+* Add: a route of the same prefix and length has its result replaced.
+  Otherwise the route goes into slot count; at 128 routes it is refused.
+* Delete: the route is removed and the route of the last slot is moved into
+  its slot. A route that is not stored is refused.
+* Set default: the domain's default result (a register of the engine, 0 from
+  reset) is replaced.
+* Refresh: nothing changes but the tables, which are rebuilt.
+
+Every command that is not refused rebuilds the whole domain into the shadow
+copy, flips the copies, waits until no lookup of the old copy is in flight,
+and rebuilds the domain again into the new shadow copy (the replay). Both
+copies are then equal, the command ends, and the next can start. The rebuild
+is deterministic, so a refresh repairs every word of both copies, entry 0 and
+the results of short routes included.
+
+Rebuild
+~~~~~~~
+
+The rebuild writes the tables of one copy from the route store, in this
+order, allocating results and nodes from 0 upward on each level.
+
+1. Result 0 takes the default result.
+2. Each route of length 8 to 15, in slot order, takes the next result.
+3. For each root entry r from 0 to 255: if no route longer than /16 lies in r,
+   the entry is a leaf. Its result is that of the /16 route of r (which then
+   takes the next result), else that of the longest route of length 8 to 15
+   that covers r, else 0. If a longer route lies in r, the entry points to the
+   next level-1 node, which is built as below.
+4. A node at level k with prefix P takes the internal prefixes of lengths
+   16 + 4(k − 1) to 19 + 4(k − 1) under P. At level 1 the length-0 prefix is
+   the /16 route of r if present, else the longest covering route of length
+   8 to 15, whose result is then copied into the node's results. Its children
+   take the next free node indices of level k + 1 as one block, its results
+   the next free result indices as one block. The node and its results are
+   written, then its children are built in nibble order, depth first.
+
+Any set of 128 routes fits: each level needs at most 128 nodes, and the
+results need at most 256 (the default, the routes and a copy for each level-1
+node whose length-0 prefix is a short route).
+
+Update bus and write slot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine sends each write to the partition as one update entry (table,
+copy, address and code word). The partition accepts an entry into a one-entry
+buffer and issues it in the next write slot. The write then travels down the
+pipeline as a lookup would, and writes memory m in the cycle in which a lookup
+issued in that slot would have read memory m. A write therefore never meets a
+lookup on a memory. A write of result 0 also writes the partition's default
+register for that copy.
+
+A flip uses the same buffer, so it never overtakes a write. It takes effect
+at the issue register in its write slot: every lookup issued before it reads
+the old copy at every level, and every lookup issued after it reads the new
+copy at every level. ``sts_active`` shows the new copy from the edge after the
+flip issues, and ``sts_drained`` is low from that edge until no lookup of the
+old copy is in flight. The engine starts the replay only when ``sts_active``
+shows the new copy and ``sts_drained`` is high. No lookup is stalled or
+dropped by an update.
+
+Route-store errors
+~~~~~~~~~~~~~~~~~~
+
+A corrected route-store read is counted. An uncorrectable route-store read,
+in any command or pass, makes the engine remove that route slot as in a
+delete, record it in ``LOST_*`` (as far as its key word can still be read),
+count it, and start the command's rebuild again from the first pass. The
+command then ends with code 4. A lost route never stays in either copy.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``INJECT`` arms a one-time fault for the test of error correction. The next
+engine write to the named domain, memory, copy and address has the first bit
+of its code word inverted, and the second too when double is set. The write
+then disarms the register. For the route store, copy is ignored and the
+address is the store word. Because every rebuild rewrites every word, a
+refresh repairs an injected fault in the tables.
+
+Reset
+-----
+
+``rst_core_n`` resets the clk_core logic of the top and the partitions, and
+``presetn`` the APB block. Each is asserted asynchronously and released
+through a two-flop synchronizer of the domain that it resets. With
+``test_mode`` at 1 the synchronizers are bypassed. Each reset must be held low
+for at least 80 ns, which is four cycles of ``pclk`` and twelve of
+``clk_core``, so that each domain sees the other's reset.
+
+After ``rst_core_n`` each partition clears all six memories, both copies, in
+256 cycles, and its default register. Its ports stay not ready until the clear
+is done, and ``sts_ready`` then rises. The engine marks every route store
+empty and sets every default result to 0. Copy 0 is active.
+
+The APB-to-core crossing is a four-phase request and acknowledge handshake,
+whose two halves are reset by either reset. The half in the domain that is
+not being reset sees the other reset through a synchronizer and clears its
+crossing flops synchronously, so a reset of one domain never disturbs flops
+that are still running in the other. An APB access in progress when the core
+is reset ends with ``apb_pslverr`` and read data 0. An APB reset during a
+command leaves the command running in the core. ``apb_pready`` comes from a
+flop that is low in reset.
+
+The test-controller interface on ``scan_clk`` is reset asynchronously by
+``rst_core_n`` and released through a synchronizer on ``scan_clk``. With the
+test clock stopped it therefore holds the start request at 0.
+
+Memory BIST
+-----------
+
+BIST is started by a write to ``BIST_CTRL`` or by a rising edge of
+``test_mbist_start``. The engine ends its current command at once, before its
+flip if it has not flipped yet (code 5), and takes no more. Each partition
+then drops ready, drains its FIFOs and pipeline, leaves its macros idle for one
+cycle and raises ``A_BIST_EN``. It runs a March C- test (up w0; up r0 w1;
+up r1 w0; down r0 w1; down r1 w0; up r0) on its six macros one after another
+through their BIST ports at clk_core, then lowers ``A_BIST_EN``, leaves the
+macros idle for one cycle, clears its tables as after reset and becomes ready.
+The route stores are tested the same way and are empty afterwards.
+``BIST_STATUS`` and ``test_mbist_done`` and ``test_mbist_fail`` report the
+result once every engine has finished. Every request accepted before BIST gets
+its result.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains and the top four of
+its own, so that ``test_scan_in`` and ``test_scan_out`` carry 20 chains. The
+chains are balanced by flop count, with lockup latches where a chain passes
+from one clock tree to another. In shift mode ``test_mode`` and
+``test_scan_en`` are 1 and ``scan_clk`` clocks every flop. Every clock gate
+is a kit integrated clock gate whose test enable is ``test_scan_en``.
+
+Clocks
+------
+
+``clk_core`` (150 MHz), ``pclk`` (50 MHz) and ``scan_clk`` (25 MHz) are
+asynchronous to each other. With ``test_mode`` at 1 a clock mux at the top
+feeds ``scan_clk`` to the core tree and to the pclk tree.

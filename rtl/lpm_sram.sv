@@ -1,0 +1,64 @@
+module lpm_sram #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             write,
+  input  logic             read,
+  input  logic [7:0]       addr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic [WIDTH-1:0] wmask,
+  output logic [WIDTH-1:0] rdata,
+  input  logic             bist_en,
+  input  logic             bist_enable,
+  input  logic             bist_write,
+  input  logic             bist_read,
+  input  logic [7:0]       bist_addr,
+  input  logic [WIDTH-1:0] bist_wdata,
+  input  logic [WIDTH-1:0] bist_wmask
+);
+
+  // A_DLY tied to 1 as the macro's datasheet recommends
+  if (WIDTH == 64) begin : g_wide
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+      .A_CLK      (clk),
+      .A_MEN      (enable),
+      .A_WEN      (write),
+      .A_REN      (read),
+      .A_ADDR     (addr),
+      .A_DIN      (wdata),
+      .A_DLY      (1'b1),
+      .A_DOUT     (rdata),
+      .A_BM       (wmask),
+      .A_BIST_CLK (clk),
+      .A_BIST_EN  (bist_en),
+      .A_BIST_MEN (bist_enable),
+      .A_BIST_WEN (bist_write),
+      .A_BIST_REN (bist_read),
+      .A_BIST_ADDR(bist_addr),
+      .A_BIST_DIN (bist_wdata),
+      .A_BIST_BM  (bist_wmask)
+    );
+  end else begin : g_narrow
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+      .A_CLK      (clk),
+      .A_MEN      (enable),
+      .A_WEN      (write),
+      .A_REN      (read),
+      .A_ADDR     (addr),
+      .A_DIN      (wdata),
+      .A_DLY      (1'b1),
+      .A_DOUT     (rdata),
+      .A_BM       (wmask),
+      .A_BIST_CLK (clk),
+      .A_BIST_EN  (bist_en),
+      .A_BIST_MEN (bist_enable),
+      .A_BIST_WEN (bist_write),
+      .A_BIST_REN (bist_read),
+      .A_BIST_ADDR(bist_addr),
+      .A_BIST_DIN (bist_wdata),
+      .A_BIST_BM  (bist_wmask)
+    );
+  end
+
+endmodule

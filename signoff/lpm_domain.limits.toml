@@ -1,0 +1,35 @@
+# lookup partition, hardened once and placed four times
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 56000
+
+[limits]
+ir_drop_pct = 0.48
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "bench_issue_permille"
+min = 875
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 24
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
