@@ -5,8 +5,8 @@ module lpm_secded_dec #(
 ) (
   input  logic [N-1:0] code,
   output logic [K-1:0] data,
-  output logic         single,
-  output logic         double
+  output logic         corrected,
+  output logic         uncorrectable
 );
 
   logic [M-1:0] syndrome;
@@ -26,8 +26,8 @@ module lpm_secded_dec #(
   end
 
   assign parity = ^code;
-  assign single = parity;
-  assign double = !parity && (syndrome != '0);
+  assign corrected = parity;
+  assign uncorrectable = !parity && (syndrome != '0);
 
   always_comb begin
     fixed = code;
