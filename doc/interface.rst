@@ -360,7 +360,9 @@ and read data 0, and has no effect.
      - ``CMD``
      - W
      - 2:0 operation (1 add, 2 delete, 3 set default, 4 refresh); 5:4 domain.
-       A write starts the command.
+       A write starts the command. It ends with ``apb_pslverr`` and has no
+       effect while that domain is busy, while the core is not available, or
+       with another operation.
    * - 0x00C
      - ``CMD_PREFIX``
      - RW
@@ -376,8 +378,8 @@ and read data 0, and has no effect.
    * - 0x018
      - ``CMD_STATUS``
      - R
-     - 0 busy; 1 done; 4:2 code of the last command; 15:8 routes in the
-       domain of the last command; 17:16 that domain
+     - the ``DOM_STATUS`` bits of the domain named by the last ``CMD`` write,
+       with that domain in bits 17:16
    * - 0x01C
      - ``LOST_PREFIX``
      - R
@@ -395,7 +397,9 @@ and read data 0, and has no effect.
    * - 0x030 + 16d
      - ``DOM_STATUS``
      - R
-     - 0 active copy of domain d; 1 partition ready; 15:8 routes stored
+     - 0 active copy of domain d; 1 partition ready; 2 busy; 3 done (the last
+       command has ended, 0 from reset); 6:4 code of the last command;
+       15:8 routes stored
    * - 0x034 + 16d
      - ``DOM_ERROR``
      - R/W

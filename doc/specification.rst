@@ -200,8 +200,10 @@ a 256 x 64 macro in which route slot s uses words 2s and 2s + 1, each in the
      - other
      - 0
 
-A command is written through APB and runs on one domain. The engine serves one
-command at a time.
+A command is written through APB and runs on one domain. The engine has one
+channel for each domain, with that domain's route store and update bus, so the
+four domains' commands run side by side, and each domain serves one command
+at a time.
 
 * Add: a route of the same prefix and length has its result replaced.
   Otherwise the route goes into slot count; at 128 routes it is refused.
@@ -214,7 +216,7 @@ command at a time.
 Every command that is not refused rebuilds the whole domain into the shadow
 copy, flips the copies, waits until no lookup of the old copy is in flight,
 and rebuilds the domain again into the new shadow copy (the replay). Both
-copies are then equal, the command ends, and the next can start. The rebuild
+copies are then equal, the command ends, and the domain can take the next. The rebuild
 is deterministic, so a refresh repairs every word of both copies, entry 0 and
 the results of short routes included.
 
