@@ -359,7 +359,7 @@ and read data 0, and has no effect.
    * - 0x008
      - ``CMD``
      - W
-     - 2:0 operation (1 add, 2 delete, 3 set default, 4 refresh); 5:4 domain.
+     - 2:0 operation (1 add, 2 delete, 3 set default, 4 refresh, 5 load); 5:4 domain.
        A write starts the command. It ends with ``apb_pslverr`` and has no
        effect while that domain is busy, while the core is not available, or
        with another operation.

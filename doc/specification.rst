@@ -212,8 +212,12 @@ at a time.
 * Set default: the domain's default result (a register of the engine, 0 from
   reset) is replaced.
 * Refresh: nothing changes but the tables, which are rebuilt.
+* Load: as add, but the tables are not rebuilt. The route reaches the tables
+  with the next command of the domain that rebuilds them. A table is loaded
+  at start-up by a series of loads and one refresh, which costs one rebuild
+  instead of one for each route.
 
-Every command that is not refused rebuilds the whole domain into the shadow
+Every command that is not refused, except a load, rebuilds the whole domain into the shadow
 copy, flips the copies, waits until no lookup of the old copy is in flight,
 and rebuilds the domain again into the new shadow copy (the replay). Both
 copies are then equal, the command ends, and the domain can take the next. The rebuild
