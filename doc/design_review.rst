@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+failing case worked through the plan, and the plan was changed as the table
+says. Rows S1 to S5 come from a second reading of the plan. The last column
+names the bench run (``bench:TOP +test=NAME``) or layout run that covers the
+finding, and says where that coverage is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A port sends a lookup and a source check in consecutive cycles with
+       the write slot at the first one's issue. The first waits and skips
+       compensation, the second issues late behind it but would take
+       compensation, and comes out at 23 cycles.
+     - high
+     - A lookup skips the compensation cycle whenever it issues later than
+       its earliest possible cycle, for any reason. The compensation register
+       is per port, after formatting.
+     - ``lpm_top_tb +test=latency`` (pairs at every slot phase, spread 0);
+       ``lpm_domain_tb +test=workload``
+   * - R2
+     - Rebuilding a /16 needs the old and new subtries at once with
+       contiguous children, so adds are refused well below 128 routes
+       (64 /24s in one /16, or fragmented level-2 holes at 97 routes).
+     - high
+     - Every command rebuilds the whole domain compactly into the shadow
+       copy, so fragmentation cannot arise. Any 128 routes fit in 128 nodes
+       per level and 256 results.
+     - ``lpm_top_tb +test=full`` (worst-case set, 129th route refused)
+   * - R3
+     - A double error on the result read must return entry 0, which would
+       need a second read of a memory that is busy every cycle at peak.
+     - high
+     - Entry 0 of both copies is also held in a register in the partition,
+       written with the memory.
+     - ``lpm_top_tb +test=ecc``, ``lpm_domain_tb +test=ecc`` (double errors
+       on the result memory and on entry 0)
+   * - R4
+     - After reset only the root was cleared. A lookup that ends early
+       still reads unwritten words, which shows X in simulation and false
+       error counts on silicon.
+     - medium
+     - All six memories (both copies) and the default register are cleared
+       after reset, and error checking acts only on reads that the walk uses.
+     - ``lpm_domain_tb +test=reset``, ``lpm_top_tb +test=reset_core``;
+       four-state simulation after reset (open, first full pass)
+   * - R5
+     - A /12 add rewrites 16 root entries. The flip took effect two cycles
+       after its accept while the last write waited for its slot, so lookups
+       in between mixed copies.
+     - medium
+     - The flip is an entry of the same one-entry update buffer as the writes
+       and takes effect at the issue register in its own write slot.
+     - ``lpm_top_tb +test=flip``, ``lpm_domain_tb +test=flip``
+   * - R6
+     - ``rst_core_n`` alone while software starts a command completes the
+       APB write while the engine is in reset. ``presetn`` alone mid-command
+       leaves the core side with a phantom request.
+     - high
+     - Either reset resets both halves of the crossing. A command write
+       ends in ``apb_pslverr`` while the core is not available, and
+       ``apb_pready`` comes from a flop held low in reset.
+     - ``lpm_top_tb +test=reset_apb``, ``lpm_top_tb +test=reset_core``
+   * - R7
+     - Starting BIST drops ready with up to 72 requests queued and 18 in
+       flight, and the macros forbid any access in the cycle around a change
+       of ``A_BIST_EN``.
+     - high
+     - BIST is entered in order: the engine ends its command, the partitions
+       drop ready and drain, one idle cycle, then ``A_BIST_EN``. The exit has
+       an idle cycle and a table clear.
+     - ``lpm_top_tb +test=bist``, ``lpm_domain_tb +test=bist``
+   * - R8
+     - A single upset in a busy root entry is counted on every read, and a
+       second upset in the same word breaks the /16 for good.
+     - medium
+     - First-error capture, saturating counters and a refresh command that
+       rewrites both copies.
+     - ``lpm_top_tb +test=ecc``, ``lpm_domain_tb +test=ecc``
+   * - R9
+     - At a key FIFO depth of 8 the partition needs about 1.47 mm2 and the
+       die exceeds 7 mm2.
+     - high
+     - ``KEY_FIFO_DEPTH`` is set at the first synthesis to fit the die
+       within 7 mm2 at 63% and 64% utilization.
+     - first synthesis and floorplan record in runs/
+   * - R10
+     - A 40 um corridor past the SRAM strips has about 166 vertical tracks
+       against about 250 planned wires.
+     - high
+     - The write goes down once, the result strip sits next to the port
+       region, BIST patterns are made beside each macro, and the corridor is
+       sized for 60% of its tracks.
+     - partition global route (congestion map and overflow) in runs/
+   * - R11
+     - With horizontal TopMetal2 and no top TopMetal1 over the partitions,
+       current for the south port regions came down narrow channels: about
+       37 mV of drop against a 16 mV share.
+     - high
+     - The top lays TopMetal2 straps directly on the partitions' TopMetal1
+       supply pins, joined to the taps by headers in the north band and east
+       margin.
+     - IR and current-density runs at both levels (open, first full pass)
+   * - R12
+     - A clock pin on the partition's north edge gives 2.5 to 3.4 ns of
+       insertion at the south port registers, against 3.77 ns of output
+       budget.
+     - medium
+     - The partition clock pin is on the south edge, fed along the port
+       buffer strip, and the top balances partition pins by their insertion
+       delay.
+     - clock tree reports and flat timing in every mode (open, first full
+       pass)
+   * - R13
+     - The 1.82 aspect ratio came from wide channels, not from the macros.
+     - medium
+     - Partitions abutted or at most 10 um apart, and the depth chosen with
+       the outline so that the aspect ratio comes near 1.6.
+     - floorplan record in runs/
+   * - S1
+     - ``presetn`` alone, asserted just before a ``clk_core`` edge, cleared
+       the core-side crossing flops asynchronously while the engine sampled
+       them, so one state flop could see a request and another not.
+     - high
+     - In the domain that keeps running, the other domain's reset is
+       synchronized, assertion included, and clears the crossing flops
+       synchronously. Requests are levels that clear to idle, and held data
+       is not reset.
+     - ``lpm_top_tb +test=reset_apb`` (each cycle of a transfer),
+       ``lpm_top_tb +test=reset_core``
+   * - S2
+     - After an uncorrectable route-store word during a replay, the /16 to
+       rebuild is unknown, so the lost route stayed in both copies and could
+       not be deleted.
+     - high
+     - The slot is removed and the whole domain is rebuilt into both copies,
+       which every command does anyway.
+     - ``lpm_top_tb +test=ecc`` (lost route in another /16, and shorter
+       than /16)
+   * - S3
+     - The test interface on ``scan_clk`` had no reset. With the test clock
+       stopped in service, a start flop that powered up at 1 started BIST
+       after every core reset.
+     - high
+     - The interface is reset by ``rst_core_n``, released through a
+       synchronizer on ``scan_clk``, so a stopped test clock holds the start
+       request at 0.
+     - ``lpm_top_tb +test=bist`` (``scan_clk`` stopped through the reset)
+   * - S4
+     - Scan capture has ``test_mode`` at 1 and ``test_scan_en`` at 0, which no
+       mode timed, so capture paths between the core and pclk trees were
+       never checked.
+     - medium
+     - The shift-mode constraints leave ``test_scan_en`` free, so capture
+       paths on ``scan_clk`` are timed too.
+     - shift-mode timing at sign-off (open, first full pass)
+   * - S5
+     - A refresh by /16 could not repair a result shared by many /16s, or
+       entry 0, and software could not tell which /16 a node error belonged
+       to.
+     - medium
+     - A refresh names only the domain and rebuilds all of it into both
+       copies.
+     - ``lpm_top_tb +test=ecc`` (10.0.0.0/8 alone, two upsets with a refresh
+       between)
