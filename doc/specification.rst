@@ -348,3 +348,48 @@ Clocks
 ``clk_core`` (150 MHz), ``pclk`` (50 MHz) and ``scan_clk`` (25 MHz) are
 asynchronous to each other. With ``test_mode`` at 1 a clock mux at the top
 feeds ``scan_clk`` to the core tree and to the pclk tree.
+
+Protocol models
+---------------
+
+The copy flip and its replay, and the issue stage that carries them, are
+checked by two Murphi models in model/, run by ``make model`` (not in CI).
+Each is also run with one rule broken, and must then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - checks
+   * - ``update_protocol.m``
+     - one channel and one partition, two commands, two memories, a write
+       slot in four, three pipeline stages, a lookup offered every cycle
+     - no lookup mixes table versions; every lookup issues on a complete
+       copy of the latest flipped version; both copies are equal once the
+       last writes have landed; every command ends
+   * - ``issue_pipeline.m``
+     - two ports with two-entry key FIFOs, two memories, a write slot in
+       four, any update entry at any time
+     - a write never meets a lookup on a memory; results of a port leave in
+       order and never two in one cycle; an uncontended lookup (delayed at
+       most by the write slot) has the fixed latency; copies in flight change
+       once, from older to younger lookups; the old copy always drains
+
+The models leave out the data of the tables, error correction, BIST, reset
+and the APB side; the table versions stand for the data. The broken rules
+are a flip that takes effect when it is accepted (a lookup then issues on an
+incomplete copy), compensation taken by every lookup (a lookup delayed by the
+write slot then comes out a cycle late), and a write one stage behind the
+lookup read of its memory (the two then meet).
+
+Two points were settled while writing them. A command ends when its last
+write has been accepted by the partition, so that write may still be on its
+way down the pipeline; it lands before any later entry, and both copies are
+equal from then on. The replay is correct even without the wait for
+``sts_drained``, because its writes travel behind every lookup issued before
+the flip. The engine waits for it all the same, which costs about 20 cycles
+a command and keeps the copies apart should the pipeline ever gain a stall.
+The counterexamples are covered by ``lpm_top_tb +test=flip`` (commands back
+to back under full traffic), ``lpm_top_tb +test=latency`` and
+``lpm_domain_tb +test=flip``.
