@@ -24,13 +24,22 @@ module lpm_apb_block (
 
   localparam logic [31:0] ID_VALUE = 32'h4C50_4D01;
 
+  logic [1:0]  settle;
   logic        pending;
   logic        local_register;
   logic        local_access;
   logic [31:0] local_rdata;
 
+  // transfers wait after reset until the core status synchronizers have filled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= '0;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
   // ID and STATUS are answered here, everything else crosses
-  assign pending = apb_psel && apb_penable && !apb_pready;
+  assign pending = apb_psel && apb_penable && !apb_pready && settle[1];
   assign local_register = apb_paddr[11:3] == '0;
   assign local_access = pending && local_register;
   assign local_rdata = apb_paddr[2] ? {30'b0, core_up, core_available} : ID_VALUE;

@@ -19,6 +19,7 @@ module lpm_bist_sequencer (
 
   typedef enum logic [2:0] {
     IDLE,
+    REQUEST,
     DRAIN,
     LAUNCH,
     WAIT,
@@ -55,9 +56,14 @@ module lpm_bist_sequencer (
       unique case (state)
         IDLE: begin
           if (start) begin
-            state <= DRAIN;
+            state <= REQUEST;
             done <= 1'b0;
           end
+        end
+        // one cycle for the engine to act on bist_request, so that a command
+        // started together with BIST is already seen busy in DRAIN
+        REQUEST: begin
+          state <= DRAIN;
         end
         DRAIN: begin
           if (engine_idle)

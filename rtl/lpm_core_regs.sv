@@ -68,6 +68,7 @@ module lpm_core_regs (
 
   logic [2:0]  written_op;
   logic [1:0]  written_domain;
+  logic        commands_allowed;
   logic        command_legal;
   logic        dom_group;
   logic [1:0]  dom_select;
@@ -77,7 +78,8 @@ module lpm_core_regs (
 
   assign written_op = access_wdata[2:0];
   assign written_domain = access_wdata[5:4];
-  assign command_legal = written_op != 3'd0 && written_op <= 3'd5 && available && !dom_busy[written_domain];
+  assign commands_allowed = &sts_ready && !bist_running;
+  assign command_legal = written_op != 3'd0 && written_op <= 3'd5 && commands_allowed && !dom_busy[written_domain];
 
   assign dom_group = access_addr[9:5] == '0 && access_addr[4:2] >= DOM_GROUP_FIRST && access_addr[4:2] <= 3'd6;
   assign dom_select = 2'(access_addr[4:2] - DOM_GROUP_FIRST);
@@ -174,12 +176,12 @@ module lpm_core_regs (
     end
   end
 
-  // core available: out of reset, every partition ready, no BIST
+  // registered for the APB side synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       available <= 1'b0;
     else
-      available <= &sts_ready && !bist_running;
+      available <= commands_allowed;
   end
 
 endmodule
