@@ -1,0 +1,12 @@
+# sign-off helper: port budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ports see the top's port buffers
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
