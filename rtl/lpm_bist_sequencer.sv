@@ -3,6 +3,7 @@ module lpm_bist_sequencer (
   input  logic       rst_n,
   input  logic       apb_start,
   input  logic       test_start_level,
+  output logic       start,
   output logic       bist_request,
   input  logic       engine_idle,
   output logic       launch,
@@ -19,7 +20,6 @@ module lpm_bist_sequencer (
 
   typedef enum logic [2:0] {
     IDLE,
-    REQUEST,
     DRAIN,
     LAUNCH,
     WAIT,
@@ -29,7 +29,6 @@ module lpm_bist_sequencer (
   state_t state;
   logic   test_start_seen;
   logic   test_start_last;
-  logic   start;
 
   // rising edge of the test controller request
   lpm_sync u_test_start_sync (
@@ -56,14 +55,9 @@ module lpm_bist_sequencer (
       unique case (state)
         IDLE: begin
           if (start) begin
-            state <= REQUEST;
+            state <= DRAIN;
             done <= 1'b0;
           end
-        end
-        // one cycle for the engine to act on bist_request, so that a command
-        // started together with BIST is already seen busy in DRAIN
-        REQUEST: begin
-          state <= DRAIN;
         end
         DRAIN: begin
           if (engine_idle)

@@ -44,6 +44,7 @@ module lpm_core_regs (
   input  logic [7:0]  sts_cnt_single [4],
   input  logic [7:0]  sts_cnt_double [4],
   output logic        bist_start,
+  input  logic        bist_starting,
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -78,7 +79,8 @@ module lpm_core_regs (
 
   assign written_op = access_wdata[2:0];
   assign written_domain = access_wdata[5:4];
-  assign commands_allowed = &sts_ready && !bist_running;
+  // the engine drops a command that meets bist_request, so refuse it here
+  assign commands_allowed = &sts_ready && !bist_running && !bist_starting;
   assign command_legal = written_op != 3'd0 && written_op <= 3'd5 && commands_allowed && !dom_busy[written_domain];
 
   assign dom_group = access_addr[9:5] == '0 && access_addr[4:2] >= DOM_GROUP_FIRST && access_addr[4:2] <= 3'd6;

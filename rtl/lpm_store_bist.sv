@@ -30,6 +30,9 @@ module lpm_store_bist (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (start),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .running     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .done        (done),
     .fail        (fail),
     .bist_en     (march_bist_en),

@@ -278,6 +278,7 @@ module lpm_top (
 
   logic        bist_apb_start;
   logic        bist_test_start;
+  logic        bist_starting;
   logic        bist_request;
   logic        bist_launch;
   logic        bist_running;
@@ -858,6 +859,7 @@ module lpm_top (
     .sts_cnt_single     (sts_cnt_single),
     .sts_cnt_double     (sts_cnt_double),
     .bist_start         (bist_apb_start),
+    .bist_starting      (bist_starting),
     .bist_running       (bist_running),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
@@ -871,6 +873,7 @@ module lpm_top (
     .rst_n           (core_rst_n),
     .apb_start       (bist_apb_start),
     .test_start_level(bist_test_start),
+    .start           (bist_starting),
     .bist_request    (bist_request),
     .engine_idle     (engine_idle),
     .launch          (bist_launch),
