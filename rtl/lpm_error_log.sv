@@ -15,14 +15,18 @@ module lpm_error_log (
   output logic [7:0]     count_double
 );
 
-  logic [5:0] errors;
-  logic       capture;
-  logic       first_double;
-  logic [2:0] first_mem;
-  logic       first_copy;
-  logic [7:0] first_address;
-  logic [2:0] new_single;
-  logic [2:0] new_double;
+  logic [5:0]      single_held;
+  logic [5:0]      double_held;
+  logic [5:0][7:0] address_held;
+  logic [5:0]      copy_held;
+  logic [5:0]      errors;
+  logic            capture;
+  logic            first_double;
+  logic [2:0]      first_mem;
+  logic            first_copy;
+  logic [7:0]      first_address;
+  logic [2:0]      new_single;
+  logic [2:0]      new_double;
 
   function automatic logic [7:0] saturating_add(input logic [7:0] total, input logic [2:0] amount);
     logic [8:0] sum;
@@ -30,7 +34,23 @@ module lpm_error_log (
     return sum[8] ? 8'hff : sum[7:0];
   endfunction
 
-  assign errors = single_error | double_error;
+  // the events come from all six memories, so they get a cycle of their own to get here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_held <= '0;
+      double_held <= '0;
+    end else begin
+      single_held <= single_error;
+      double_held <= double_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_held <= error_address;
+    copy_held <= error_copy;
+  end
+
+  assign errors = single_held | double_held;
 
   // reads of one cycle belong to different lookups; the earliest memory in walk order wins
   always_comb begin
@@ -40,10 +60,10 @@ module lpm_error_log (
     first_address = '0;
     for (int m = 5; m >= 0; m--) begin
       if (errors[m]) begin
-        first_double = double_error[m];
+        first_double = double_held[m];
         first_mem = 3'(m);
-        first_copy = error_copy[m];
-        first_address = error_address[m];
+        first_copy = copy_held[m];
+        first_address = address_held[m];
       end
     end
   end
@@ -51,14 +71,14 @@ module lpm_error_log (
   lpm_count_ones #(
     .WIDTH(6)
   ) u_count_single (
-    .bits (single_error),
+    .bits (single_held),
     .count(new_single)
   );
 
   lpm_count_ones #(
     .WIDTH(6)
   ) u_count_double (
-    .bits (double_error),
+    .bits (double_held),
     .count(new_double)
   );
 
