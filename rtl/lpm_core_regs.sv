@@ -79,6 +79,7 @@ module lpm_core_regs (
 
   assign written_op = access_wdata[2:0];
   assign written_domain = access_wdata[5:4];
+
   // the engine drops a command that meets bist_request, so refuse it here
   assign commands_allowed = &sts_ready && !bist_running && !bist_starting;
   assign command_legal = written_op != 3'd0 && written_op <= 3'd5 && commands_allowed && !dom_busy[written_domain];
@@ -115,7 +116,7 @@ module lpm_core_regs (
         WORD_LOST_PREFIX: access_rdata = lost_prefix;
         WORD_LOST_INFO: access_rdata = {lost_any, 21'b0, lost_domain, 2'b0, lost_length};
         WORD_INJECT: access_rdata = {4'b0, inject_fields[26:25], inject_armed, inject_fields[24:0]};
-        WORD_BIST_CTRL: access_rdata = '0;
+        WORD_BIST_CTRL: ;
         WORD_BIST_STATUS: access_rdata = {23'b0, bist_fail_store, bist_fail_domain, 1'b0, bist_fail, bist_done, bist_running};
         default: access_error = 1'b1;
       endcase

@@ -22,7 +22,8 @@ module lpm_cross_core (
     .q    (request_seen)
   );
 
-  // an APB reset reaches this side only through the synchronizer, so it clears the acknowledge synchronously
+  // An APB reset reaches this side only through the synchronizer, so it
+  // clears the acknowledge synchronously and never through a reset pin.
   lpm_sync u_apb_up_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -30,6 +31,7 @@ module lpm_cross_core (
     .q    (apb_up)
   );
 
+  // reset indication for the APB side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       core_out_of_reset <= 1'b0;
@@ -37,6 +39,7 @@ module lpm_cross_core (
       core_out_of_reset <= 1'b1;
   end
 
+  // four-phase handshake
   assign access = request_seen && apb_up && !acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin

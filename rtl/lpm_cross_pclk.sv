@@ -25,7 +25,7 @@ module lpm_cross_pclk (
   logic acknowledge_seen;
   logic launch;
 
-  // core side status
+  // core status
   lpm_sync u_core_up_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -47,6 +47,7 @@ module lpm_cross_pclk (
     .q    (acknowledge_seen)
   );
 
+  // reset indication for the core side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       apb_out_of_reset <= 1'b0;
