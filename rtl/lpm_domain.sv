@@ -233,7 +233,7 @@ module lpm_domain #(
 
   assign test_scan_out = '0;
 
-  // mode: table clear, lookups, drain ahead of BIST, BIST
+  // table clear, lookups, drain and BIST
   always_comb begin
     mode_next = mode;
     unique case (mode)

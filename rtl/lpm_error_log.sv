@@ -34,7 +34,7 @@ module lpm_error_log (
     return sum[8] ? 8'hff : sum[7:0];
   endfunction
 
-  // the events come from all six memories, so they get a cycle of their own to get here
+  // registered first, because the events come from all six memory strips
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       single_held <= '0;
@@ -52,7 +52,7 @@ module lpm_error_log (
 
   assign errors = single_held | double_held;
 
-  // reads of one cycle belong to different lookups; the earliest memory in walk order wins
+  // errors of one cycle come from different lookups, and the earliest memory in walk order is kept
   always_comb begin
     first_double = 1'b0;
     first_mem = '0;

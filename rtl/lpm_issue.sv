@@ -165,7 +165,7 @@ module lpm_issue (
       issue_valid <= grant != '0;
       issue_write <= write_issue;
       issue_copy <= active_copy;
-      issue_live <= grant != '0 && selected[24];
+      issue_live <= selected[24];
       issue_key <= selected[15:0];
       root_enable <= clearing || grant != '0 || (write_issue && root_target);
       root_write <= clearing || (write_issue && root_target);

@@ -49,7 +49,7 @@ module lpm_key_fifo #(
       input_valid <= accept;
   end
 
-  // entry: stamp, handle, kind, inside 10.0.0.0/8, key bits 23:0
+  // stamp, handle, kind, inside 10.0.0.0/8 and key bits 23:0
   assign entry = {input_data[63:32], input_data[31:24] == 8'd10, input_data[23:0]};
 
   // key fifo

@@ -80,7 +80,7 @@ module lpm_node_stage #(
   logic [56:0]         node;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // address into the macro; the clear and the write take the slot's address
+  // address into the macro, taken by the clear and by a write in this slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_enable <= 1'b0;

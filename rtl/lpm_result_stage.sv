@@ -95,7 +95,7 @@ module lpm_result_stage (
       mask_high <= clearing || (lands && write_copy);
       valid_a <= in_valid;
       write_a <= lands;
-      copy_a <= in_write ? write_copy : in_copy;
+      copy_a <= lands ? write_copy : in_copy;
       live_a <= in_live;
       uncorrectable_a <= in_uncorrectable;
     end
@@ -139,7 +139,7 @@ module lpm_result_stage (
   always_ff @(posedge clk)
     captured <= rdata;
 
-  // correct the copy's half; a write in this slot decodes its own word for the default register
+  // correct the copy's half, or a write's own word for the default register
   always_comb begin
     if (write_c)
       word = wdata;
