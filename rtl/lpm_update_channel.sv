@@ -63,6 +63,7 @@ module lpm_update_channel (
 
   typedef enum logic [4:0] {
     IDLE,
+    START,
     SCAN,
     SEARCH_END,
     STORE_KEY,
@@ -99,6 +100,7 @@ module lpm_update_channel (
   logic        is_delete;
   logic        is_load;
   logic        command_invalid;
+  logic        invalid;
   logic [31:0] host_mask;
   logic [2:0]  outcome;
   logic        searching;
@@ -121,6 +123,7 @@ module lpm_update_channel (
   logic        write_raw;
   logic        write_key;
   logic [7:0]  store_address;
+  logic [7:0]  write_address;
   logic        request_decode;
   logic        access_valid;
   logic        access_decode;
@@ -241,7 +244,6 @@ module lpm_update_channel (
   assign path = {root, nibble[0], nibble[1], nibble[2], 4'd0};
   assign root_last = root == 8'hff;
   assign root_next_state = root_last ? (replay ? FINISH : FLIP) : SCAN;
-  assign pointer = node_map[30:1] != 30'd0;
   assign fixup = depth == 2'd0 && pointer && !node_map[0] && short_valid;
   assign child_level = depth + 2'd1;
   assign sibling_map = stack_map[depth - 2'd1];
@@ -305,13 +307,17 @@ module lpm_update_channel (
         IDLE: begin
           if (start && !bist_request) begin
             take_command = 1'b1;
-            if (op == OP_DEFAULT || op == OP_REFRESH)
-              state_next = PASS_START;
-            else if (command_invalid)
-              state_next = FINISH;
-            else
-              state_next = SCAN;
+            state_next = START;
           end
+        end
+
+        START: begin
+          if (!searching)
+            state_next = PASS_START;
+          else if (invalid)
+            state_next = FINISH;
+          else
+            state_next = SCAN;
         end
 
         SCAN: begin
@@ -346,13 +352,13 @@ module lpm_update_channel (
         STORE_KEY: begin
           write_issue = 1'b1;
           write_key = 1'b1;
-          store_address = {count[6:0], 1'b0};
+          store_address = write_address;
           state_next = STORE_RESULT;
         end
 
         STORE_RESULT: begin
           write_issue = 1'b1;
-          store_address = {found ? target_slot : count[6:0], 1'b1};
+          store_address = write_address;
           count_up = !found;
           state_next = is_load && outcome != CODE_LOST ? FINISH : PASS_START;
         end
@@ -388,7 +394,7 @@ module lpm_update_channel (
           if (capture_valid) begin
             write_issue = 1'b1;
             write_raw = 1'b1;
-            store_address = {target_slot, move_word};
+            store_address = write_address;
             if (move_word) begin
               count_down = 1'b1;
               state_next = searching ? SCAN : PASS_START;
@@ -564,9 +570,9 @@ module lpm_update_channel (
       state <= state_next;
   end
 
-  // command registers
+  // command registers, loaded while idle so that the start pulse does not drive their enables
   always_ff @(posedge clk) begin
-    if (take_command) begin
+    if (state == IDLE) begin
       command_key <= {5'(length - 6'd8), prefix[23:0]};
       command_result <= result;
     end
@@ -576,9 +582,11 @@ module lpm_update_channel (
     if (!rst_n) begin
       is_delete <= 1'b0;
       is_load <= 1'b0;
+      invalid <= 1'b0;
     end else if (take_command) begin
       is_delete <= op == OP_DELETE;
       is_load <= op == OP_LOAD;
+      invalid <= command_invalid;
     end
   end
 
@@ -596,13 +604,12 @@ module lpm_update_channel (
     if (!rst_n) begin
       outcome <= CODE_DONE;
     end else if (take_command) begin
-      if (op != OP_DEFAULT && op != OP_REFRESH && command_invalid)
-        outcome <= CODE_INVALID;
-      else
-        outcome <= CODE_DONE;
+      outcome <= CODE_DONE;
     end else if (abort && !flipped) begin
       outcome <= CODE_ABORTED;
-    end else if (state == LOST_WAIT && decoded_valid) begin
+    end else if (state == START && searching && invalid) begin
+      outcome <= CODE_INVALID;
+    end else if (lost) begin
       outcome <= CODE_LOST;
     end else if (state == SEARCH_END && state_next == FINISH) begin
       outcome <= is_delete ? CODE_MISSING : CODE_FULL;
@@ -688,12 +695,21 @@ module lpm_update_channel (
   end
 
   // route store access
+  always_comb begin
+    if (state == STORE_KEY)
+      write_address = {count[6:0], 1'b0};
+    else if (state == STORE_RESULT)
+      write_address = {found ? target_slot : count[6:0], 1'b1};
+    else
+      write_address = {target_slot, move_word};
+  end
+
   lpm_secded_enc #(.M(6)) u_store_enc (
     .data(write_key ? {28'd0, command_key} : {31'd0, command_result}),
     .code(store_code)
   );
 
-  assign store_inject = inject_enable && inject_mem == MEM_STORE && store_address == inject_addr;
+  assign store_inject = inject_enable && inject_mem == MEM_STORE && write_address == inject_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -710,8 +726,7 @@ module lpm_update_channel (
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue || write_issue)
-      store_addr <= store_address;
+    store_addr <= store_address;
     if (write_issue)
       store_wdata <= (write_raw ? capture_word : store_code) ^ (store_inject ? inject_mask : 64'd0);
   end
@@ -764,20 +779,14 @@ module lpm_update_channel (
       corrected_count <= corrected_count + 8'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      uncorrectable_count <= 8'd0;
-      lost <= 1'b0;
-    end else begin
-      lost <= state == LOST_WAIT && decoded_valid;
-      if (state == LOST_WAIT && decoded_valid && uncorrectable_count != 8'hff)
-        uncorrectable_count <= uncorrectable_count + 8'd1;
-    end
-  end
+  assign lost = state == LOST_WAIT && decoded_valid;
+  assign lost_key = decoded_data;
 
-  always_ff @(posedge clk) begin
-    if (state == LOST_WAIT && decoded_valid)
-      lost_key <= decoded_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      uncorrectable_count <= 8'd0;
+    else if (lost && uncorrectable_count != 8'hff)
+      uncorrectable_count <= uncorrectable_count + 8'd1;
   end
 
   // scan of the route store
@@ -859,6 +868,16 @@ module lpm_update_channel (
       node_map[0] <= 1'b1;
   end
 
+  // any route longer than /16 makes the root entry a pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pointer <= 1'b0;
+    else if (scan_enter)
+      pointer <= 1'b0;
+    else if (eval_hit && eval_index != 5'd0)
+      pointer <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (eval_hit)
       route_slot[eval_index] <= eval_slot;
@@ -924,8 +943,8 @@ module lpm_update_channel (
       pending <= 31'd0;
     else if (allocate)
       pending <= {depth == 2'd3 ? node_map[30:15] : 16'd0, node_map[14:1], node_map[0] || fixup};
-    else if (state == RESULT_READ && pending != 31'd0)
-      pending[pending_first] <= 1'b0;
+    else if (state == RESULT_READ)
+      pending <= pending & (pending - 31'd1);
   end
 
   // depth-first walk
@@ -953,7 +972,7 @@ module lpm_update_channel (
     end else if (state == NODE_NEXT && state_next == DESCEND) begin
       stack_map[depth] <= node_map[30:15];
     end else if (descend) begin
-      stack_map[depth][sibling_first] <= 1'b0;
+      stack_map[depth] <= stack_map[depth] & (stack_map[depth] - 16'd1);
     end
   end
 

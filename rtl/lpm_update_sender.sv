@@ -30,12 +30,11 @@ module lpm_update_sender (
   localparam logic [2:0] MEM_ROOT = 3'd0;
   localparam logic [2:0] MEM_RESULT = 3'd5;
 
-  logic [1:0]  fill;
-  logic        tail;
-  logic        entry_flip [2];
-  logic [2:0]  entry_mem [2];
-  logic [7:0]  entry_addr [2];
-  logic [56:0] entry_data [2];
+  logic        held;
+  logic        entry_flip;
+  logic [2:0]  entry_mem;
+  logic [7:0]  entry_addr;
+  logic [56:0] entry_data;
   logic        accepted;
   logic        out_free;
   logic        load;
@@ -56,56 +55,49 @@ module lpm_update_sender (
   end
 
   assign out_free = !upd_valid || accepted;
-  assign load = out_free && fill != 2'd0;
-  assign space = fill != 2'd2;
-  assign idle = fill == 2'd0 && out_free;
-  assign tail = fill[0] && !load;
+  assign load = out_free && held;
+  assign space = !held || out_free;
+  assign idle = !held && out_free;
 
-  // two-entry queue
+  // one entry waits behind the bus register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      fill <= 2'd0;
-    else if (push && !load)
-      fill <= fill + 2'd1;
-    else if (load && !push)
-      fill <= fill - 2'd1;
+      held <= 1'b0;
+    else if (push)
+      held <= 1'b1;
+    else if (load)
+      held <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      entry_flip[0] <= entry_flip[1];
-      entry_mem[0] <= entry_mem[1];
-      entry_addr[0] <= entry_addr[1];
-      entry_data[0] <= entry_data[1];
-    end
     if (push) begin
-      entry_flip[tail] <= push_flip;
-      entry_mem[tail] <= push_mem;
-      entry_addr[tail] <= push_addr;
-      entry_data[tail] <= push_data;
+      entry_flip <= push_flip;
+      entry_mem <= push_mem;
+      entry_addr <= push_addr;
+      entry_data <= push_data;
     end
   end
 
   // code word of the head entry
   lpm_secded_enc #(.M(4)) u_root_enc (
-    .data(entry_data[0][10:0]),
+    .data(entry_data[10:0]),
     .code(root_code)
   );
 
   lpm_secded_enc #(.M(5)) u_result_enc (
-    .data(entry_data[0][25:0]),
+    .data(entry_data[25:0]),
     .code(result_code)
   );
 
   lpm_secded_enc #(.M(6)) u_node_enc (
-    .data(entry_data[0]),
+    .data(entry_data),
     .code(node_code)
   );
 
   always_comb begin
-    if (entry_mem[0] == MEM_ROOT)
+    if (entry_mem == MEM_ROOT)
       word = {48'd0, root_code};
-    else if (entry_mem[0] == MEM_RESULT)
+    else if (entry_mem == MEM_RESULT)
       word = {32'd0, result_code};
     else
       word = node_code;
@@ -113,10 +105,10 @@ module lpm_update_sender (
 
   // armed fault
   assign inject_hit = inject_enable
-                   && !entry_flip[0]
-                   && entry_mem[0] == inject_mem
+                   && !entry_flip
+                   && entry_mem == inject_mem
                    && copy == inject_copy
-                   && entry_addr[0] == inject_addr;
+                   && entry_addr == inject_addr;
   assign inject_used = load && inject_hit;
 
   // bus register
@@ -124,15 +116,15 @@ module lpm_update_sender (
     if (!rst_n)
       upd_valid <= 1'b0;
     else if (out_free)
-      upd_valid <= fill != 2'd0;
+      upd_valid <= held;
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      upd_flip <= entry_flip[0];
-      upd_mem <= entry_mem[0];
+      upd_flip <= entry_flip;
+      upd_mem <= entry_mem;
       upd_copy <= copy;
-      upd_addr <= entry_addr[0];
+      upd_addr <= entry_addr;
       upd_data <= inject_hit ? word ^ inject_mask : word;
     end
   end
