@@ -25,7 +25,7 @@ finding, and says where that coverage is still open.
      - high
      - A lookup skips the compensation cycle whenever it issues later than
        its earliest possible cycle, for any reason. The compensation register
-       is per port, after formatting.
+       sits after formatting, ahead of the port output registers.
      - ``lpm_top_tb +test=latency`` (pairs at every slot phase, spread 0);
        ``lpm_domain_tb +test=workload``
    * - R2

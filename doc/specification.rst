@@ -93,6 +93,10 @@ plus the number of set child bits below n. Otherwise the walk ends with the
 best match so far. A walk that ends with result index 0, and a walk that
 found no match, returns entry 0 with default taken.
 
+Child bit c of a node at levels 1 to 3 is set when a route of length
+20 + 4(k − 1) or longer lies under the node's prefix followed by c, whether or
+not a longer route lies below it.
+
 A pointer's level-1 node holds the best match for lengths of /16 and below
 as its length-0 prefix, so the best match so far starts empty at level 1.
 
@@ -114,13 +118,28 @@ corrected (a syndrome of 0 points to bit 0). A non-zero syndrome with even
 overall parity is an uncorrectable error. An uncorrectable error on any used
 read ends the walk with result entry 0, default taken and uncorrectable.
 Result entry 0 of both copies is kept in a register in the partition as well,
-written with the memory, so the default never needs another read.
+so the default never needs another read. The register of a copy takes the
+corrected data of each write of result 0 of that copy (a write whose code
+word is uncorrectable loads its data bits as they stand).
+
+Which reads are used:
+
+* An address inside 10.0.0.0/8 uses its root read, the node reads down to
+  the end of its walk, and its result read, also when the walk ends with
+  index 0. An error in result word 0 is therefore seen and counted by such
+  walks.
+* An address outside 10.0.0.0/8 uses no read. It takes entry 0 of its copy
+  from the register.
+* After an uncorrectable error no later read of the walk is used, and the
+  result takes entry 0 from the register.
 
 The partition records the first error after reset or after ``sts_clear``:
 memory, table address, copy, and whether it was uncorrectable. Two 8-bit
-counters count corrected and uncorrectable errors and stop at 255. When
-several used reads of one lookup have errors, each is counted, and the
-earliest memory in walk order is recorded first.
+counters count corrected and uncorrectable errors and stop at 255. Errors
+are taken in the order in which they are detected. Errors detected in one
+cycle belong to different lookups, are all counted, and the one of the
+lowest memory number is recorded. An error detected in the cycle of an
+``sts_clear`` is kept, and is recorded after the clear.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +170,9 @@ handled as follows (each line is the edge that loads the stage).
      - ``rsp{l}_valid`` in the port's output register
 
 A lookup issued at its earliest edge passes a one-cycle compensation register
-after formatting. A lookup issued one or more cycles after its earliest edge,
+after formatting. At most one result is formatted in a cycle, so one
+compensation register serves all eight ports, ahead of the port output
+registers. A lookup issued one or more cycles after its earliest edge,
 for any reason, skips it. An uncontended lookup, one delayed at most by the
 write slot, therefore has a latency of exactly 22 cycles. A lookup delayed by
 d ≥ 1 cycles has a latency of 21 + d. Two results of one port never fall in
@@ -217,9 +238,10 @@ at a time.
   at start-up by a series of loads and one refresh, which costs one rebuild
   instead of one for each route.
 
-Every command that is not refused, except a load, rebuilds the whole domain into the shadow
-copy, flips the copies, waits until no lookup of the old copy is in flight,
-and rebuilds the domain again into the new shadow copy (the replay). Both
+Every command that is not refused, except a load, rebuilds the whole
+domain into the shadow copy (the copy that ``sts_active`` does not show),
+flips the copies, waits until no lookup of the old copy is in flight, and
+rebuilds the domain again into the new shadow copy (the replay). Both
 copies are then equal, the command ends, and the domain can take the next. The rebuild
 is deterministic, so a refresh repairs every word of both copies, entry 0 and
 the results of short routes included.
@@ -249,6 +271,20 @@ Any set of 128 routes fits: each level needs at most 128 nodes, and the
 results need at most 256 (the default, the routes and a copy for each level-1
 node whose length-0 prefix is a short route).
 
+Rebuilding the whole domain, rather than only the /16 subtries that a
+command changes, keeps every table compact, so no route set is refused for
+want of a contiguous run of free nodes, and it repairs every word of both
+copies. It costs time. A pass writes only the words that it allocates:
+result 0, the 256 root entries, the nodes and their results, from 257 words
+for an empty table to about 1,024 for a full one, one in each write slot of
+8 cycles. The engine scans the route store once for each root entry and once
+for each node, so a pass with r routes also takes about (256 + n) r reads,
+where n is the number of nodes. A command on a table of a few routes takes
+about 4,200 cycles (28 us) and one on a full table about 200,000 cycles
+(1.3 ms). Route changes come from software at far lower rates, so this is
+accepted. Words that a pass does not allocate keep their old contents and are
+never read.
+
 Update bus and write slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -272,7 +308,9 @@ dropped by an update.
 Route-store errors
 ~~~~~~~~~~~~~~~~~~
 
-A corrected route-store read is counted. An uncorrectable route-store read,
+A corrected route-store read is counted on every read, so the count
+depends on how often the rebuild scans the word, and the word is not
+rewritten. A second upset in the same word loses the route. An uncorrectable route-store read,
 in any command or pass, makes the engine remove that route slot as in a
 delete, record it in ``LOST_*`` (as far as its key word can still be read),
 count it, and start the command's rebuild again from the first pass. The
@@ -284,9 +322,15 @@ Error injection
 ``INJECT`` arms a one-time fault for the test of error correction. The next
 engine write to the named domain, memory, copy and address has the first bit
 of its code word inverted, and the second too when double is set. The write
-then disarms the register. For the route store, copy is ignored and the
-address is the store word. Because every rebuild rewrites every word, a
-refresh repairs an injected fault in the tables.
+then disarms the register. A bit number beyond the code word's length
+inverts nothing. For the route store, copy is ignored and the address is the
+store word. A word that no pass allocates is not written, so an injection
+aimed at it stays armed.
+
+A fault meant for lookups names the shadow copy of the next command: the
+first pass writes it and the flip makes it active. A fault in the other copy
+lands in the replay and is overwritten by the next command's first pass. A
+refresh repairs every allocated word of both copies.
 
 Reset
 -----
@@ -307,8 +351,12 @@ The APB-to-core crossing is a four-phase request and acknowledge handshake,
 whose two halves are reset by either reset. The half in the domain that is
 not being reset sees the other reset through a synchronizer and clears its
 crossing flops synchronously, so a reset of one domain never disturbs flops
-that are still running in the other. An APB access in progress when the core
-is reset ends with ``apb_pslverr`` and read data 0. An APB reset during a
+that are still running in the other. An APB access that starts while the core is
+in reset ends with ``apb_pslverr`` and read data 0. For an access in progress
+when ``rst_core_n`` falls the outcome is free: the core may have performed it
+just before the reset (the transfer then ends OKAY and a command write may
+have started a command, which the reset then ends) or not (``apb_pslverr``).
+Software reads ``DOM_STATUS`` after a core reset in any case. An APB reset during a
 command leaves the command running in the core. ``apb_pready`` comes from a
 flop that is low in reset.
 
@@ -327,7 +375,10 @@ cycle and raises ``A_BIST_EN``. It runs a March C- test (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) on its six macros one after another
 through their BIST ports at clk_core, then lowers ``A_BIST_EN``, leaves the
 macros idle for one cycle, clears its tables as after reset and becomes ready.
-The route stores are tested the same way and are empty afterwards.
+The route stores are tested the same way and are empty afterwards, and the
+default results return to 0. The drain includes the partition's update
+buffer. The active copy of each partition is kept through BIST. A command
+ended by BIST, before or after its flip, ends with code 5.
 ``BIST_STATUS`` and ``test_mbist_done`` and ``test_mbist_fail`` report the
 result once every engine has finished. Every request accepted before BIST gets
 its result.
