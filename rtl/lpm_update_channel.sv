@@ -185,13 +185,14 @@ module lpm_update_channel (
   logic [6:0]  child_base;
   logic [6:0]  node_index;
   logic        pointer;
-  logic        fixup;
+  logic        short_copy;
   logic [7:0]  leaf_index;
   logic [30:0] pending;
   logic [4:0]  pending_first;
   logic [15:0] stack_map [3];
-  logic [15:0] sibling_map;
-  logic [3:0]  sibling_first;
+  logic [15:0] stack_top;
+  logic [15:0] stack_parent;
+  logic [3:0]  next_child;
   logic        root_last;
   state_t      root_next_state;
 
@@ -244,9 +245,8 @@ module lpm_update_channel (
   assign path = {root, nibble[0], nibble[1], nibble[2], 4'd0};
   assign root_last = root == 8'hff;
   assign root_next_state = root_last ? (replay ? FINISH : FLIP) : SCAN;
-  assign fixup = depth == 2'd0 && pointer && !node_map[0] && short_valid;
+  assign short_copy = depth == 2'd0 && pointer && !node_map[0] && short_valid;
   assign child_level = depth + 2'd1;
-  assign sibling_map = stack_map[depth - 2'd1];
 
   always_comb begin
     if (node_map[0])
@@ -265,11 +265,28 @@ module lpm_update_channel (
     end
   end
 
+  // children still to build below the current node and below its parent
   always_comb begin
-    sibling_first = 4'd0;
+    unique case (depth)
+      2'd0: stack_top = stack_map[0];
+      2'd1: stack_top = stack_map[1];
+      2'd2, 2'd3: stack_top = stack_map[2];
+    endcase
+  end
+
+  always_comb begin
+    unique case (depth)
+      2'd0, 2'd1: stack_parent = stack_map[0];
+      2'd2: stack_parent = stack_map[1];
+      2'd3: stack_parent = stack_map[2];
+    endcase
+  end
+
+  always_comb begin
+    next_child = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (stack_map[depth][i])
-        sibling_first = 4'(i);
+      if (stack_top[i])
+        next_child = 4'(i);
     end
   end
 
@@ -531,7 +548,7 @@ module lpm_update_channel (
 
         NODE_DONE: begin
           ascend = 1'b1;
-          if (sibling_map != 16'd0) begin
+          if (stack_parent != 16'd0) begin
             state_next = DESCEND;
           end else if (depth == 2'd1) begin
             root_advance = 1'b1;
@@ -543,9 +560,6 @@ module lpm_update_channel (
           if (space) begin
             push = 1'b1;
             push_flip = 1'b1;
-            push_mem = MEM_ROOT;
-            push_addr = 8'd0;
-            push_data = 57'd0;
             state_next = FLIP_WAIT;
           end
         end
@@ -670,9 +684,7 @@ module lpm_update_channel (
 
   // slot of the found or lost route
   always_ff @(posedge clk) begin
-    if (lose)
-      target_slot <= decoded_slot;
-    else if (search_match)
+    if (lose || search_match)
       target_slot <= decoded_slot;
   end
 
@@ -731,8 +743,6 @@ module lpm_update_channel (
       store_wdata <= (write_raw ? capture_word : store_code) ^ (store_inject ? inject_mask : 64'd0);
   end
 
-  // The macro's read data arrives late in the cycle, so it goes into the
-  // capture flops alone and is decoded in the next cycle.
   assign scan_error = state == SCAN && decoded_valid && decoded_uncorrectable;
   assign search_match = state == SCAN && searching && decoded_valid && decoded_data == command_key;
 
@@ -752,6 +762,8 @@ module lpm_update_channel (
     end
   end
 
+  // The macro's read data arrives late in the cycle, so it goes into the
+  // capture flops alone and is decoded in the next cycle.
   always_ff @(posedge clk) begin
     access_slot <= store_addr[7:1];
     capture_slot <= access_slot;
@@ -843,15 +855,14 @@ module lpm_update_channel (
     if (!rst_n) begin
       eval_hit <= 1'b0;
       eval_short <= 1'b0;
-      eval_cover <= 1'b0;
     end else begin
       eval_hit <= state == SCAN && decoded_valid && !decoded_uncorrectable && path_match && route_band >= level_band;
       eval_short <= state == SCAN && decoded_valid && !decoded_uncorrectable && decoded_data[28:27] == 2'd0;
-      eval_cover <= ((decoded_data[23:16] ^ root) & cover_mask) == 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
+    eval_cover <= ((decoded_data[23:16] ^ root) & cover_mask) == 8'd0;
     eval_slot <= decoded_slot;
     eval_length <= decoded_data[26:24];
     eval_index <= route_band == level_band ? internal_index : 5'd15 + 5'(route_nibble);
@@ -864,7 +875,7 @@ module lpm_update_channel (
       node_map <= 31'd0;
     else if (eval_hit)
       node_map[eval_index] <= 1'b1;
-    else if (allocate && fixup)
+    else if (allocate && short_copy)
       node_map[0] <= 1'b1;
   end
 
@@ -881,7 +892,7 @@ module lpm_update_channel (
   always_ff @(posedge clk) begin
     if (eval_hit)
       route_slot[eval_index] <= eval_slot;
-    else if (allocate && fixup)
+    else if (allocate && short_copy)
       route_slot[0] <= short_slot;
   end
 
@@ -908,7 +919,9 @@ module lpm_update_channel (
     end
   end
 
-  // allocation
+  // Results and child nodes take their indices one by one as they are written,
+  // not as a block when their node is built. The indices are the same because
+  // nothing else allocates on that table until the block is complete.
   always_ff @(posedge clk) begin
     if (pass_begin)
       next_result <= 8'd1;
@@ -942,7 +955,7 @@ module lpm_update_channel (
     if (!rst_n)
       pending <= 31'd0;
     else if (allocate)
-      pending <= {depth == 2'd3 ? node_map[30:15] : 16'd0, node_map[14:1], node_map[0] || fixup};
+      pending <= {depth == 2'd3 ? node_map[30:15] : 16'd0, node_map[14:1], node_map[0] || short_copy};
     else if (state == RESULT_READ)
       pending <= pending & (pending - 31'd1);
   end
@@ -972,13 +985,13 @@ module lpm_update_channel (
     end else if (state == NODE_NEXT && state_next == DESCEND) begin
       stack_map[depth] <= node_map[30:15];
     end else if (descend) begin
-      stack_map[depth] <= stack_map[depth] & (stack_map[depth] - 16'd1);
+      stack_map[depth] <= stack_top & (stack_top - 16'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (descend)
-      nibble[depth] <= sibling_first;
+      nibble[depth] <= next_child;
   end
 
   // update bus

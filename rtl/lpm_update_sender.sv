@@ -44,9 +44,9 @@ module lpm_update_sender (
   logic [63:0] word;
   logic        inject_hit;
 
-  // entry handshake
-  // The partition's upd_ready is only seen through this flop. It is low in
-  // the cycle after an accept, so the entry is not sent twice.
+  // The accept is seen one cycle late through this flop, so upd_valid stays
+  // high for one more cycle. The partition's buffer is full in that cycle and
+  // its upd_ready low, so the entry is not taken twice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       accepted <= 1'b0;
