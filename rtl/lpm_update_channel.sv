@@ -105,7 +105,6 @@ module lpm_update_channel (
   logic [2:0]  outcome;
   logic        searching;
   logic        found;
-  logic        flipped;
   logic        replay;
   logic        write_copy;
   logic [25:0] default_result;
@@ -486,7 +485,14 @@ module lpm_update_channel (
             push_mem = MEM_ROOT;
             push_addr = root;
             push_data = pointer ? {46'd0, 4'b1000, next_node[0]} : {49'd0, leaf_index};
-            state_next = pointer ? NODE_WRITE : RESULT_READ;
+            if (pointer) begin
+              state_next = NODE_WRITE;
+            end else if (node_map[0]) begin
+              state_next = RESULT_READ;
+            end else begin
+              root_advance = 1'b1;
+              state_next = root_next_state;
+            end
           end
         end
 
@@ -619,7 +625,7 @@ module lpm_update_channel (
       outcome <= CODE_DONE;
     end else if (take_command) begin
       outcome <= CODE_DONE;
-    end else if (abort && !flipped) begin
+    end else if (abort) begin
       outcome <= CODE_ABORTED;
     end else if (state == START && searching && invalid) begin
       outcome <= CODE_INVALID;
@@ -645,17 +651,13 @@ module lpm_update_channel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       searching <= 1'b0;
-      flipped <= 1'b0;
       replay <= 1'b0;
     end else if (take_command) begin
       searching <= op != OP_DEFAULT && op != OP_REFRESH;
-      flipped <= 1'b0;
       replay <= 1'b0;
     end else begin
       if (state == SEARCH_END)
         searching <= 1'b0;
-      if (push_flip)
-        flipped <= 1'b1;
       if (lose)
         replay <= 1'b0;
       else if (state == FLIP_WAIT && state_next == PASS_START)

@@ -43,6 +43,7 @@ module lpm_update_sender (
   logic [63:0] node_code;
   logic [63:0] word;
   logic        inject_hit;
+  logic [63:0] fault_mask;
 
   // The accept is seen one cycle late through this flop, so upd_valid stays
   // high for one more cycle. The partition's buffer is full in that cycle and
@@ -94,15 +95,6 @@ module lpm_update_sender (
     .code(node_code)
   );
 
-  always_comb begin
-    if (entry_mem == MEM_ROOT)
-      word = {48'd0, root_code};
-    else if (entry_mem == MEM_RESULT)
-      word = {32'd0, result_code};
-    else
-      word = node_code;
-  end
-
   // armed fault
   assign inject_hit = inject_enable
                    && !entry_flip
@@ -110,6 +102,18 @@ module lpm_update_sender (
                    && copy == inject_copy
                    && entry_addr == inject_addr;
   assign inject_used = load && inject_hit;
+
+  // A bit beyond the code word of the table inverts nothing.
+  assign fault_mask = inject_hit ? inject_mask : 64'd0;
+
+  always_comb begin
+    if (entry_mem == MEM_ROOT)
+      word = {48'd0, root_code ^ fault_mask[15:0]};
+    else if (entry_mem == MEM_RESULT)
+      word = {32'd0, result_code ^ fault_mask[31:0]};
+    else
+      word = node_code ^ fault_mask;
+  end
 
   // bus register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +129,7 @@ module lpm_update_sender (
       upd_mem <= entry_mem;
       upd_copy <= copy;
       upd_addr <= entry_addr;
-      upd_data <= inject_hit ? word ^ inject_mask : word;
+      upd_data <= word;
     end
   end
 
