@@ -17,20 +17,13 @@ set_input_delay {*}$core -min 0.0 [get_ports {req*_valid req*_data*}]
 set_output_delay {*}$core -max 3.0 [get_ports {req*_ready rsp*_valid rsp*_data*}]
 set_output_delay {*}$core -min 0.0 [get_ports {req*_ready rsp*_valid rsp*_data*}]
 
-# update bus, status and BIST control, north edge
-set_input_delay {*}$core -max 3.4 [get_ports {upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start}]
-set_input_delay {*}$core -min 0.0 [get_ports {upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start}]
-set_output_delay {*}$core -max 3.4 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail}]
-set_output_delay {*}$core -min 0.0 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail}]
+# update bus, status, BIST control and scan data, north edge
+set_input_delay {*}$core -max 3.4 [get_ports {upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_in*}]
+set_input_delay {*}$core -min 0.0 [get_ports {upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_in*}]
+set_output_delay {*}$core -max 3.4 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
+set_output_delay {*}$core -min 0.0 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 
 # rst_n is asserted at any time and released through the partition's own synchronizer,
 # so its path is bounded and has no hold check.
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# Scan data moves only while test_scan_en is 1, which this mode holds at 0, so the scan
-# ports carry no clock here and are only bounded.
-set_max_delay -ignore_clock_latency 3.0 -from [get_ports test_scan_in*]
-set_false_path -hold -from [get_ports test_scan_in*]
-set_max_delay -ignore_clock_latency 3.0 -to [get_ports test_scan_out*]
-set_false_path -hold -to [get_ports test_scan_out*]

@@ -27,18 +27,11 @@ set_input_delay {*}$apb -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb
 set_output_delay {*}$apb -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# test controller
-set_input_delay {*}$test -max 20.0 [get_ports test_mbist_start]
-set_input_delay {*}$test -min 0.0 [get_ports test_mbist_start]
-set_output_delay {*}$test -max 20.0 [get_ports {test_mbist_done test_mbist_fail}]
-set_output_delay {*}$test -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
-
-# Scan data moves only while test_scan_en is 1, which this mode holds at 0, so the scan
-# ports carry no clock here and are only bounded.
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports test_scan_in*]
-set_false_path -hold -from [get_ports test_scan_in*]
-set_max_delay -ignore_clock_latency 6.0 -to [get_ports test_scan_out*]
-set_false_path -hold -to [get_ports test_scan_out*]
+# test controller and scan data
+set_input_delay {*}$test -max 20.0 [get_ports {test_mbist_start test_scan_in*}]
+set_input_delay {*}$test -min 0.0 [get_ports {test_mbist_start test_scan_in*}]
+set_output_delay {*}$test -max 20.0 [get_ports {test_mbist_done test_mbist_fail test_scan_out*}]
+set_output_delay {*}$test -min 0.0 [get_ports {test_mbist_done test_mbist_fail test_scan_out*}]
 
 # Both resets are asserted at any time and released through synchronizers, the core reset
 # in each partition too, so their paths are bounded and have no hold check.

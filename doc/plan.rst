@@ -32,11 +32,12 @@ pins lie at the north end of the top's west edge, up to 3.9 mm of wire (3.3 ns) 
 north pins of the last partition, so each partition port has 24 ns outside and 15.8 ns
 inside.
 
-The resets and the scan data pins have no clock in the functional and BIST modes, where
-``test_scan_en`` is 0 and the reset synchronizers are in use. Their paths are bounded
-instead, with no hold check, and so are the paths between the asynchronous clocks at the
-top. In shift mode the resets clear every flop directly and keep a looser bound. Every
-minimum delay at a port is 0.
+In the functional and BIST modes the scan pins carry no data, since ``test_scan_en`` is
+0, but their paths exist and are timed: at the top against ``scan_clk`` like the other
+test pins, in the partition against ``clk_core`` with the budget of its other north pins.
+The resets have no clock. Their paths are bounded instead, with no hold check, and so are
+the paths between the asynchronous clocks at the top. In shift mode the resets clear
+every flop directly and keep a looser bound. Every minimum delay at a port is 0.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,7 @@ minimum delay at a port is 0.
      - func, mbist
      - 2.7 ns
      - 3.0 ns
-   * - ``upd_*``, ``sts_*``, ``bist_*``
+   * - ``upd_*``, ``sts_*``, ``bist_*``, ``test_scan_*``
      - func, mbist
      - none (inner pins)
      - 3.4 ns
@@ -57,15 +58,15 @@ minimum delay at a port is 0.
      - func, mbist
      - 9.0 ns
      - none
-   * - ``test_mbist_*``
+   * - ``test_mbist_*``, ``test_scan_*``
      - func, mbist
      - 20 ns on ``scan_clk``
-     - none
+     - see above
    * - every port but clocks, resets and ``test_mode``
      - shift
      - 20 ns
      - 24 ns
-   * - bound on resets, scan data, and crossings between clocks
+   * - bound on resets and on crossings between clocks
      - func, mbist
      - 6.0 ns
      - 3.0 ns
@@ -73,3 +74,86 @@ minimum delay at a port is 0.
      - shift
      - 10 ns
      - 10 ns
+
+Size
+----
+
+The partition is as wide as the 256x64 macro with its keep-outs of 4.8 um on either side
+and the 45 um corridor: 834.72 um of core on the 0.48 um site grid, 849.84 um with its
+7.56 um margins. Its height follows from its area at a utilization of 63%, counted as the
+standard-cell area after the scan swap over the core less the macros and their keep-outs
+(572,091 um2 for the six macros). The top places the four partitions at a pitch of
+854.64 um with a 33.6 um east margin, 3,448.32 um in all. Its height follows from the
+partitions and the four route stores with their keep-outs and from the top's own cells at
+64%. The top's own logic is 25,958 cells (426,231 um2), which grows by 69,383 um2 in the
+scan swap and by 35,417 um2 for the 3,904 port buffers.
+
+``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - cells
+     - logic cells
+     - flops
+     - cell area after scan swap
+     - partition
+     - die
+     - aspect ratio
+   * - 4
+     - 14,359
+     - 14,023
+     - 5,271
+     - 426,406 um2
+     - 849.84 x 1,512.00 um
+     - 6.465 mm2
+     - 1.84
+   * - 5
+     - 15,447
+     - 15,049
+     - 5,809
+     - 465,273 um2
+     - 849.84 x 1,587.60 um
+     - 6.726 mm2
+     - 1.77
+   * - 6
+     - 16,122
+     - 15,621
+     - 6,199
+     - 494,657 um2
+     - 849.84 x 1,644.30 um
+     - 6.921 mm2
+     - 1.72
+   * - 7
+     - 17,221
+     - 16,674
+     - 6,655
+     - 528,694 um2
+     - 849.84 x 1,708.56 um
+     - 7.143 mm2
+     - 1.66
+   * - 8
+     - 18,223
+     - 17,629
+     - 7,119
+     - 564,410 um2
+     - 849.84 x 1,776.60 um
+     - 7.378 mm2
+     - 1.61
+   * - 12
+     - 21,517
+     - 20,890
+     - 8,959
+     - 695,860 um2
+     - 849.84 x 2,026.08 um
+     - 8.225 mm2
+     - 1.45
+
+No depth in the accepted range reaches the estimate of 28,000 cells per partition. The
+deepest FIFO that keeps the die within 7 mm2 is 6 entries, with 16,122 cells per
+partition and a die of 3,448.32 x 2,007.18 um (6.921 mm2, aspect ratio 1.72). Its margin
+of 0.079 mm2 is used up by a growth of about 12,000 um2 (2.4%) in the partition's cells,
+since each partition grows in height and the four stand abreast. A depth of 5 leaves
+0.274 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
+the utilization, not the outline.

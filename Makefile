@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+LEVELS = lpm_domain lpm_top
+
+# build/ is a link to a cache folder on a developer's machine and a plain folder in CI
+BUILD_READY := $(shell mkdir -p "$$(readlink -f build)")
+
+# Content stamps. build/stamps/NAME.sha is rewritten only when the content of its listed inputs
+# changes, so a stage that depends on the stamp reruns on new content and never on new dates:
+#   $(STAMPS)/lpm_domain-place.sha: build/lpm_domain/1_floorplan.odb flow/lpm_domain/2_place.tcl
+#   build/lpm_domain/2_place.odb: $(STAMPS)/lpm_domain-place.sha
+STAMPS = build/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+
+# a list from a design file, as words: $(call design_list,lpm_domain,files)
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+include tools/tools.mk
+include flow/lpm_domain.mk
+include flow/lpm_top.mk
+
+# synthesis
+.PHONY: synth synth-lpm_domain synth-lpm_top
+synth: synth-lpm_domain synth-lpm_top
+synth-lpm_domain: build/lpm_domain/synth.v
+synth-lpm_top: build/lpm_top/synth.v
+
+LPM_DOMAIN_RTL := $(call design_list,lpm_domain,files)
+LPM_TOP_RTL := $(call design_list,lpm_top,files)
+
+$(STAMPS)/lpm_domain-synth.sha: tools/synth.tcl designs/lpm_domain.json $(LPM_DOMAIN_RTL) \
+	constraints/lpm_domain_func.sdc constraints/lpm_domain_common.sdc
+$(STAMPS)/lpm_top-synth.sha: tools/synth.tcl designs/lpm_top.json $(LPM_TOP_RTL) \
+	constraints/lpm_top_func.sdc constraints/lpm_top_common.sdc
+
+build/lpm_domain/synth.v: $(STAMPS)/lpm_domain-synth.sha
+	mkdir -p build/lpm_domain/reports
+	$(SYNTH_RUN) lpm_domain build/lpm_domain $(SYNTH_THREADS) $(LPM_DOMAIN_RTL) 2>&1 | tee build/lpm_domain/reports/synth.log
+	cat build/lpm_domain/reports/synth_summary.txt
+
+build/lpm_top/synth.v: $(STAMPS)/lpm_top-synth.sha
+	mkdir -p build/lpm_top/reports
+	$(SYNTH_RUN) lpm_top build/lpm_top $(SYNTH_THREADS) $(LPM_TOP_RTL) 2>&1 | tee build/lpm_top/reports/synth.log
+	cat build/lpm_top/reports/synth_summary.txt
+
+# Each testbench runs once for every plusargs entry of its design file, from its file list, which
+# names the kit's models under $PDK_ROOT. As in sign-off, a run passes when the simulator exits 0
+# and the last line that the bench prints is BENCH PASS.
+.PHONY: bench $(LEVELS:%=bench-%)
+bench: $(LEVELS:%=bench-%)
+
+$(LEVELS:%=bench-%): bench-%: designs/%.json tb/%_tb.f
+	@mkdir -p build/$*/bench
+	@period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/$*.json); \
+	runs=$$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$*.json); \
+	passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(tr -d '+' <<< "$$args" | tr ' ' ','); \
+	  log=build/$*/bench/$$name.log; \
+	  if $(SIM) -f tb/$*_tb.f --top $*_tb $$args +period_ns=$$period > $$log 2> $$log.err \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "pass $* $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $* $$name ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done <<< "$$runs"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	bash model/check.sh build/model
+
+# sign-off at both levels, from a clean checkout; the partition's run comes first, since the top's
+# levels check reads it
+.PHONY: signoff $(LEVELS:%=signoff-%)
+signoff: $(LEVELS:%=signoff-%)
+
+signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
+	signoff run signoff/lpm_domain.toml
+
+signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.def build/lpm_top/final.gds
+	signoff run signoff/lpm_top.toml
+
+# CI: the checks on the sources, the layout flows as far as they are written, the constraints and taps
+# on each level's placed database or else its netlist, and the floorplan targets
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan $(LEVELS:%=early-%)
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/lpm_domain.toml --only lock,design,bench,mutants
+	signoff run signoff/lpm_top.toml --only lock,design,bench,mutants
+
+# the layout includes add their furthest stage to FLOW_STAGES and their checks to FLOORPLAN_CHECKS
+ci-flow:
+	@if [ -z "$(strip $(FLOW_STAGES))" ]; then echo "no layout stage is listed in FLOW_STAGES" >&2; exit 1; fi
+	$(MAKE) $(FLOW_STAGES)
+
+ci-early: $(LEVELS:%=early-%)
+
+$(LEVELS:%=early-%): early-%: build/%/synth.v
+	placed=build/$*/2_place.def; \
+	if [ ! -f $$placed ]; then placed=build/$*/synth.v; fi; \
+	signoff run signoff/$*.toml --early $$placed
+
+ci-floorplan:
+	@if [ -z "$(strip $(FLOORPLAN_CHECKS))" ]; then echo "no floorplan check is listed in FLOORPLAN_CHECKS" >&2; exit 1; fi
+	$(MAKE) $(FLOORPLAN_CHECKS)

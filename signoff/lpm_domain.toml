@@ -1,0 +1,76 @@
+include = "signoff/lpm_domain.limits.toml"
+design = "designs/lpm_domain.json"
+patience = 2
+
+[files]
+synth = "build/lpm_domain/synth.v"
+def = "build/lpm_domain/5_final.def"
+gds = "build/lpm_domain/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_domain_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_domain_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lpm_domain_mbist.sdc"]
+
+# port budgets, derived from the top's in the plan
+[[timing.port]]
+name = "req*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "The layout swaps every flop for its scan twin and stitches four chains by place. The RTL declares the scan ports and ties the chain outputs low."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the partition's two-flop synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In scan test test_mode bypasses the synchronizer, so the tester's reset clears the flops directly and is held through shift."

@@ -1,0 +1,76 @@
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top.json"
+patience = 3
+
+[files]
+synth = "build/lpm_top/synth.v"
+def = "build/lpm_top/5_final.def"
+gds = "build/lpm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lpm_top_mbist.sdc"]
+
+# In scan shift every port has half the scan period, as the test pins have in every test mode.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "lpm_domain"
+lef = "build/lpm_top/abstract/lpm_domain.lef"
+gds = "build/lpm_domain/final.gds"
+lib = { slow = "build/lpm_top/abstract/lpm_domain_slow.lib", typical = "build/lpm_top/abstract/lpm_domain_typ.lib", fast = "build/lpm_top/abstract/lpm_domain_fast.lib" }
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "The layout swaps every flop of the top for its scan twin and stitches its four chains, with lockup latches between clock trees. The RTL declares the scan ports and ties the top's chain outputs low."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "Each reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets, the test interface and every partition included."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["shift"]
+reason = "In scan test test_mode bypasses the synchronizers, so the tester's resets clear the flops directly and are held through shift."
+
+# APB crossing and test controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_pclk.request", "u_cross_pclk.apb_out_of_reset", "u_cross_core.acknowledge", "u_cross_core.core_out_of_reset", "u_core_regs.available"]
+reason = "The four-phase request and acknowledge of the APB crossing, and each side's out-of-reset and the core-available flags, pass two-flop synchronizers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_pclk.command_addr", "u_cross_pclk.command_write", "u_cross_pclk.command_wdata", "u_cross_core.response_error", "u_cross_core.response_rdata"]
+reason = "Command and response words are loaded before the request or acknowledge rises and stay still until the other side has taken them behind its synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_interface.start_level", "u_bist_sequencer.done", "u_bist_sequencer.fail"]
+reason = "The test controller's BIST start enters the core, and the BIST result leaves it, through two-flop synchronizers."
