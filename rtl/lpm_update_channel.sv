@@ -406,6 +406,8 @@ module lpm_update_channel (
           state_next = MOVE_WAIT;
         end
 
+        // The move copies the code words as read, without correction. An
+        // error moves with the route and is met when the rebuild reads it.
         MOVE_WAIT: begin
           if (capture_valid) begin
             write_issue = 1'b1;
@@ -665,6 +667,9 @@ module lpm_update_channel (
     end
   end
 
+  // Queue entries carry no copy. Every entry waiting belongs to the current
+  // pass, because the replay starts only once the flip has left the queue and
+  // a restart after a lost route keeps the same shadow copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_copy <= 1'b0;
