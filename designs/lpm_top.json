@@ -90,7 +90,8 @@
   "model": "tb/lpm_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "lpm_domain"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
