@@ -430,7 +430,7 @@ Command codes in ``CMD_STATUS``:
    * - code
      - meaning
    * - 0
-     - done, tables changed as asked
+     - done as asked (a load changes the route store only)
    * - 1
      - refused: the domain holds 128 routes already
    * - 2

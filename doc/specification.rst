@@ -221,7 +221,11 @@ a 256 x 64 macro in which route slot s uses words 2s and 2s + 1, each in the
      - other
      - 0
 
-A command is written through APB and runs on one domain. The engine has one
+A command is written through APB and runs on one domain. The domain's
+channel copies ``CMD_PREFIX``, ``CMD_LENGTH`` and ``CMD_RESULT`` when the
+command starts, so software may write them for the next command while one
+runs. Only add, delete and load check the prefix (code 3). A ``CMD`` write
+refused with ``apb_pslverr`` changes nothing, ``CMD_STATUS`` included. The engine has one
 channel for each domain, with that domain's route store and update bus, so the
 four domains' commands run side by side, and each domain serves one command
 at a time.
@@ -279,9 +283,9 @@ result 0, the 256 root entries, the nodes and their results, from 257 words
 for an empty table to about 1,024 for a full one, one in each write slot of
 8 cycles. The engine scans the route store once for each root entry and once
 for each node, so a pass with r routes also takes about (256 + n) r reads,
-where n is the number of nodes. A command on a table of a few routes takes
-about 4,200 cycles (28 us) and one on a full table about 200,000 cycles
-(1.3 ms). Route changes come from software at far lower rates, so this is
+where n is the number of nodes. A command takes about 4,200 cycles (28 us) on
+an empty table, 8,000 to 11,000 with ten routes, and up to about 180,000
+cycles (1.2 ms) on a full table. Route changes come from software at far lower rates, so this is
 accepted. Words that a pass does not allocate keep their old contents and are
 never read.
 
@@ -315,6 +319,10 @@ in any command or pass, makes the engine remove that route slot as in a
 delete, record it in ``LOST_*`` (as far as its key word can still be read),
 count it, and start the command's rebuild again from the first pass. The
 command then ends with code 4. A lost route never stays in either copy.
+A loss always makes the command rebuild both copies, a load or a command
+that would otherwise be refused included. The command's own operation is
+then made on the remaining routes as far as it can be, and its own outcome
+is not reported. Software reads the route count in ``DOM_STATUS``.
 
 Error injection
 ~~~~~~~~~~~~~~~
