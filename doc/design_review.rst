@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed as the table
-says. Rows S1 to S5 come from a second reading of the plan. The last column
+says. Rows S1 to S5 come from a second reading of the plan. Rows V1 to V8 come
+from a review of the specification after it changed the plan's architecture
+(whole-domain rebuilds, one update channel per domain, the load command),
+given the same way to a reader who had no part in it. The last column
 names the bench run (``bench:TOP +test=NAME``) or layout run that covers the
 finding, and says where that coverage is still open.
 
@@ -173,3 +176,65 @@ finding, and says where that coverage is still open.
        copies.
      - ``lpm_top_tb +test=ecc`` (10.0.0.0/8 alone, two upsets with a refresh
        between)
+   * - V1
+     - The command operands are shared registers. With four channels running
+       side by side, software that writes ``CMD_PREFIX`` for domain 1 while
+       domain 0 runs would change domain 0's command.
+     - high
+     - Each channel copies the operands when its command starts.
+     - ``lpm_top_tb +test=random`` (commands on several domains at once)
+   * - V2
+     - Whether a walk ending at index 0, or an address outside 10/8, reads
+       result word 0 or the default register was not said, so an injected
+       error in entry 0 could be seen or not.
+     - medium
+     - Settled: inside 10/8 the result read is used, also at index 0;
+       outside, the register. The register takes the corrected data of each
+       write of entry 0.
+     - ``lpm_top_tb +test=ecc``, ``lpm_domain_tb +test=ecc`` (entry 0)
+   * - V3
+     - A route-store loss during a refused add at 128 routes, a delete of an
+       absent route or a load had two codes and left the lost route in the
+       tables for a load.
+     - medium
+     - A loss always rebuilds both copies and ends with code 4; the
+       operation's own outcome is not reported.
+     - ``lpm_top_tb +test=ecc`` (route-store loss)
+   * - V4
+     - A write still in the update buffer when BIST starts could reach a
+       macro during the march; the copy after BIST and the code of a command
+       aborted after its flip were open.
+     - medium
+     - The drain includes the update buffer, the active copy is kept, the
+       engine takes the shadow from ``sts_active``, and any abort gives
+       code 5.
+     - ``lpm_top_tb +test=bist``, ``lpm_domain_tb +test=bist``
+   * - V5
+     - An APB access that meets the core reset may already have been
+       performed, so "ends with pslverr" cannot be guaranteed.
+     - medium
+     - The outcome is stated as free for an access in progress, and fixed
+       only for one that starts in reset.
+     - ``lpm_top_tb +test=reset_core``
+   * - V6
+     - Whole-domain rebuilds with route-store scans cost up to about 1.2 ms a
+       command, and the requirements speak of rebuilding changed subtries.
+     - medium
+     - Accepted and stated with the measured cost: route changes come from
+       software at far lower rates, and the compact rebuild removes the
+       refusals of R2 and the repair gaps of S2 and S5.
+     - engine cycle counts in the specification (Rebuild)
+   * - V7
+     - A corrected route-store word is counted on every scan read and never
+       rewritten, so the count floods and a second upset loses the route.
+     - medium
+     - None yet. The count is stated as per read, and software re-adds a
+       lost route. Listed as open.
+     - open
+   * - V8
+     - An injection aimed at an unallocated word, or at the active copy,
+       fired at a later, unrelated write.
+     - low
+     - Stated: an injection fires at the next write of that word, and a
+       fault for lookups names the next command's shadow copy.
+     - ``lpm_top_tb +test=ecc``

@@ -370,7 +370,10 @@ flop that is low in reset.
 
 The test-controller interface on ``scan_clk`` is reset asynchronously by
 ``rst_core_n`` and released through a synchronizer on ``scan_clk``. With the
-test clock stopped it therefore holds the start request at 0.
+test clock stopped it therefore holds the start request at 0. A
+``test_mbist_start`` held high through a reset, with ``scan_clk`` running,
+is seen as a rising edge once the reset ends and starts BIST. A start while
+BIST runs is ignored.
 
 Memory BIST
 -----------
