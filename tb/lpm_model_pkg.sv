@@ -464,9 +464,10 @@ package lpm_model_pkg;
   endclass
 
   // the code words held by the six memories of one partition, both copies,
-  // and the walk that a lookup makes over them with error correction
+  // with the default register, and the walk that a lookup makes over them
   class lpm_memory_image;
     logic [63:0]  word [6][2][256];
+    logic [25:0]  default_entry [2];
     table_error_t errors[$];
 
     function new();
@@ -476,19 +477,25 @@ package lpm_model_pkg;
     function void clear();
       foreach (word[memory, copy, address])
         word[memory][copy][address] = '0;
+      default_entry = '{default: '0};
     endfunction
 
     function void write(int memory, int copy, int address, logic [63:0] data);
+      decoded_t decoded;
       case (memory)
         0:       word[0][copy][address] = 64'(data[15:0]);
         5:       word[5][copy][address] = 64'(data[31:0]);
         default: word[memory][copy][address % 128] = data;
       endcase
+      if (memory == 5 && address == 0) begin
+        decoded = decode(64'(data[31:0]), 32);
+        default_entry[copy] = decoded.data[25:0];
+      end
     endfunction
 
     function decoded_t read(int memory, int copy, int address);
-      int       length = (memory == 0) ? 16 : (memory == 5) ? 32 : 64;
-      decoded_t decoded = decode(word[memory][copy][address], length);
+      int           length = (memory == 0) ? 16 : (memory == 5) ? 32 : 64;
+      decoded_t     decoded = decode(word[memory][copy][address], length);
       table_error_t error;
       if (decoded.corrected || decoded.uncorrectable) begin
         error.memory = 3'(memory);
@@ -500,10 +507,8 @@ package lpm_model_pkg;
       return decoded;
     endfunction
 
-    // Entry 0 is taken from the default register, which holds the same code
-    // word as result word 0. A walk that ends at index 0 counts as using it.
-    // Outside 10.0.0.0/8 nothing is counted, and a payload taken from a
-    // broken entry 0 is left unchecked through the mask.
+    // every result bit is defined, so the mask is all ones. It stays for the
+    // benches that compare under it.
     function void lookup(logic [63:0] request, int port, int copy, output logic [50:0] expected,
                          output logic [50:0] mask);
       logic [31:0] address = request[31:0];
@@ -511,73 +516,61 @@ package lpm_model_pkg;
       logic [7:0]  index;
       logic [6:0]  node_index;
       logic [7:0]  best;
-      logic        uncorrectable;
-      logic [25:0] entry;
-      decoded_t    fallback;
 
       errors.delete();
       mask = '1;
-      uncorrectable = 1'b0;
-      index = '0;
-
-      if (address[31:24] == 8'd10) begin
-        decoded = read(0, copy, int'(address[23:16]));
-        if (decoded.uncorrectable) begin
-          uncorrectable = 1'b1;
-        end else if (!decoded.data[10]) begin
-          index = decoded.data[7:0];
-        end else begin
-          node_index = decoded.data[6:0];
-          best = '0;
-          for (int level = 1; level <= 4; level++) begin
-            logic [3:0]  nibble = address[15 - 4 * (level - 1) -: 4];
-            logic [15:0] children;
-            logic [14:0] internal;
-            int          positions[4];
-            decoded = read(level, copy, int'(node_index));
-            if (decoded.uncorrectable) begin
-              uncorrectable = 1'b1;
-              break;
-            end
-            children = decoded.data[15:0];
-            internal = decoded.data[30:16];
-            internal_positions(nibble, positions);
-            foreach (positions[i]) begin
-              if (internal[positions[i]]) begin
-                best = decoded.data[45:38] + 8'(count_ones(16'(internal) & ((16'd1 << positions[i]) - 16'd1)));
-                break;
-              end
-            end
-            if (!children[nibble])
-              break;
-            if (level == 4) begin
-              best = decoded.data[45:38] + 8'(count_ones(16'(internal))) +
-                     8'(count_ones(children & ((16'd1 << nibble) - 1)));
-              break;
-            end
-            node_index = decoded.data[37:31] + 7'(count_ones(children & ((16'd1 << nibble) - 1)));
-          end
-          index = best;
-        end
-
-        if (!uncorrectable) begin
-          decoded = read(5, copy, int'(index));
-          if (decoded.uncorrectable)
-            uncorrectable = 1'b1;
-          else if (index != 0) begin
-            expected = format_result(request, port, decoded.data[25:0], 1'b1, 1'b0);
-            return;
-          end
-        end
+      if (address[31:24] != 8'd10) begin
+        expected = format_result(request, port, default_entry[copy], 1'b0, 1'b0);
+        return;
       end
 
-      fallback = decode(word[5][copy][0], 32);
-      entry = fallback.data[25:0];
-      expected = format_result(request, port, entry, 1'b0, uncorrectable);
-      if (fallback.uncorrectable)
-        mask[15:0] = '0;
-      if (fallback.uncorrectable && address[31:24] != 8'd10)
-        mask[50] = 1'b0;
+      decoded = read(0, copy, int'(address[23:16]));
+      if (decoded.uncorrectable) begin
+        expected = format_result(request, port, default_entry[copy], 1'b0, 1'b1);
+        return;
+      end
+
+      if (!decoded.data[10]) begin
+        index = decoded.data[7:0];
+      end else begin
+        node_index = decoded.data[6:0];
+        best = '0;
+        for (int level = 1; level <= 4; level++) begin
+          logic [3:0]  nibble = address[15 - 4 * (level - 1) -: 4];
+          logic [15:0] children;
+          logic [14:0] internal;
+          int          positions[4];
+          decoded = read(level, copy, int'(node_index));
+          if (decoded.uncorrectable) begin
+            expected = format_result(request, port, default_entry[copy], 1'b0, 1'b1);
+            return;
+          end
+          children = decoded.data[15:0];
+          internal = decoded.data[30:16];
+          internal_positions(nibble, positions);
+          foreach (positions[i]) begin
+            if (internal[positions[i]]) begin
+              best = decoded.data[45:38] + 8'(count_ones(16'(internal) & ((16'd1 << positions[i]) - 16'd1)));
+              break;
+            end
+          end
+          if (!children[nibble])
+            break;
+          if (level == 4) begin
+            best = decoded.data[45:38] + 8'(count_ones(16'(internal))) +
+                   8'(count_ones(children & ((16'd1 << nibble) - 1)));
+            break;
+          end
+          node_index = decoded.data[37:31] + 7'(count_ones(children & ((16'd1 << nibble) - 1)));
+        end
+        index = best;
+      end
+
+      decoded = read(5, copy, int'(index));
+      if (decoded.uncorrectable)
+        expected = format_result(request, port, default_entry[copy], 1'b0, 1'b1);
+      else
+        expected = format_result(request, port, decoded.data[25:0], index != 0, 1'b0);
     endfunction
   endclass
 
