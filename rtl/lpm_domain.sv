@@ -1,5 +1,5 @@
 module lpm_domain #(
-  parameter int KEY_FIFO_DEPTH = 4
+  parameter int KEY_FIFO_DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
