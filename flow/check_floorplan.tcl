@@ -1,0 +1,313 @@
+source $::env(SETTINGS)
+
+set design $::env(DESIGN)
+if {[file extension $design] eq ".def"} {
+  foreach lef $::env(LEF_FILES) { read_lef $lef }
+  read_def $design
+} else {
+  read_db $design
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "pass $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+
+proc limit {key} {
+  set file [open $::env(LIMITS)]
+  set text [read $file]
+  close $file
+  if {![regexp "\n$key\\s*=\\s*\"(\[^\"\]+)\"" $text -> value]} { error "no $key in $::env(LIMITS)" }
+  return $value
+}
+
+# cells, macros and their keep-outs
+set macros {}
+set cells {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+lassign $macro_halo west south east north
+set core [$block getCoreArea]
+set keep_out_area 0.0
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - round($west * $dbu), [$core xMin])}]
+  set y0 [expr {max([$box yMin] - round($south * $dbu), [$core yMin])}]
+  set x1 [expr {min([$box xMax] + round($east * $dbu), [$core xMax])}]
+  set y1 [expr {min([$box yMax] + round($north * $dbu), [$core yMax])}]
+  lappend keep_outs [list $inst $x0 $y0 $x1 $y1]
+  set keep_out_area [expr {$keep_out_area + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+}
+
+# utilization: cell area over the core less the macros and their keep-outs
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keep_out_area}]
+set used [expr {100.0 * $cell_area / $free_area}]
+result utilization [expr {$used >= $utilization - 1.0 && $used <= $utilization_max}] \
+  [format "%.1f%% of %.0f um2, target %s%%, at most %s%%" $used $free_area $utilization $utilization_max]
+
+# macros inside the core, apart, turned as set
+set outside {}
+set turned {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+  if {[$inst getOrient] ne $macro_orientation} { lappend turned "[$inst getName] [$inst getOrient]" }
+}
+result macros_in_core [expr {[llength $macros] > 0 && [llength $outside] == 0}] "[llength $macros] macros, outside: $outside"
+result macro_orientation [expr {[llength $turned] == 0}] "all $macro_orientation; other: $turned"
+
+if {[info exists macro_stack]} {
+  set order {}
+  set last -1
+  set ascending 1
+  foreach {strip pattern} $macro_stack {
+    set found {}
+    foreach inst $macros { if {[string match $pattern [$inst getName]]} { lappend found $inst } }
+    if {[llength $found] != 1} { set ascending 0; lappend order "$strip: [llength $found] matches"; continue }
+    set y [[lindex $found 0] getLocation]
+    if {[lindex $y 1] <= $last} { set ascending 0 }
+    set last [lindex $y 1]
+    lappend order "$strip [format %.1f [microns $last]]"
+  }
+  result macro_stack $ascending "south to north: [join $order {, }]"
+}
+
+# keep-outs: no cell inside, and a placement blockage over each
+set intruders {}
+foreach keep_out $keep_outs {
+  lassign $keep_out inst x0 y0 x1 y1
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend intruders "[$cell getName] at [$inst getName]"
+    }
+  }
+}
+result keep_out_cells [expr {[llength $intruders] == 0}] "[llength $intruders] cells in macro keep-outs [lrange $intruders 0 4]"
+
+set uncovered {}
+foreach keep_out $keep_outs {
+  lassign $keep_out inst x0 y0 x1 y1
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} { set covered 1 }
+  }
+  if {!$covered} { lappend uncovered [$inst getName] }
+}
+result keep_out_blockages [expr {[llength $uncovered] == 0}] "macros without a blockage over their keep-out: $uncovered"
+
+# pin sides
+set die [$block getDieArea]
+set wrong {}
+set counted 0
+foreach {side patterns} $pin_sides {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} { continue }
+    incr counted
+    set box [$bterm getBBox]
+    switch $side {
+      south { set ok [expr {[$box yMin] == [$die yMin]}] }
+      north { set ok [expr {[$box yMax] == [$die yMax]}] }
+      west  { set ok [expr {[$box xMin] == [$die xMin]}] }
+      east  { set ok [expr {[$box xMax] == [$die xMax]}] }
+    }
+    if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER} || !$ok} { lappend wrong "$name ($side)" }
+  }
+}
+set signal_pins 0
+foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins } }
+result pin_sides [expr {[llength $wrong] == 0 && $counted == $signal_pins}] \
+  "$counted of $signal_pins signal pins on their sides; wrong: [lrange $wrong 0 9]"
+
+# port order: each port's pins after the last one's, and each bus in bit order, from west to east
+set spans {}
+set unordered {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(req|rsp)(\d+)_(\w+?)(?:\[(\d+)\])?$} [$bterm getName] -> kind port field bit]} { continue }
+  set x [[$bterm getBBox] xCenter]
+  dict lappend spans $port $x
+  if {$bit ne ""} { dict lappend buses "$kind${port}_$field" [list $bit $x] }
+}
+set last -1
+foreach port [lsort -integer [dict keys $spans]] {
+  set xs [lsort -integer [dict get $spans $port]]
+  if {[lindex $xs 0] <= $last} { lappend unordered "port $port" }
+  set last [lindex $xs end]
+}
+if {[info exists buses]} {
+  dict for {bus bits} $buses {
+    set xs [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
+    if {$xs ne [lsort -integer $xs]} { lappend unordered $bus }
+  }
+}
+result port_order [expr {[dict size $spans] > 0 && [llength $unordered] == 0}] \
+  "[dict size $spans] ports; out of order: [lrange $unordered 0 9]"
+
+# routing layers: signals up to the limits' top layer, supply pins on its supply layer
+set top_layer [$tech findLayer [limit top_layer]]
+set supply_layer [limit top_supply_layer]
+set highest [lindex [split $signal_layers -] 1]
+result layer_setting [expr {[[$tech findLayer $highest] getRoutingLevel] <= [$top_layer getRoutingLevel]}] \
+  "signals on $signal_layers, limit [$top_layer getName]"
+
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$bterm getName] }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { continue }
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} { continue }
+    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$net getName]; break }
+  }
+}
+result signal_layers [expr {[llength $high] == 0}] "pins or wires above [$top_layer getName]: [lrange [lsort -unique $high] 0 9]"
+
+set supplies {}
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set on_layer 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] { if {[[$box getTechLayer] getName] eq $supply_layer} { incr on_layer } }
+    }
+  }
+  lappend supplies "$net $on_layer"
+  if {$on_layer == 0} { set missing 1 }
+}
+result supply_pins [expr {![info exists missing]}] "pin shapes on $supply_layer: [join $supplies {, }]"
+
+# scan: every flop a scan flop, each on one chain, the chains balanced
+proc fanout {net} {
+  # the pins and output ports that a net reaches through the buffers and inverters that repair put on it,
+  # each with the number of inversions on the way
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend queue [list [[$inst findITerm X] getNet] $inversions]
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      } else {
+        lappend found [list [[$iterm getMTerm] getName] $inst $inversions]
+      }
+    }
+  }
+  return $found
+}
+
+set plain {}
+set scan_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_df} $master]} { lappend plain [$inst getName] }
+  if {[regexp {^sg13g2_sdf} $master]} { incr scan_flops }
+}
+result scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, plain flops: [llength $plain] [lrange $plain 0 4]"
+
+set lengths {}
+set on_chains 0
+set broken {}
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bit [expr {$scan_first_bit + $chain}]
+  set port [$block findBTerm "$scan_in\[$bit\]"]
+  set length 0
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set last_flop ""
+  set end ""
+  set inversions 0
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach load [fanout $net] {
+      lassign $load pin object
+      if {$pin eq "SCD" || ($pin eq "port" && [string match "$scan_out\\\[*" $object]) \
+          || ($pin eq "D" && [[$object getMaster] getName] eq "sg13g2_dllrq_1")} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} { lappend broken "chain $chain after $length flops: [llength $loads] scan loads"; break }
+    lassign [lindex $loads 0] kind object parity
+    incr inversions $parity
+    if {$kind eq "port"} { set end $object; break }
+    if {$kind eq "D"} {
+      incr lockups
+    } else {
+      incr length
+      set last_flop [$object getName]
+    }
+    set net [[$object findITerm Q] getNet]
+    if {$length > 1000000} { break }
+  }
+  if {$end ne "$scan_out\[$bit\]"} { lappend broken "chain $chain ends at '$end'" }
+  if {$last_flop ne "" && [string match $sync_first_stage $last_flop]} { lappend broken "chain $chain ends on $last_flop" }
+  lappend lengths $length
+  lappend inverted $inversions
+  incr on_chains $length
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan_chains [expr {[llength $broken] == 0 && $on_chains == $scan_flops}] \
+  "$scan_chains chains hold $on_chains of $scan_flops flops, $lockups lockup latches, inversions $inverted; faults: $broken"
+result scan_balance [expr {$spread <= 1}] "lengths $lengths"
+
+# every scan enable and clock gate test enable comes from the scan enable port, not inverted
+set reached {}
+foreach load [fanout [[$block findBTerm $scan_enable] getNet]] {
+  lassign $load pin inst inversions
+  if {$pin ne "port" && $inversions % 2 == 0} { dict set reached "[$inst getName]/$pin" 1 }
+}
+set astray {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(sdf|slgcp)} $master]} { continue }
+  if {![dict exists $reached "[$inst getName]/SCE"]} { lappend astray [$inst getName] }
+}
+result scan_enable [expr {[llength $astray] == 0}] "enables not on $scan_enable: [llength $astray] [lrange $astray 0 4]"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} { exit 1 }

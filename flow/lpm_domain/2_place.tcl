@@ -1,0 +1,48 @@
+source flow/lpm_domain/load.tcl
+source flow/scan.tcl
+
+read_db $build/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file mkdir $build/reports
+
+# a first placement gives the flops the places that order the chains
+global_placement -density $place_density
+scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $sync_first_stage $build/reports/2_place_scan.rpt
+
+global_placement -timing_driven -incremental -density $place_density
+
+# ports and limits
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_cell_usage > $build/reports/2_place_cells.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/2_place_ends.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/2_place_worst.rpt
+
+# global route as a probe of the floorplan; its routes are not kept
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/2_place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
