@@ -85,7 +85,7 @@ standard-cell area after the scan swap over the core less the macros and their k
 (572,091 um2 for the six macros). The top places the four partitions at a pitch of
 854.64 um with a 33.6 um east margin, 3,448.32 um in all. Its height follows from the
 partitions and the four route stores with their keep-outs and from the top's own cells at
-64%. The top's own logic is 25,958 cells (426,231 um2), which grows by 69,383 um2 in the
+64%. The top's own logic is 24,262 cells (397,884 um2), which grows by 63,584 um2 in the
 scan swap and by 35,417 um2 for the 3,904 port buffers.
 
 ``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives:
@@ -102,58 +102,58 @@ scan swap and by 35,417 um2 for the 3,904 port buffers.
      - die
      - aspect ratio
    * - 4
-     - 14,359
-     - 14,023
-     - 5,271
-     - 426,406 um2
-     - 849.84 x 1,512.00 um
-     - 6.465 mm2
+     - 14,573
+     - 14,108
+     - 5,337
+     - 432,425 um2
+     - 849.84 x 1,523.34 um
+     - 6.452 mm2
      - 1.84
    * - 5
-     - 15,447
-     - 15,049
+     - 15,509
+     - 15,103
      - 5,809
-     - 465,273 um2
+     - 466,290 um2
      - 849.84 x 1,587.60 um
-     - 6.726 mm2
-     - 1.77
+     - 6.674 mm2
+     - 1.78
    * - 6
-     - 16,122
-     - 15,621
-     - 6,199
-     - 494,657 um2
-     - 849.84 x 1,644.30 um
-     - 6.921 mm2
-     - 1.72
+     - 16,087
+     - 15,654
+     - 6,265
+     - 496,346 um2
+     - 849.84 x 1,648.08 um
+     - 6.882 mm2
+     - 1.73
    * - 7
-     - 17,221
-     - 16,674
-     - 6,655
-     - 528,694 um2
-     - 849.84 x 1,708.56 um
-     - 7.143 mm2
-     - 1.66
+     - 17,273
+     - 16,802
+     - 6,721
+     - 532,163 um2
+     - 849.84 x 1,716.12 um
+     - 7.117 mm2
+     - 1.67
    * - 8
-     - 18,223
-     - 17,629
-     - 7,119
-     - 564,410 um2
-     - 849.84 x 1,776.60 um
-     - 7.378 mm2
-     - 1.61
+     - 18,097
+     - 17,481
+     - 7,185
+     - 566,363 um2
+     - 849.84 x 1,780.38 um
+     - 7.339 mm2
+     - 1.62
    * - 12
-     - 21,517
-     - 20,890
-     - 8,959
-     - 695,860 um2
-     - 849.84 x 2,026.08 um
-     - 8.225 mm2
+     - 21,537
+     - 20,895
+     - 9,025
+     - 701,051 um2
+     - 849.84 x 2,033.64 um
+     - 8.199 mm2
      - 1.45
 
 No depth in the accepted range reaches the estimate of 28,000 cells per partition. The
-deepest FIFO that keeps the die within 7 mm2 is 6 entries, with 16,122 cells per
-partition and a die of 3,448.32 x 2,007.18 um (6.921 mm2, aspect ratio 1.72). Its margin
-of 0.079 mm2 is used up by a growth of about 12,000 um2 (2.4%) in the partition's cells,
+deepest FIFO that keeps the die within 7 mm2 is 6 entries, with 16,087 cells per
+partition and a die of 3,448.32 x 1,995.84 um (6.882 mm2, aspect ratio 1.73). Its margin
+of 0.118 mm2 is used up by a growth of about 18,000 um2 (3.6%) in the partition's cells,
 since each partition grows in height and the four stand abreast. A depth of 5 leaves
-0.274 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
+0.326 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
 the utilization, not the outline.
