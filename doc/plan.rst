@@ -79,11 +79,11 @@ Size
 ----
 
 The partition is as wide as the 256x64 macro with its keep-outs of 4.8 um on either side
-and the 45 um corridor: 834.72 um of core on the 0.48 um site grid, 849.84 um with its
+and the 60 um corridor: 849.60 um of core on the 0.48 um site grid, 864.72 um with its
 7.56 um margins. Its height follows from its area at a utilization of 63%, counted as the
 standard-cell area after the scan swap over the core less the macros and their keep-outs
 (572,091 um2 for the six macros). The top places the four partitions at a pitch of
-854.64 um with a 33.6 um east margin, 3,448.32 um in all. Its height follows from the
+869.76 um with a 33.6 um east margin, 3,507.84 um in all. Its height follows from the
 partitions and the four route stores with their keep-outs and from the top's own cells at
 64%. The top's own logic is 24,262 cells (397,884 um2), which grows by 63,584 um2 in the
 scan swap and by 35,417 um2 for the 3,904 port buffers.
@@ -106,54 +106,55 @@ scan swap and by 35,417 um2 for the 3,904 port buffers.
      - 14,108
      - 5,337
      - 432,425 um2
-     - 849.84 x 1,523.34 um
-     - 6.452 mm2
-     - 1.84
+     - 864.72 x 1,496.88 um
+     - 6.444 mm2
+     - 1.91
    * - 5
      - 15,509
      - 15,103
      - 5,809
      - 466,290 um2
-     - 849.84 x 1,587.60 um
-     - 6.674 mm2
-     - 1.78
+     - 864.72 x 1,561.14 um
+     - 6.670 mm2
+     - 1.84
    * - 6
      - 16,087
      - 15,654
      - 6,265
      - 496,346 um2
-     - 849.84 x 1,648.08 um
-     - 6.882 mm2
-     - 1.73
+     - 864.72 x 1,617.84 um
+     - 6.868 mm2
+     - 1.79
    * - 7
      - 17,273
      - 16,802
      - 6,721
      - 532,163 um2
-     - 849.84 x 1,716.12 um
-     - 7.117 mm2
-     - 1.67
+     - 864.72 x 1,685.88 um
+     - 7.107 mm2
+     - 1.73
    * - 8
      - 18,097
      - 17,481
      - 7,185
      - 566,363 um2
-     - 849.84 x 1,780.38 um
-     - 7.339 mm2
-     - 1.62
+     - 864.72 x 1,750.14 um
+     - 7.333 mm2
+     - 1.68
    * - 12
      - 21,537
      - 20,895
      - 9,025
      - 701,051 um2
-     - 849.84 x 2,033.64 um
-     - 8.199 mm2
-     - 1.45
+     - 864.72 x 1,999.62 um
+     - 8.208 mm2
+     - 1.50
 
 No depth in the accepted range reaches the estimate of 28,000 cells per partition. The
 deepest FIFO that keeps the die within 7 mm2 is 6 entries, with 16,087 cells per
-partition and a die of 3,448.32 x 1,995.84 um (6.882 mm2, aspect ratio 1.73). Its margin
-of 0.118 mm2 is used up by a growth of about 18,000 um2 (3.6%) in the partition's cells,
+partition and a die of 3,507.84 x 1,958.04 um (6.868 mm2, aspect ratio 1.79). Its margin
+of 0.132 mm2 is used up by a growth of about 20,000 um2 (4%) in the partition's cells,
 since each partition grows in height and the four stand abreast. A depth of 5 leaves
-0.326 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
-the utilization, not the outline.
+0.330 mm2. At this width the aspect ratio cannot come nearer 1.6 within 7 mm2, since
+that would need a height of 2,192 um and 7.69 mm2. Clock tree synthesis and repair add
+cells after the outline is set and raise the utilization, not the outline.
