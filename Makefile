@@ -26,8 +26,8 @@ design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 include tools/tools.mk
-include flow/lpm_domain.mk
-include flow/lpm_top.mk
+-include flow/lpm_domain.mk
+-include flow/lpm_top.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
@@ -102,9 +102,13 @@ ci-function:
 	signoff run signoff/lpm_domain.toml --only lock,design,bench,mutants
 	signoff run signoff/lpm_top.toml --only lock,design,bench,mutants
 
-# the layout includes add their furthest stage to FLOW_STAGES and their checks to FLOORPLAN_CHECKS
+# each level's layout include adds its furthest stage to FLOW_STAGES and its check to FLOORPLAN_CHECKS
 ci-flow:
-	@if [ -z "$(strip $(FLOW_STAGES))" ]; then echo "no layout stage is listed in FLOW_STAGES" >&2; exit 1; fi
+	@for level in $(LEVELS); do \
+	  if [[ " $(FLOW_STAGES) " != *" $$level-"* ]]; then \
+	    echo "no layout stage of $$level is listed in FLOW_STAGES" >&2; exit 1; \
+	  fi; \
+	done
 	$(MAKE) $(FLOW_STAGES)
 
 ci-early: $(LEVELS:%=early-%)
@@ -115,5 +119,9 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 	signoff run signoff/$*.toml --early $$placed
 
 ci-floorplan:
-	@if [ -z "$(strip $(FLOORPLAN_CHECKS))" ]; then echo "no floorplan check is listed in FLOORPLAN_CHECKS" >&2; exit 1; fi
+	@for level in $(LEVELS); do \
+	  if [[ " $(FLOORPLAN_CHECKS) " != *"-$$level "* ]]; then \
+	    echo "no floorplan check of $$level is listed in FLOORPLAN_CHECKS" >&2; exit 1; \
+	  fi; \
+	done
 	$(MAKE) $(FLOORPLAN_CHECKS)
