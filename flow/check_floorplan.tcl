@@ -1,5 +1,17 @@
 source $::env(SETTINGS)
 
+# settings that every level gives
+set missing_settings {}
+foreach name {utilization utilization_max macro_halo macro_orientation pin_sides signal_layers
+              scan_chains scan_first_bit scan_in scan_out scan_enable sync_first_stage} {
+  if {![info exists $name]} { lappend missing_settings $name }
+}
+if {[llength $missing_settings] > 0} {
+  puts "FAIL settings: $::env(SETTINGS) lacks $missing_settings"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+
 set design $::env(DESIGN)
 if {[file extension $design] eq ".def"} {
   foreach lef $::env(LEF_FILES) { read_lef $lef }
@@ -146,7 +158,7 @@ foreach {side patterns} $pin_sides {
 set signal_pins 0
 foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins } }
 result pin_sides [expr {[llength $wrong] == 0 && $counted == $signal_pins}] \
-  "$counted of $signal_pins signal pins on their sides; wrong: [lrange $wrong 0 9]"
+  "$counted of $signal_pins signal pins named by a side; off their side: [lrange $wrong 0 9]"
 
 # port order: each port's pins after the last one's, and each bus in bit order, from west to east
 set spans {}
