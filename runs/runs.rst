@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner with ideal
+clocks, 5% derates and 0.2 ns of setup uncertainty. WNS and TNS are setup figures
+after placement. Hold is the worst hold slack before the clock tree, which is where
+the SRAM inputs stand until the tree is built. Overflow is the global router's total
+overflow in tracks, from a trial route after placement. No run has reached detailed
+routing yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - die area (um2)
+   * - `lpm_domain-01 <lpm_domain-01.rst>`_ first floorplan
+     - 2026-12-24
+     - placement
+     - +0.012
+     - 0
+     - not read
+     - 20,491
+     - none yet
+     - 1,397,000
+   * - `lpm_domain-01 <lpm_domain-01.rst>`_ lower channels, denser placement
+     - 2026-12-24
+     - placement
+     - +0.217
+     - 0
+     - not read
+     - 11,571
+     - none yet
+     - 1,397,000
+   * - `lpm_domain-02 <lpm_domain-02.rst>`_ corridor of 60 um
+     - 2026-12-24
+     - placement
+     - +0.216
+     - 0
+     - -0.698
+     - 8,337
+     - none yet
+     - 1,399,000
+   * - `lpm_domain-03 <lpm_domain-03.rst>`_ stages fenced under their strips (depth 4)
+     - 2026-12-24
+     - placement
+     - -0.281
+     - -7.79
+     - not read
+     - 11,916
+     - none yet
+     - 1,285,000
