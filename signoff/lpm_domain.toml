@@ -7,6 +7,11 @@ synth = "build/lpm_domain/synth.v"
 def = "build/lpm_domain/5_final.def"
 gds = "build/lpm_domain/final.gds"
 
+# The layout is made with the kit's own LEF, whose TopMetal2 carries the wide-metal spacing
+# rule, so sign-off reads the same views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_domain_func.sdc"]
