@@ -79,3 +79,8 @@ reason = "Command and response words are loaded before the request or acknowledg
 scheme = "synchroniser"
 from = ["u_test_interface.start_level", "u_bist_sequencer.done", "u_bist_sequencer.fail"]
 reason = "The test controller's BIST start enters the core, and the BIST result leaves it, through two-flop synchronizers."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another; they are open in service and hold half a cycle in shift."
