@@ -83,4 +83,4 @@ reason = "The test controller's BIST start enters the core, and the BIST result 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "Lockup latches where a scan chain passes from one clock tree to another; they are open in service and hold half a cycle in shift."
+reason = "Lockup latches (sg13g2_dllrq_1 with its clear tied high) where a scan chain passes from one clock tree to another, so that shift data is held for half a cycle."
