@@ -9,9 +9,13 @@ LPM_DOMAIN_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcel
 FLOW_STAGES += lpm_domain-place
 FLOORPLAN_CHECKS += check-lpm_domain
 
-.PHONY: lpm_domain-floorplan lpm_domain-place check-lpm_domain picture-lpm_domain
+.PHONY: lpm_domain-floorplan lpm_domain-place lpm_domain-cts lpm_domain-route lpm_domain-final \
+	check-lpm_domain picture-lpm_domain
 lpm_domain-floorplan: build/lpm_domain/1_floorplan.odb
 lpm_domain-place: build/lpm_domain/2_place.odb
+lpm_domain-cts: build/lpm_domain/3_cts.odb
+lpm_domain-route: build/lpm_domain/4_route.odb
+lpm_domain-final: build/lpm_domain/5_final.odb
 
 # floorplan: size, macros, pins, scan flops and grid
 $(STAMPS)/lpm_domain-floorplan.sha: build/lpm_domain/synth.v flow/lpm_domain/1_floorplan.tcl \
@@ -27,6 +31,23 @@ $(STAMPS)/lpm_domain-place.sha: build/lpm_domain/1_floorplan.odb flow/lpm_domain
 
 build/lpm_domain/2_place.odb build/lpm_domain/2_place.def &: $(STAMPS)/lpm_domain-place.sha
 	$(LPM_DOMAIN_RUN) flow/lpm_domain/2_place.tcl 2>&1 | tee build/lpm_domain/reports/2_place.log
+
+# Clock tree, routing and the final database each read the stage before. Their scripts are the
+# next step of the flow, so these targets stop until the scripts exist.
+$(STAMPS)/lpm_domain-cts.sha: build/lpm_domain/2_place.odb flow/lpm_domain/3_cts.tcl $(LPM_DOMAIN_SETUP)
+
+build/lpm_domain/3_cts.odb build/lpm_domain/3_cts.def &: $(STAMPS)/lpm_domain-cts.sha
+	$(LPM_DOMAIN_RUN) flow/lpm_domain/3_cts.tcl 2>&1 | tee build/lpm_domain/reports/3_cts.log
+
+$(STAMPS)/lpm_domain-route.sha: build/lpm_domain/3_cts.odb flow/lpm_domain/4_route.tcl $(LPM_DOMAIN_SETUP)
+
+build/lpm_domain/4_route.odb build/lpm_domain/4_route.def &: $(STAMPS)/lpm_domain-route.sha
+	$(LPM_DOMAIN_RUN) flow/lpm_domain/4_route.tcl 2>&1 | tee build/lpm_domain/reports/4_route.log
+
+$(STAMPS)/lpm_domain-final.sha: build/lpm_domain/4_route.odb flow/lpm_domain/5_final.tcl $(LPM_DOMAIN_SETUP)
+
+build/lpm_domain/5_final.odb build/lpm_domain/5_final.def &: $(STAMPS)/lpm_domain-final.sha
+	$(LPM_DOMAIN_RUN) flow/lpm_domain/5_final.tcl 2>&1 | tee build/lpm_domain/reports/5_final.log
 
 # floorplan and scan targets on the placed partition
 check-lpm_domain: build/lpm_domain/2_place.odb
