@@ -56,3 +56,12 @@ routing yet, so no DRC count exists.
      - 11,916
      - none yet
      - 1,285,000
+   * - `lpm_domain-04 <lpm_domain-04.rst>`_ denser TopMetal1 straps
+     - 2026-12-24
+     - placement
+     - +0.282
+     - 0
+     - not read
+     - 9,588
+     - none yet
+     - 1,399,000
