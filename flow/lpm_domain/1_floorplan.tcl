@@ -9,13 +9,12 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 # scan flops first, so that the core is sized for them
 scan_swap $scan_enable
 
 # core size from the cell area
-proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set site_object $found }
@@ -84,7 +83,7 @@ foreach {strip pattern} $macro_stack {
 }
 set port_region [expr {$core_top - $core_y - $stack_height + $channel_height}]
 puts [format "floorplan: port region %.2f um" $port_region]
-if {$port_region < 4 * $channel_height} { error "floorplan: the port region is too low" }
+if {$port_region < 4 * $channel_height} { error "floorplan: the port region is too low for the port logic" }
 
 # strips stand on the row grid, so the channels between them hold whole rows
 set y [expr {$core_y + $port_region}]
