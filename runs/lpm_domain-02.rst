@@ -78,6 +78,13 @@ corridors were tried as well:
      - -0.455
      - 4,757
 
+Splitting the width between a 45-um corridor in the east and a 20-um keep-out west of
+the macros, which the router can use as a second corridor, gave 7,200 tracks of
+overflow (WNS +0.265 ns after placement, +0.248 ns on global routes) in a die of the
+same width. The same split with 30 um in the west gave 6,804, but its setup slack fell
+to -3.7 ns after placement, which was not explained. The split is a candidate for the
+routing step, where detailed routing can judge it.
+
 The overflow falls slowly and is not gone at 100 um, where the die would no longer fit
 four partitions abreast in the top's outline. The corridor stays at 60 um. The
 remaining overflow is in the corridor and at the channel mouths::
