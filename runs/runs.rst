@@ -65,3 +65,12 @@ routing yet, so no DRC count exists.
      - 9,588
      - none yet
      - 1,399,000
+   * - `lpm_domain-05 <lpm_domain-05.rst>`_ clock tree trial
+     - 2026-12-24
+     - clock tree (trial)
+     - +0.069
+     - 0
+     - +0.050
+     - not read
+     - none yet
+     - 1,399,000
