@@ -325,22 +325,19 @@ module lpm_domain_tb;
     pointer_known = 1'b1;
   endfunction
 
+  // A lookup needs its copy up to the edge that loads its corrected result, 18 edges
+  // after its issue, and sts_drained, a flop like sts_active, shows that one edge later.
   function automatic void open_drain_window(int flip_edge);
     int last_issue = NONE;
-    int last_due = NONE;
     for (int port = 0; port < 8; port++) begin
       foreach (flight[port][i]) begin
-        if (flight[port][i].due > flip_edge) begin
-          if (flight[port][i].issued > last_issue)
-            last_issue = flight[port][i].issued;
-          if (flight[port][i].due > last_due)
-            last_due = flight[port][i].due;
-        end
+        if (flight[port][i].issued > last_issue)
+          last_issue = flight[port][i].issued;
       end
     end
     drained_low_from = flip_edge + 1;
-    drained_low_until = (last_issue == NONE) ? NONE : last_issue + 16;
-    drained_high_from = (last_due == NONE) ? flip_edge + 2 : last_due + 2;
+    drained_low_until = last_issue + 18;
+    drained_high_from = (last_issue + 19 > flip_edge + 1) ? last_issue + 19 : flip_edge + 1;
   endfunction
 
   function automatic void perform_update(update_t entry, int edge_index);
@@ -958,7 +955,9 @@ module lpm_domain_tb;
   endfunction
 
   // every length from /8 to /32 on one path, node boundaries on another,
-  // /16 leaves, a short route copied into level-1 nodes and random routes
+  // /16 leaves, a short route copied into level-1 nodes, all four prefixes of
+  // length 2 in one node of each level with none of length 3 beside them, and
+  // random routes
   function automatic void directed_routes(lpm_domain_model tables);
     for (int length = 8; length <= 32; length++)
       add_route(tables, 32'h0a64_c896, length);
@@ -971,6 +970,12 @@ module lpm_domain_tb;
     add_route(tables, 32'h0acc_8000, 17);
     for (int i = 0; i < 12; i++)
       add_route(tables, {16'h0a64, 16'($urandom)}, $urandom_range(17, 32));
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      add_route(tables, {16'h0a4d, 2'(quarter), 14'd0}, 18);
+      add_route(tables, {16'h0a4d, 4'ha, 2'(quarter), 10'd0}, 22);
+      add_route(tables, {16'h0a4d, 8'ha8, 2'(quarter), 6'd0}, 26);
+      add_route(tables, {16'h0a4d, 12'ha88, 2'(quarter), 2'd0}, 30);
+    end
     for (int i = 0; i < 20; i++)
       add_route(tables, {8'd10, 24'($urandom)}, $urandom_range(8, 32));
     tables.set_default(random_entry());
@@ -1028,6 +1033,16 @@ module lpm_domain_tb;
     end
     fail("bench: no pool address walks to level 4");
     return 32'h0a00_0000;
+  endfunction
+
+  function automatic logic [31:0] other_result(lpm_domain_model tables, logic [31:0] address);
+    int result_index = word_of(tables, address, 5);
+    foreach (address_pool[i]) begin
+      if (address_pool[i][31:24] == 8'd10 && word_of(tables, address_pool[i], 5) != result_index)
+        return address_pool[i];
+    end
+    fail("bench: every pool address walks to one result");
+    return address;
   endfunction
 
   function automatic int word_of(lpm_domain_model tables, logic [31:0] address, int memory);
@@ -1325,6 +1340,19 @@ module lpm_domain_tb;
       @(posedge clk);
     wait_updates();
     lone_lookup(0, pool_address());
+
+    // a third with one lookup alone in the pipeline, after one of another result:
+    // a march that starts before its last read returns the other's result
+    rebuild(model);
+    address = deep_address(model);
+    lone_lookup(3, other_result(model, address));
+    send(5, address, 0);
+    @(posedge clk);
+    bist_request = 1'b1;
+    cycles(3);
+    while (state == BIST)
+      @(posedge clk);
+    lone_lookup(0, pool_address());
   endtask
 
   task automatic run_reset();
@@ -1455,7 +1483,7 @@ module lpm_domain_tb;
 
   initial begin
     #1;
-    repeat (60000) @(posedge clk);
+    repeat (80000) @(posedge clk);
     fail("watchdog");
     finish_run();
   end
