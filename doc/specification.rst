@@ -305,7 +305,10 @@ at the issue register in its write slot: every lookup issued before it reads
 the old copy at every level, and every lookup issued after it reads the new
 copy at every level. ``sts_active`` shows the new copy from the edge after the
 flip issues, and ``sts_drained`` is low from that edge until no lookup of the
-old copy is in flight. The engine starts the replay only when ``sts_active``
+old copy is in flight. A lookup needs its copy up to the edge that
+loads its corrected result, 18 edges after its issue, and ``sts_drained``
+rises at the edge after that, 19 edges after the issue of the last lookup of
+the old copy. The engine starts the replay only when ``sts_active``
 shows the new copy and ``sts_drained`` is high. No lookup is stalled or
 dropped by an update.
 
