@@ -24,6 +24,7 @@ $(STAMPS)/%.sha: FORCE
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 -include flow/lpm_domain.mk
@@ -88,10 +89,10 @@ model:
 signoff: $(LEVELS:%=signoff-%)
 
 signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
-	signoff run signoff/lpm_domain.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml
 
 signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.def build/lpm_top/final.gds
-	signoff run signoff/lpm_top.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml
 
 # CI: the checks on the sources, the layout flows as far as they are written, the constraints and taps
 # on each level's placed database or else its netlist, and the floorplan targets
@@ -99,8 +100,8 @@ signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/lpm_domain.toml --only lock,design,bench,mutants
-	signoff run signoff/lpm_top.toml --only lock,design,bench,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml --only lock,design,bench,mutants
 
 # each level's layout include adds its furthest stage to FLOW_STAGES and its check to FLOORPLAN_CHECKS
 ci-flow:
@@ -116,7 +117,7 @@ ci-early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: build/%/synth.v
 	placed=build/$*/2_place.def; \
 	if [ ! -f $$placed ]; then placed=build/$*/synth.v; fi; \
-	signoff run signoff/$*.toml --early $$placed
+	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $$placed
 
 ci-floorplan:
 	@for level in $(LEVELS); do \
