@@ -1,0 +1,42 @@
+source flow/lpm_top/load.tcl
+source flow/scan.tcl
+
+read_db $build/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file mkdir $build/reports
+
+# a first placement gives the flops the places that order the top's own chains
+global_placement -density $place_density
+scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $sync_first_stage $build/reports/2_place_scan.rpt
+
+global_placement -timing_driven -incremental -density $place_density
+detailed_placement
+
+# test_mode and test_scan_en are held by case analysis, and their nets get a buffer tree all the same
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $build/reports/2_place_paths.txt
+report_checks -path_delay max -fields {fanout capacitance slew} > $build/reports/2_place_worst.txt
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+
+# a trial global route judges the floorplan; its routes are not kept
+global_route -verbose -congestion_report_file $build/reports/2_place_congestion.rpt -allow_congestion

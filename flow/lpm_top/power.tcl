@@ -1,0 +1,201 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+set supply(VDD) [$block findNet VDD]
+set supply(VSS) [$block findNet VSS]
+foreach net {VDD VSS} { set wire($net) [odb::dbSWire_create $supply($net) ROUTED] }
+
+proc strap {net layer x0 y0 x1 y1} {
+  odb::dbSBox_create $::wire($net) $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
+}
+
+# partition supply pins, each a full-height TopMetal1 strap, which an abstract may give in pieces
+set pins {}
+foreach inst $partitions {
+  set transform [$inst getTransform]
+  foreach net {VDD VSS} {
+    set spans [dict create]
+    foreach mpin [[[$inst findITerm $net] getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+        set rect [$box getBox]
+        $transform apply $rect
+        set key [list [microns [$rect xMin]] [microns [$rect xMax]]]
+        set y0 [microns [$rect yMin]]
+        set y1 [microns [$rect yMax]]
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] low high
+          set y0 [expr {min($y0, $low)}]
+          set y1 [expr {max($y1, $high)}]
+        }
+        dict set spans $key [list $y0 $y1]
+      }
+    }
+    dict for {key span} $spans { lappend pins [list $net {*}$key {*}$span] }
+  }
+}
+set pins [lsort -real -index 1 $pins]
+if {[llength $pins] < 8} { error "power: the partitions show [llength $pins] TopMetal1 supply pins" }
+
+# each overlay is as wide as its neighbours allow under the wide-line spacing
+set centres [lmap pin $pins {expr {([lindex $pin 1] + [lindex $pin 2]) / 2.0}}]
+set halves {}
+set count [llength $pins]
+for {set index 0} {$index < $count} {incr index} {
+  set half [expr {$overlay_width / 2.0}]
+  foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+    if {$neighbour < 0 || $neighbour >= $count} { continue }
+    set distance [expr {abs([lindex $centres $neighbour] - [lindex $centres $index])}]
+    set half [expr {min($half, ($distance - $wide_spacing) / 2.0)}]
+  }
+  set pin_half [expr {([lindex $pins $index 2] - [lindex $pins $index 1]) / 2.0}]
+  if {$half < $pin_half} { error "power: partition straps near [lindex $centres $index] um are too close for overlays" }
+  lappend halves [expr {floor($half * 100) / 100.0}]
+}
+puts [format "power: %d partition straps, overlays %.2f to %.2f um wide" $count \
+  [expr {2 * [tcl::mathfunc::min {*}$halves]}] [expr {2 * [tcl::mathfunc::max {*}$halves]}]]
+
+# headers over the route stores, VDD to the north, with the east rails beside the last partition
+set vdd_header_top [expr {$store_y + $store_height - $wide_spacing}]
+set vdd_header_bottom [expr {$vdd_header_top - $header_width}]
+set vss_header_top [expr {$vdd_header_bottom - $wide_spacing}]
+set vss_header_bottom [expr {$vss_header_top - $header_width}]
+set vdd_rail_west [expr {$die_width - $east_rail_width}]
+set vss_rail_east [expr {$vdd_rail_west - $wide_spacing}]
+set vss_rail_west [expr {$vss_rail_east - $east_rail_width}]
+
+# TopMetal2 on every partition strap, from the south edge over the buffer strip to the headers
+set band_bottom [expr {$store_y - $store_pin_keepout / 2.0}]
+foreach pin $pins centre $centres half $halves {
+  lassign $pin net x0 x1 y0 y1
+  set top [expr {$net eq "VSS" ? $vss_header_top : $vss_header_bottom - $wide_spacing}]
+  strap $net $tm2 [expr {$centre - $half}] 0 [expr {$centre + $half}] $top
+
+  # TopMetal1 under the strap feeds the rows of the strip, and in the store band it reaches
+  # the headers, VDD passing under the VSS header
+  strap $net $tm1 $x0 0 $x1 $y0
+  strap $net $tm1 $x0 $band_bottom $x1 [expr {$net eq "VSS" ? $vss_header_top : $vdd_header_top}]
+}
+
+# The rows between the partitions and the stores are fed by Metal2 straps, joined to TopMetal1
+# in the first row and in the stores' keep-out, because stacks of vias down to every rail took
+# horizontal tracks and their columns were the crowded spots of global routing.
+set m2 [$tech findLayer Metal2]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set feed_bottom [expr {[microns [$box yMax]] + $halo_north}]
+  foreach pin $pins centre $centres {
+    lassign $pin net x0 x1 y0 y1
+    if {$x0 < [microns [$box xMin]] || $x1 > [microns [$box xMax]]} { continue }
+    strap $net $m2 [expr {$centre - $feed_width / 2.0}] $feed_bottom [expr {$centre + $feed_width / 2.0}] [expr {$band_bottom + 2.0}]
+    strap $net $tm1 $x0 $y1 $x1 [expr {$feed_bottom + $row_height}]
+  }
+}
+
+# taps where the chip's ring meets the north edge, VDD to the west of VSS; VDD's header
+# opens for each VSS tap, whose pieces join through the TopMetal1 straps below
+set header_gaps {}
+foreach {part whole} {1 6 1 2 5 6} {
+  set centre [expr {$die_width * $part / $whole}]
+  set vdd_tap [list [expr {$centre - $wide_spacing / 2.0 - $tap_width}] [expr {$centre - $wide_spacing / 2.0}]]
+  set vss_tap [list [expr {$centre + $wide_spacing / 2.0}] [expr {$centre + $wide_spacing / 2.0 + $tap_width}]]
+  strap VDD $tm2 [lindex $vdd_tap 0] $vdd_header_bottom [lindex $vdd_tap 1] $die_height
+  strap VSS $tm2 [lindex $vss_tap 0] $vss_header_bottom [lindex $vss_tap 1] $die_height
+  lappend taps [list VDD {*}$vdd_tap [expr {$die_height - $tap_width}] $die_height]
+  lappend taps [list VSS {*}$vss_tap [expr {$die_height - $tap_width}] $die_height]
+  lappend header_gaps [expr {[lindex $vss_tap 0] - $wide_spacing}] [expr {[lindex $vss_tap 1] + $wide_spacing}]
+}
+set x 0.0
+foreach {gap_west gap_east} $header_gaps {
+  strap VDD $tm2 $x $vdd_header_bottom $gap_west $vdd_header_top
+  set x $gap_east
+}
+strap VDD $tm2 $x $vdd_header_bottom $die_width $vdd_header_top
+strap VSS $tm2 0 $vss_header_bottom $vss_rail_east $vss_header_top
+
+# taps on the east edge, VDD to the south of VSS; the VSS stubs cross the VDD rail
+# through openings that its TopMetal1 bridges
+set rail_gaps {}
+foreach {part whole} {1 3 2 3} {
+  set centre [expr {$die_height * $part / $whole}]
+  set vdd_tap [list [expr {$centre - $wide_spacing / 2.0 - $tap_width}] [expr {$centre - $wide_spacing / 2.0}]]
+  set vss_tap [list [expr {$centre + $wide_spacing / 2.0}] [expr {$centre + $wide_spacing / 2.0 + $tap_width}]]
+  strap VSS $tm2 $vss_rail_west [lindex $vss_tap 0] $die_width [lindex $vss_tap 1]
+  lappend taps [list VDD $vdd_rail_west $die_width {*}$vdd_tap]
+  lappend taps [list VSS [expr {$die_width - $tap_width}] $die_width {*}$vss_tap]
+  lappend rail_gaps [expr {[lindex $vss_tap 0] - $wide_spacing}] [expr {[lindex $vss_tap 1] + $wide_spacing}]
+}
+set y 0.0
+foreach {gap_south gap_north} $rail_gaps {
+  strap VDD $tm2 $vdd_rail_west $y $die_width $gap_south
+  set y $gap_north
+}
+strap VDD $tm2 $vdd_rail_west $y $die_width $vdd_header_top
+strap VDD $tm1 $vdd_rail_west 0 $die_width $vdd_header_top
+strap VSS $tm2 $vss_rail_west 0 $vss_rail_east $vss_header_top
+strap VSS $tm1 $vss_rail_west 0 $vss_rail_east $vss_header_top
+
+# the taps are the block's supply pins
+foreach net {VDD VSS} {
+  set bterm [odb::dbBTerm_create $supply($net) $net]
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  $supply($net) setSpecial
+  set bterm_of($net) $bterm
+}
+foreach tap $taps {
+  lassign $tap net x0 x1 y0 y1
+  set bpin [odb::dbBPin_create $bterm_of($net)]
+  odb::dbBox_create $bpin $tm2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $bpin setPlacementStatus FIRM
+}
+
+# wide TopMetal2 lines side by side over 50 um keep 5 um apart
+set boxes {}
+foreach net {VDD VSS} {
+  foreach swire [$supply($net) getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} { continue }
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+}
+set faults 0
+foreach a $boxes {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach b $boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$a eq $b} { continue }
+    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+    if {$gap_x > 0 && $gap_y < -50.0 && $gap_x < $wide_spacing - 1e-6 && max($ax1 - $ax0, $bx1 - $bx0) > 5.0} { incr faults }
+    if {$gap_y > 0 && $gap_x < -50.0 && $gap_y < $wide_spacing - 1e-6 && max($ay1 - $ay0, $by1 - $by0) > 5.0} { incr faults }
+  }
+}
+puts "power: [llength $boxes] TopMetal2 shapes, $faults pairs closer than the wide-line spacing"
+if {$faults > 0} { error "power: TopMetal2 wide-line spacing broken" }
+
+# rails of the rows, the route stores' Metal4 pins crossed by Metal5, and vias wherever
+# a strap meets another of its net
+define_pdn_grid -name core -voltage_domains Core
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal2}
+add_pdn_connect -grid core -layers {Metal2 TopMetal1}
+
+define_pdn_grid -name store -macro -cells $store_master -grid_over_boundary
+add_pdn_stripe -grid store -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2.0}]
+add_pdn_connect -grid store -layers {Metal4 Metal5}
+add_pdn_connect -grid store -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name overlay -existing
+add_pdn_connect -grid overlay -layers {TopMetal1 TopMetal2}
+
+pdngen
