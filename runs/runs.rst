@@ -74,3 +74,12 @@ routing yet, so no DRC count exists.
      - not read
      - none yet
      - 1,399,000
+   * - `lpm_top-01 <lpm_top-01.rst>`_ first top placement, Metal2 rail feeds
+     - 2026-12-24
+     - placement
+     - -17.49 (+0.55 without the scan data ports)
+     - -626.3 (0 without them)
+     - -0.655
+     - 0
+     - none yet
+     - 6,948,000
