@@ -1,6 +1,115 @@
 Moers-LPM plan
 ==============
 
+The plan derives the main sizes and margins of Moers-LPM from the
+requirements and the specification (doc/specification.rst).
+
+Rate and latency
+----------------
+
+Each domain issues 7 lookups in every 8 cycles of ``clk_core``, which is
+7/8 x 150 MHz = 131.25 million lookups per second, against the worst case of
+60 million from eight ports at 2.5 Gb/s. The eighth cycle is the write slot,
+so at peak a domain takes one table write every 8 cycles while it serves
+lookups at the full rate.
+
+The latency of an uncontended lookup is 22 cycles against the limit of 24:
+two cycles to the issue register, three for each of the six memories, one to
+format the result, and one for the output register, either after the
+compensation register or instead of it. The two spare cycles are kept for
+registered wire stages, should the layout need them.
+
+Update cost
+-----------
+
+A rebuild pass writes the default, the 256 root entries, every node and every
+result of the domain. With r routes there are at most r nodes per level and
+2r results, so a pass writes between 257 and about 1,024 entries, each taking
+one write slot of 8 cycles. A command makes two passes, so an add to a small
+table takes about 4,200 cycles (28 us) and one to a full table about 17,000
+cycles plus the route-store scans. Loading a full table with 128 loads and
+one refresh costs one command.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a column about 840 um wide. Its width is that of the
+256 x 64 macro (784.48 um) with its halos, plus a corridor on the east side.
+The six macros are stacked from south to north in walk order, so the walk
+climbs the column and only the final 9-bit result index comes back down:
+result, root, level 1, level 2, level 3, level 4. Every macro is placed R0
+with its pins facing south into a logic channel below it, which holds that
+memory's address, capture and correction stages. The root macro (416.64 um)
+sits at the west end of its row, with level-1 logic beside it.
+
+The SRAMs block Metal1 to Metal4, and the grid takes Metal5, so signals cross
+a strip only in the corridor. The corridor carries the update write (sent
+down once from the north edge), one level's walk state (about 33 wires), the
+result index and a few control and test wires across each strip. It is sized
+for at most 60% of its Metal2 and Metal4 tracks.
+
+The port region lies at the south. Its 944 pins are on the south edge in port
+and bit order, port l's pins, input registers and FIFO in the l-th eighth of
+the width, with the clock pin among them. The result strip sits directly above
+it. The update bus, status, BIST, test and reset pins are on the north edge.
+
+Top
+~~~
+
+The four partitions stand abreast along the south edge, domain 0 at the west,
+all R0, abutted or at most 10 um apart. A port buffer strip about 25 um high
+runs along the south edge, and every top port pin lies directly under its
+partition pin. A north band holds the four route stores in a row, route store
+d above partition d, R0 with pins facing south, and between them and the
+partitions the update engine, APB block, BIST sequencer and clock muxes. APB
+and test pins are at the north end of the west edge and ``clk_core`` at its
+south end.
+
+Clocking
+--------
+
+``clk_core`` enters at the south end of the west edge. The top's core tree
+runs along the port buffer strip to the four partition clock pins, which lie
+on their south edges among the port pins, with a branch to the north band.
+Each partition pin is reached ahead of the top's own registers by the
+partition's insertion delay, so that the port registers inside the partitions
+and the top's registers share one mean arrival. In each partition the tree
+reaches the port registers first, at the south edge, because the port budgets
+count from the clock at the registers.
+
+With ``test_mode`` at 1, the clock muxes at the top feed ``scan_clk`` to the
+core tree and the pclk tree, so every flop shifts on ``scan_clk``. Lockup
+latches join chain segments that pass from one tree to another.
+
+Power
+-----
+
+The static drop limit is 2% per rail at 1.25 times the peak-workload power,
+and the drops of the two levels add. It is shared out as 0.6% in the
+partition and 1.35% at the top, which leaves 0.05% spare. The sign-off
+command measures the drop at the workload's own power, so the limits that it
+applies are 0.6/1.25 = 0.48% for the partition and 1.35/1.25 = 1.08% for the
+top. The project's own IR script reports both at 1.25 times peak. A first
+estimate of peak power is about 255 mW for the whole block, of which the SRAM
+reads take about 37 mW per partition, which is about 265 mA at 1.25 times.
+
+The partition grid is Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. The TopMetal1 straps are the partition's supply pins and run
+its full height. The Metal5 straps cross the SRAMs' Metal4 supply pins. The
+top uses TopMetal2 for power only. Over each partition it lays TopMetal2
+straps directly on the partition's TopMetal1 pins, net on net, with vias
+along their length, so that the current coming south is carried in the top's
+own metal. The north band and the east margin hold headers that join these
+straps to the taps, with the top's own Metal5 and TopMetal1 straps over its
+own logic. Supply enters at five taps per rail where the chip's TopMetal2 ring
+meets the block: three on the north edge at 1/6, 1/2 and 5/6 of the width and
+two on the east edge at 1/3 and 2/3 of the height, VDD and VSS taps side by
+side. Wide TopMetal2 lines keep 5 um between them wherever they run side by
+side for more than 50 um (TM2.bR).
+
 Port budgets
 ------------
 
