@@ -119,6 +119,11 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 	if [ ! -f $$placed ]; then placed=build/$*/synth.v; fi; \
 	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $$placed
 
+# the top's early check reads the partition's view at every corner, the typical one too
+ifdef LPM_TOP_ABSTRACT
+early-lpm_top: $(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
+endif
+
 ci-floorplan:
 	@for level in $(LEVELS); do \
 	  if [[ " $(FLOORPLAN_CHECKS) " != *"-$$level "* ]]; then \
