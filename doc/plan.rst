@@ -23,12 +23,12 @@ Update cost
 -----------
 
 A rebuild pass writes the default, the 256 root entries, every node and every
-result of the domain. With r routes there are at most r nodes per level and
-2r results, so a pass writes between 257 and about 1,024 entries, each taking
-one write slot of 8 cycles. A command makes two passes, so an add to a small
-table takes about 4,200 cycles (28 us) and one to a full table about 17,000
-cycles plus the route-store scans. Loading a full table with 128 loads and
-one refresh costs one command.
+result that it allocates, from 257 to about 1,024 words, one in each write slot
+of 8 cycles, and scans the route store once for each root entry and each node.
+A command makes two passes. The engine's own measurements give about 4,200
+cycles (28 us) for an empty table, 8,000 to 11,000 for ten routes and up to
+about 180,000 (1.2 ms) for a full table. Loading a full table with 128 loads
+and one refresh costs one command.
 
 Floorplan
 ---------
