@@ -40,6 +40,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/2_place_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/2_place_worst.rpt
+source flow/lpm_domain/crossings.tcl
 
 # global route as a probe of the floorplan; its routes are not kept
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/2_place_congestion.rpt
