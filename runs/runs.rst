@@ -83,3 +83,12 @@ routing yet, so no DRC count exists.
      - 0
      - none yet
      - 6,948,000
+   * - `lpm_domain-06 <lpm_domain-06.rst>`_ crossings per strip, no change kept
+     - 2026-12-24
+     - placement
+     - +0.216
+     - 0
+     - not read
+     - 8,337
+     - none yet
+     - 1,399,000
