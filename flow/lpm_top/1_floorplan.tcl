@@ -63,22 +63,37 @@ set buffer_strip_height [expr {$core_bottom + $buffer_strip_rows * $row_height}]
 
 # Rows lie only in the strip and in the channel between the partitions and the store band,
 # since the keep-outs close the gaps between partitions and the east margin carries rails only.
-# The channel is as tall as the cells need at the target utilization of the rows.
+# The strip holds the port buffers alone, and the channel is as tall as the other cells need
+# at the target utilization of its rows.
+set strip_cells 0.0
+foreach bterm [$block getBTerms] {
+  if {![string match req* [$bterm getName]] && ![string match rsp* [$bterm getName]]} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set strip_cells [expr {$strip_cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
 set margin_west [expr {3 * $pitch + $partition_width + $halo_east}]
 set band_height [expr {$store_pin_keepout + $store_height + $halo_north}]
-set channel [expr {$cell_area * 100.0 / $row_utilization / $margin_west - $buffer_strip_rows * $row_height}]
+set channel [expr {($cell_area - $strip_cells) * 100.0 / $row_utilization / $margin_west}]
 set partition_top [expr {$buffer_strip_height + $partition_clearance + $partition_height + $halo_north}]
 set rows [expr {int(ceil(($partition_top + $channel + $band_height - $core_bottom) / $row_height))}]
 set die_height [expr {$core_bottom + $rows * $row_height}]
-puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, %.3f mm2, aspect %.2f" \
-  $cell_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+puts [format "floorplan: cell area %.0f um2, %.0f of it in the strip, die %.2f x %.2f um, %.3f mm2, aspect %.2f" \
+  $cell_area $strip_cells $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 
 # the core starts a row above the edge, so that the lowest rail and its vias keep clear of the pins
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $core_bottom $die_width $die_height]
 
-# the kit's tracks miss the cells' grid, so the five lower layers take the site pitch in x and the row pitch in y
+# The kit's tracks miss the cells' grid, so the five lower layers take the site pitch in x and
+# the row pitch in y. In x they keep the partition's own offset, so that each port pin lies
+# exactly under its partition pin.
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+  if {[string match req* [$mterm getName]]} { set partition_pin [$mterm getBBox] }
+}
+set track_offset [expr {fmod(([$partition_pin xMin] + [$partition_pin xMax]) / 2.0 / [$block getDbUnitsPerMicron], $site_width)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+  make_tracks $layer -x_pitch $site_width -y_pitch 0.42 -x_offset $track_offset -y_offset 0
 }
 make_tracks TopMetal1
 make_tracks TopMetal2

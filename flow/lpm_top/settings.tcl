@@ -9,9 +9,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # floorplan
 # The target holds for the rows. The core less the macros and their keep-outs also takes in the
 # store band, the east margin and the gaps between partitions, which have no rows, so by that
-# measure the same cells fill about 59%.
+# measure the same cells fill about 57%.
 set row_utilization 64
-set utilization 58
+set utilization 57
 set utilization_max 64
 set partition_pattern u_domain*
 set store_pattern u_store*
