@@ -20,10 +20,15 @@ placement then failed on 651 cells once the Metal2 feeds below took a little mor
    [INFO GPL-1004] Minimum Feasible Density        0.8161 (cell_area / free_area)
    [ERROR DPL-0036] Detailed placement failed.
 
-The north channel is now as tall as 64% of the rows requires. By the plan's measure
-the same cells fill 58.8% of the core, and the floorplan check holds the top to that
-figure. The die is 3,507.84 x 1,980.72 um (6.948 mm2, aspect ratio 1.77), close to the
-7 mm2 limit.
+The north channel is now as tall as its cells need at 64% of its rows, the port buffers
+alone standing in the six rows of the strip (a strip of five rows overflowed by 476
+tracks). By the plan's measure the same cells fill 57.2% of the core, and the floorplan
+check holds the top to that figure. The die is 3,507.84 x 1,988.28 um (6.975 mm2, aspect
+ratio 1.76), close to the 7 mm2 limit.
+
+The top's vertical tracks take the partition's own offset of 0.12 um, so every port pin
+lies exactly under its partition pin. Its buffer then stands 0.48 um from it on average
+and 4.92 um at most.
 
 Rail feeds in the north channel
 -------------------------------
@@ -59,8 +64,8 @@ on Metal5, whose tracks in the channel carry no power shapes.
      - 3,465.6 x 1,867.3
      - +0.55
      - 0
-   * - the same, current partition
-     - 3,507.8 x 1,980.7
+   * - the same, current partition, pins exactly under
+     - 3,507.8 x 1,988.3
      - +0.55
      - 0
 
@@ -77,23 +82,23 @@ Result
    * - figure
      - value
    * - cells after placement
-     - 31,923 (3,892 port buffers, 4,380 scan flops, 2 lockup latches)
+     - 31,945 (3,892 port buffers, 4,380 scan flops, 2 lockup latches)
    * - cell area
-     - 518,940 um2
+     - 518,804 um2
    * - scan chains
      - 4, of 1,095 flops each
    * - WNS, TNS at placement
-     - -17.49 ns, -626.3 ns
+     - -17.54 ns, -626.7 ns
    * - WNS, TNS without the scan data ports
      - +0.55 ns, 0
    * - WNS on global routes, without the scan data ports
-     - -0.171 ns (one endpoint)
+     - +0.39 ns
    * - hold before the tree
-     - -0.655 ns, at the route stores' A_DIN
+     - -0.649 ns, at the route stores' A_DIN
    * - trial global route
      - 0 overflow
    * - run time, 4 threads
-     - floorplan 9 s, placement 2.5 to 3.7 min
+     - floorplan 10 s, placement 3.5 min
 
 All failing setup paths are the scan data ports. In the functional mode the top's
 constraints give ``test_scan_in`` and ``test_scan_out`` 20 ns of outside delay on
@@ -103,6 +108,8 @@ no path can meet::
    test_scan_out[13] (output)            -14.00    3.49  -17.49 (VIOLATED)
    u_domain3/test_scan_in[1] (lpm_domain)    4.24   21.33  -17.09 (VIOLATED)
 
+(lines from the first placement on the current partition).
+
 The constraints need to change there, since no layout can meet that bound. Until they
 do, these paths also take the weights of the timing-driven placement.
 
@@ -111,7 +118,7 @@ Not checked
 
 The hold misses at the stores' inputs are left to the clock tree. No static drop has
 been run on the grid. The TopMetal2 wide-line spacing is checked by the floorplan
-script over the shapes that it draws, not by the kit's deck. A second global route of
-the saved database in a fresh session gave 2 tracks of overflow on two Metal5 gcell
-edges, all with free tracks, so the margin to overflow is small. The partition's views
+script over the shapes that it draws, not by the kit's deck. Other placements of the same
+floorplan left 2 tracks of overflow on two gcell edges, all with free tracks, so the
+margin to overflow is small. The partition's views
 come from its placed database and will change once it has a clock tree.

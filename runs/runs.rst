@@ -77,12 +77,12 @@ routing yet, so no DRC count exists.
    * - `lpm_top-01 <lpm_top-01.rst>`_ first top placement, Metal2 rail feeds
      - 2026-12-24
      - placement
-     - -17.49 (+0.55 without the scan data ports)
-     - -626.3 (0 without them)
-     - -0.655
+     - -17.54 (+0.55 without the scan data ports)
+     - -626.7 (0 without them)
+     - -0.649
      - 0
      - none yet
-     - 6,948,000
+     - 6,975,000
    * - `lpm_domain-06 <lpm_domain-06.rst>`_ crossings per strip, no change kept
      - 2026-12-24
      - placement
