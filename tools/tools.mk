@@ -10,3 +10,6 @@ EQUIV = eqcheck --threads $(SYNTH_THREADS)
 
 # synthesis script; its words are the top, the output folder, the threads, then files and parameters
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# netlist tests: $(call sim_files,BENCH_TOP,FILE_LIST,SOURCES), then plusargs
+sim_files = $(SIM) --top $(1) -f $(2) $(3)
