@@ -29,6 +29,7 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 -include flow/lpm_domain.mk
 -include flow/lpm_top.mk
+include tests/tests.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top

@@ -1,0 +1,2 @@
+read_db $::env(DESIGN)
+write_verilog $::env(NETLIST)
