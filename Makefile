@@ -30,6 +30,7 @@ include tools/tools.mk
 -include flow/lpm_domain.mk
 -include flow/lpm_top.mk
 include tests/tests.mk
+include tools/equiv.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
