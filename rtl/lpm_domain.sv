@@ -116,12 +116,16 @@ module lpm_domain #(
   logic                  near_copy;
   logic [6:0]            near_node;
   logic [63:0]           near_data;
-  logic [2:0]            far_mem;
-  logic                  far_copy;
-  logic [7:0]            far_address;
-  logic [63:0]           far_data;
+  logic [2:0]            far_here;
+  logic [2:0]            far_copy;
+  logic [2:0][7:0]       far_address;
+  logic [1:0][63:0]      far_data;
+  logic [31:0]           far_result_data;
   logic [7:0]            near_node_address;
-  logic [7:0]            far_node_address;
+  logic [1:0][7:0]       far_node_address;
+  logic [31:0]           root_word;
+  logic [4:1][63:0]      node_word;
+  logic [63:0]           result_word;
   logic [7:0]            far_result_address;
 
   logic [5:1]            walk_valid;
@@ -350,18 +354,20 @@ module lpm_domain #(
     .near_copy    (near_copy),
     .near_node    (near_node),
     .near_data    (near_data),
-    .far_mem      (far_mem),
+    .far_here     (far_here),
     .far_copy     (far_copy),
     .far_address  (far_address),
-    .far_data     (far_data)
+    .far_data     (far_data),
+    .far_result_data(far_result_data)
   );
 
   assign macro_read[0] = issue_valid;
 
   // addresses that the clear and the write slot put in front of each macro
   assign near_node_address = clearing ? clear_address : {near_copy, near_node};
-  assign far_node_address = clearing ? clear_address : {far_copy, far_address[6:0]};
-  assign far_result_address = clearing ? clear_address : far_address;
+  assign far_node_address[0] = clearing ? clear_address : {far_copy[0], far_address[0][6:0]};
+  assign far_node_address[1] = clearing ? clear_address : {far_copy[1], far_address[1][6:0]};
+  assign far_result_address = clearing ? clear_address : far_address[2];
 
   // walk
   lpm_root_stage u_root_stage (
@@ -387,7 +393,8 @@ module lpm_domain #(
     .double_error     (double_error[0]),
     .error_address    (error_address[0]),
     .copy_busy        (stage_copy_busy[0]),
-    .busy             (stage_busy[0])
+    .busy             (stage_busy[0]),
+    .read_word        (root_word)
   );
 
   assign error_copy[0] = walk_copy[1];
@@ -427,7 +434,8 @@ module lpm_domain #(
     .double_error     (double_error[1]),
     .error_address    (error_address[1]),
     .copy_busy        (stage_copy_busy[1]),
-    .busy             (stage_busy[1])
+    .busy             (stage_busy[1]),
+    .read_word        (node_word[1])
   );
 
   assign error_copy[1] = walk_copy[2];
@@ -467,7 +475,8 @@ module lpm_domain #(
     .double_error     (double_error[2]),
     .error_address    (error_address[2]),
     .copy_busy        (stage_copy_busy[2]),
-    .busy             (stage_busy[2])
+    .busy             (stage_busy[2]),
+    .read_word        (node_word[2])
   );
 
   assign error_copy[2] = walk_copy[3];
@@ -487,8 +496,8 @@ module lpm_domain #(
     .in_node          (walk_node[3]),
     .in_key           (key_level3),
     .clearing         (clearing),
-    .forced_address   (far_node_address),
-    .write_here       (far_mem == 3'd3),
+    .forced_address   (far_node_address[0]),
+    .write_here       (far_here[0]),
     .macro_enable     (macro_enable[3]),
     .macro_write      (macro_write[3]),
     .macro_read       (macro_read[3]),
@@ -507,7 +516,8 @@ module lpm_domain #(
     .double_error     (double_error[3]),
     .error_address    (error_address[3]),
     .copy_busy        (stage_copy_busy[3]),
-    .busy             (stage_busy[3])
+    .busy             (stage_busy[3]),
+    .read_word        (node_word[3])
   );
 
   assign error_copy[3] = walk_copy[4];
@@ -525,8 +535,8 @@ module lpm_domain #(
     .in_node          (walk_node[4]),
     .in_key           (key_level4),
     .clearing         (clearing),
-    .forced_address   (far_node_address),
-    .write_here       (far_mem == 3'd4),
+    .forced_address   (far_node_address[1]),
+    .write_here       (far_here[1]),
     .macro_enable     (macro_enable[4]),
     .macro_write      (macro_write[4]),
     .macro_read       (macro_read[4]),
@@ -542,7 +552,8 @@ module lpm_domain #(
     .double_error     (double_error[4]),
     .error_address    (error_address[4]),
     .copy_busy        (stage_copy_busy[4]),
-    .busy             (stage_busy[4])
+    .busy             (stage_busy[4]),
+    .read_word        (node_word[4])
   );
 
   assign error_copy[4] = walk_copy[5];
@@ -559,9 +570,9 @@ module lpm_domain #(
     .in_index         (walk_best[5]),
     .clearing         (clearing),
     .forced_address   (far_result_address),
-    .write_here       (far_mem == 3'd5),
-    .write_copy       (far_copy),
-    .write_data       (far_data[31:0]),
+    .write_here       (far_here[2]),
+    .write_copy       (far_copy[2]),
+    .write_data       (far_result_data),
     .macro_enable     (macro_enable[5]),
     .macro_write      (macro_write[5]),
     .macro_read       (macro_read[5]),
@@ -578,7 +589,8 @@ module lpm_domain #(
     .error_address    (error_address[5]),
     .error_copy       (error_copy[5]),
     .copy_busy        (stage_copy_busy[5]),
-    .busy             (stage_busy[5])
+    .busy             (stage_busy[5]),
+    .read_word        (result_word)
   );
 
   // results
@@ -655,7 +667,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (root_rdata),
+    .read_word    (root_word),
     .macro_bist_en(bist_en[0]),
     .macro_enable (bist_enable[0]),
     .macro_write  (bist_write[0]),
@@ -679,7 +691,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (node_rdata[1]),
+    .read_word    (node_word[1]),
     .macro_bist_en(bist_en[1]),
     .macro_enable (bist_enable[1]),
     .macro_write  (bist_write[1]),
@@ -703,7 +715,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (node_rdata[2]),
+    .read_word    (node_word[2]),
     .macro_bist_en(bist_en[2]),
     .macro_enable (bist_enable[2]),
     .macro_write  (bist_write[2]),
@@ -727,7 +739,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (node_rdata[3]),
+    .read_word    (node_word[3]),
     .macro_bist_en(bist_en[3]),
     .macro_enable (bist_enable[3]),
     .macro_write  (bist_write[3]),
@@ -751,7 +763,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (node_rdata[4]),
+    .read_word    (node_word[4]),
     .macro_bist_en(bist_en[4]),
     .macro_enable (bist_enable[4]),
     .macro_write  (bist_write[4]),
@@ -775,7 +787,7 @@ module lpm_domain #(
     .background   (march_background),
     .expect_valid (march_expect_valid),
     .expected     (march_expected),
-    .rdata        (result_rdata),
+    .read_word    (result_word),
     .macro_bist_en(bist_en[5]),
     .macro_enable (bist_enable[5]),
     .macro_write  (bist_write[5]),
@@ -855,7 +867,7 @@ module lpm_domain #(
     .write      (macro_write[3]),
     .read       (macro_read[3]),
     .addr       (macro_address[3]),
-    .wdata      (far_data),
+    .wdata      (far_data[0]),
     .wmask      ('1),
     .rdata      (node_rdata[3]),
     .bist_en    (bist_en[3]),
@@ -875,7 +887,7 @@ module lpm_domain #(
     .write      (macro_write[4]),
     .read       (macro_read[4]),
     .addr       (macro_address[4]),
-    .wdata      (far_data),
+    .wdata      (far_data[1]),
     .wmask      ('1),
     .rdata      (node_rdata[4]),
     .bist_en    (bist_en[4]),

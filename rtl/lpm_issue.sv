@@ -33,10 +33,11 @@ module lpm_issue (
   output logic             near_copy,
   output logic [6:0]       near_node,
   output logic [63:0]      near_data,
-  output logic [2:0]       far_mem,
-  output logic             far_copy,
-  output logic [7:0]       far_address,
-  output logic [63:0]      far_data
+  output logic [2:0]       far_here,
+  output logic [2:0]       far_copy,
+  output logic [2:0][7:0]  far_address,
+  output logic [1:0][63:0] far_data,
+  output logic [31:0]      far_result_data
 );
 
   logic [2:0]  slot;
@@ -67,7 +68,8 @@ module lpm_issue (
   logic        far_load;
   logic        near_clock;
   logic [7:0]  near_address;
-  logic        far_clock;
+  logic [63:0] near_held;
+  logic [2:0]  far_clock;
 
   // slot counter, slot 7 carries writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,8 +187,9 @@ module lpm_issue (
   assign root_wdata = {near_data[15:0], near_data[15:0]};
 
   // The write is held twice: levels 1 and 2 take it from the near copy in the eight cycles
-  // after it issues, levels 3, 4 and the result from the far copy in the eight after that,
-  // because the next write may issue before the first one has reached them.
+  // after it issues, levels 3, 4 and the result from a far copy of their own in the eight
+  // after that, because the next write may issue before the first one has reached them.
+  // Each far copy is placed beside its memory, so the write runs down the column once.
   assign near_load = write_issue || clearing;
   assign far_load = (write_slot && near_pending) || clearing;
 
@@ -204,26 +207,49 @@ module lpm_issue (
     .gated_clk  (near_clock)
   );
 
-  lpm_clock_gate u_far_gate (
-    .clk        (clk),
-    .enable     (far_load),
-    .test_enable(test_scan_en),
-    .gated_clk  (far_clock)
-  );
-
-  // the clear writes zeros
+  // The clear writes zeros. The near copy is zeroed on its way out as well, so that one set of
+  // wires carries the write down the column to every memory and far copy.
   always_ff @(posedge near_clock) begin
     near_mem <= buffer_mem;
     near_copy <= buffer_copy;
     near_address <= buffer_address;
-    near_data <= clearing ? '0 : buffer_data;
+    near_held <= clearing ? '0 : buffer_data;
   end
 
-  always_ff @(posedge far_clock) begin
-    far_mem <= near_mem;
-    far_copy <= near_copy;
-    far_address <= near_address;
-    far_data <= clearing ? '0 : near_data;
+  assign near_data = clearing ? '0 : near_held;
+
+  for (genvar target = 0; target < 3; target++) begin : g_far
+    logic far_target;
+
+    assign far_target = near_mem == 3'(target + 3);
+
+    lpm_clock_gate u_far_gate (
+      .clk        (clk),
+      .enable     (far_load && (far_target || clearing)),
+      .test_enable(test_scan_en),
+      .gated_clk  (far_clock[target])
+    );
+
+    always_ff @(posedge far_clock[target]) begin
+      far_copy[target] <= near_copy;
+      far_address[target] <= near_address;
+    end
+
+    if (target < 2) begin : g_node
+      always_ff @(posedge far_clock[target])
+        far_data[target] <= near_data;
+    end else begin : g_result
+      always_ff @(posedge far_clock[target])
+        far_result_data <= near_data[31:0];
+    end
+  end
+
+  // which far copy holds the write in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      far_here <= '0;
+    else if (far_load)
+      far_here <= {near_mem == 3'd5, near_mem == 3'd4, near_mem == 3'd3};
   end
 
 endmodule

@@ -28,7 +28,8 @@ module lpm_leaf_stage (
   output logic                double_error,
   output logic [7:0]          error_address,
   output logic [1:0]          copy_busy,
-  output logic                busy
+  output logic                busy,
+  output logic [63:0]         read_word
 );
 
   logic                valid_a;
@@ -148,6 +149,8 @@ module lpm_leaf_stage (
 
   always_ff @(posedge clk)
     captured <= rdata;
+
+  assign read_word = captured;
 
   // correct and decode
   lpm_secded_dec #(

@@ -11,7 +11,7 @@ module lpm_mbist_port #(
   input  logic             background,
   input  logic             expect_valid,
   input  logic             expected,
-  input  logic [WIDTH-1:0] rdata,
+  input  logic [WIDTH-1:0] read_word,
   output logic             macro_bist_en,
   output logic             macro_enable,
   output logic             macro_write,
@@ -22,8 +22,6 @@ module lpm_mbist_port #(
   output logic             mismatch
 );
 
-  logic [WIDTH-1:0] captured;
-
   // BIST pins of the macro
   assign macro_bist_en = bist_en;
   assign macro_enable = select && (write || read);
@@ -33,16 +31,14 @@ module lpm_mbist_port #(
   assign macro_wdata = {WIDTH{background}};
   assign macro_wmask = '1;
 
-  // A read set up at edge t is sampled by the macro at t+1, captured here at t+2 and
-  // compared at t+3, with expect_valid and expected driven from edge t+2.
-  always_ff @(posedge clk)
-    captured <= rdata;
-
+  // A read set up at edge t is sampled by the macro at t+1, captured by the walk stage's
+  // own read register at t+2 and compared at t+3, with expect_valid and expected driven
+  // from edge t+2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       mismatch <= 1'b0;
     else
-      mismatch <= expect_valid && select && captured != {WIDTH{expected}};
+      mismatch <= expect_valid && select && read_word != {WIDTH{expected}};
   end
 
 endmodule

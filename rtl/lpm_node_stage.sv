@@ -34,7 +34,8 @@ module lpm_node_stage #(
   output logic                double_error,
   output logic [7:0]          error_address,
   output logic [1:0]          copy_busy,
-  output logic                busy
+  output logic                busy,
+  output logic [63:0]         read_word
 );
 
   logic                valid_a;
@@ -154,6 +155,8 @@ module lpm_node_stage #(
 
   always_ff @(posedge clk)
     captured <= rdata;
+
+  assign read_word = captured;
 
   // correct and decode
   lpm_secded_dec #(

@@ -29,7 +29,8 @@ module lpm_result_stage (
   output logic [7:0]  error_address,
   output logic        error_copy,
   output logic [1:0]  copy_busy,
-  output logic        busy
+  output logic        busy,
+  output logic [63:0] read_word
 );
 
   logic             lands;
@@ -138,6 +139,8 @@ module lpm_result_stage (
 
   always_ff @(posedge clk)
     captured <= rdata;
+
+  assign read_word = captured;
 
   // correct the copy's half, or a write's own word for the default register
   always_comb begin

@@ -21,7 +21,8 @@ module lpm_root_stage (
   output logic        double_error,
   output logic [7:0]  error_address,
   output logic [1:0]  copy_busy,
-  output logic        busy
+  output logic        busy,
+  output logic [31:0] read_word
 );
 
   logic        valid_b;
@@ -77,6 +78,8 @@ module lpm_root_stage (
 
   always_ff @(posedge clk)
     captured <= rdata;
+
+  assign read_word = captured;
 
   // correct the active copy's half
   lpm_secded_dec #(

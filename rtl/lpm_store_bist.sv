@@ -47,6 +47,11 @@ module lpm_store_bist (
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_store
+    logic [63:0] captured;
+
+    always_ff @(posedge clk)
+      captured <= store_rdata[s];
+
     lpm_mbist_port #(
       .WIDTH(64)
     ) u_port (
@@ -60,7 +65,7 @@ module lpm_store_bist (
       .background   (march_background),
       .expect_valid (march_expect_valid),
       .expected     (march_expected),
-      .rdata        (store_rdata[s]),
+      .read_word    (captured),
       .macro_bist_en(bist_en[s]),
       .macro_enable (bist_enable[s]),
       .macro_write  (bist_write[s]),
