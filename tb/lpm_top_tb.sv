@@ -314,6 +314,7 @@ module lpm_top_tb;
   int              expect_double [4];
   bit              record_valid [4];
   table_error_t    record [4];
+  bit              store_faults [4];
   logic [31:0]     focus_prefix [4][$];
   int              focus_length [4][$];
   int              core_epoch = 0;
@@ -339,6 +340,7 @@ module lpm_top_tb;
     expect_single[domain] = 0;
     expect_double[domain] = 0;
     record_valid[domain] = 1'b0;
+    store_faults[domain] = 1'b0;
   endfunction
 
   function automatic logic [25:0] entry(int hop, int permit, int flags);
@@ -676,47 +678,79 @@ module lpm_top_tb;
     shadow_valid = 1'b0;
   end
 
+  // One process drives the bus and takes each transfer from a mailbox. The sign-off build copies
+  // a task into every place that calls it, so the protocol is built once here instead of at every
+  // register access.
+  class apb_item;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+  endclass
+
+  mailbox #(apb_item) apb_requests = new;
+  mailbox #(apb_item) apb_answers = new;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output bit aborted);
-    int resets = apb_resets;
-    int waited = 0;
-    rdata = '0;
-    error = 1'b0;
-    aborted = 1'b0;
+    apb_item item = new;
+    item.write = write;
+    item.address = address;
+    item.wdata = wdata;
+    apb_requests.put(item);
+    apb_answers.get(item);
+    rdata = item.rdata;
+    error = item.error;
+    aborted = item.aborted;
+  endtask
+
+  initial forever begin
+    apb_item item;
+    int      resets;
+    int      waited;
+    apb_requests.get(item);
+    resets = apb_resets;
+    waited = 0;
+    item.rdata = '0;
+    item.error = 1'b0;
+    item.aborted = 1'b0;
     @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
+    apb_pwrite = item.write;
+    apb_paddr = item.address;
+    apb_pwdata = item.wdata;
     @(negedge pclk);
     apb_penable = 1'b1;
     forever begin
       if (apb_resets != resets || presetn !== 1'b1) begin
-        aborted = 1'b1;
+        item.aborted = 1'b1;
         break;
       end
       if (apb_pready === 1'b1) begin
-        rdata = apb_prdata;
-        error = apb_pslverr;
+        item.rdata = apb_prdata;
+        item.error = apb_pslverr;
         transfer_end = $realtime;
         break;
       end
       @(negedge pclk);
       waited++;
       if (waited > 400) begin
-        fail($sformatf("APB transfer to %h never ends", address));
-        aborted = 1'b1;
+        fail($sformatf("APB transfer to %h never ends", item.address));
+        item.aborted = 1'b1;
         break;
       end
     end
     transfer_cycles = waited + 2;
-    if (!aborted)
+    if (!item.aborted)
       @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
-  endtask
+    apb_answers.put(item);
+  end
 
   task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
@@ -842,6 +876,8 @@ module lpm_top_tb;
     end
     apb_lock.get(1);
     state.epoch = core_epoch;
+    if (inject_on && inject[2:0] == 3'd6)
+      store_faults[int'(inject[27:26])] = 1'b1;
     if (inject_on) begin
       bus_write(REG_INJECT, inject);
       bus_read(REG_INJECT, data);
@@ -989,15 +1025,67 @@ module lpm_top_tb;
     end
   endfunction
 
+  // one command process for each domain, kept out of every call site like the bus
+  class command_request;
+    int          op;
+    logic [31:0] prefix;
+    int          length;
+    logic [25:0] value;
+    int          expect_code;
+    bit          lose;
+    logic [31:0] lost_prefix;
+    int          lost_length;
+    bit          inject_on;
+    logic [31:0] inject;
+  endclass
+
+  mailbox #(command_request) command_requests [4];
+  mailbox #(command_request) command_answers [4];
+
   task automatic command(input int domain, input int op, input logic [31:0] prefix = '0, input int length = 0,
                          input logic [25:0] value = '0, input int expect_code = -1, input bit lose = 1'b0,
                          input logic [31:0] lost_prefix = '0, input int lost_length = 0,
                          input bit inject_on = 1'b0, input logic [31:0] inject = '0);
-    command_state state;
-    begin_command(state, domain, op, prefix, length, value, expect_code, lose, lost_prefix, lost_length,
-                  inject_on, inject);
-    end_command(state);
+    command_request request = new;
+    request.op = op;
+    request.prefix = prefix;
+    request.length = length;
+    request.value = value;
+    request.expect_code = expect_code;
+    request.lose = lose;
+    request.lost_prefix = lost_prefix;
+    request.lost_length = lost_length;
+    request.inject_on = inject_on;
+    request.inject = inject;
+    command_requests[domain].put(request);
+    command_answers[domain].get(request);
   endtask
+
+  task automatic serve_commands(int domain);
+    command_request request;
+    command_state   state;
+    forever begin
+      command_requests[domain].get(request);
+      begin_command(state, domain, request.op, request.prefix, request.length, request.value,
+                    request.expect_code, request.lose, request.lost_prefix, request.lost_length,
+                    request.inject_on, request.inject);
+      end_command(state);
+      command_answers[domain].put(request);
+    end
+  endtask
+
+  initial begin
+    for (int d = 0; d < 4; d++) begin
+      command_requests[d] = new;
+      command_answers[d] = new;
+    end
+    for (int d = 0; d < 4; d++) begin
+      fork
+        automatic int domain = d;
+        serve_commands(domain);
+      join_none
+    end
+  end
 
   task automatic check_domain_status(int domain, string when);
     logic [31:0] status;
@@ -1017,6 +1105,22 @@ module lpm_top_tb;
     record_valid[domain] = 1'b0;
     reg_expect(dom_error(domain), '0, $sformatf("DOM_ERROR%0d after clearing", domain));
     reg_expect(dom_count(domain), '0, $sformatf("DOM_COUNT%0d after clearing", domain));
+  endtask
+
+  // error records and counters at the end of every run
+  task automatic check_run_end();
+    logic [31:0] data;
+    bit          store_fault = 1'b0;
+    for (int d = 0; d < 4; d++) begin
+      check_errors(d, "at the end of the run");
+      if (store_faults[d])
+        store_fault = 1'b1;
+      else
+        reg_expect(dom_store(d), '0, $sformatf("DOM_STORE%0d at the end of the run", d));
+    end
+    reg_read(REG_LOST_INFO, data);
+    if (!store_fault && data[31])
+      fail($sformatf("LOST_INFO reads %h at the end of a run without route-store faults", data));
   endtask
 
   task automatic check_errors(int domain, string when);
@@ -1338,13 +1442,34 @@ module lpm_top_tb;
     reg_expect(REG_BIST_STATUS, '0, "BIST_STATUS");
   endtask
 
+  // Every directed table runs in two domains, because each domain has its own channel and
+  // partition and a fault in one of them shows only with that domain's routes.
+  int directed_running = 0;
+
+  task automatic directed_domain(int domain);
+    int second [4] = '{2, 3, 1, 0};
+    int tables [2];
+    tables = '{domain, second[domain]};
+    foreach (tables[i]) begin
+      case (tables[i])
+        0: directed_lengths(domain);
+        1: directed_node(domain);
+        2: directed_refusals(domain);
+        3: directed_kinds(domain);
+      endcase
+    end
+    directed_running--;
+  endtask
+
   task automatic test_directed();
-    fork
-      directed_lengths(0);
-      directed_node(1);
-      directed_refusals(2);
-      directed_kinds(3);
-    join
+    directed_running = 4;
+    for (int d = 0; d < 4; d++) begin
+      fork
+        automatic int domain = d;
+        directed_domain(domain);
+      join_none
+    end
+    wait (directed_running == 0);
     directed_registers();
   endtask
 
@@ -1502,8 +1627,10 @@ module lpm_top_tb;
 
   // error correction and the route store
 
+  // the stored /32 carries a single error, corrected on every read of the rebuilds
   task automatic ecc_routes(int domain);
-    command(domain, OP_LOAD, DEEP, 32, entry(16'h3232, 8'h5c, 2), 0);
+    command(domain, OP_LOAD, DEEP, 32, entry(16'h3232, 8'h5c, 2), 0, .inject_on(1'b1),
+            .inject(inject_word(domain, 6, 0, 1, 11, 0, 1'b0)));
     command(domain, OP_LOAD, 32'h0a01_8000, 20, entry(16'h2020, 8'ha3, 1), 0);
     command(domain, OP_LOAD, 32'h0a40_0000, 10, entry(16'h1010, 8'h0f, 3), 0);
     command(domain, OP_LOAD, 32'h0a63_0100, 24, entry(16'h2424, 8'hf0, 0), 0);
@@ -1562,6 +1689,7 @@ module lpm_top_tb;
       probe(domain, probes);
       check_errors(domain, "after the repairing refresh");
     end
+    check_store_counts(domain, 1, 0);
   endtask
 
   task automatic check_lost(logic [31:0] prefix, int length, int domain);
@@ -1769,11 +1897,16 @@ module lpm_top_tb;
       end
     end
     bist_entered();
+
+    // a second rising edge while BIST runs is ignored, and the start stays high from here on
+    test_mbist_start = 1'b1;
     wait_bist_done("test_mbist_start");
     after_bist("test_mbist_start");
     drain();
+    reg_expect(REG_BIST_STATUS, 32'h2, "BIST_STATUS after a start during BIST");
+    reg_expect(REG_STATUS, 32'h3, "STATUS after a start during BIST");
 
-    // with scan_clk stopped before the reset nothing can start BIST
+    // with scan_clk stopped before the reset nothing can start BIST, even with the start held high
     scan_running = 1'b0;
     #100;
     set_all_traffic(50);
@@ -1783,6 +1916,7 @@ module lpm_top_tb;
     check_reset_state();
     repeat (300) @(negedge clk_core);
     reg_expect(REG_BIST_STATUS, '0, "BIST_STATUS with scan_clk stopped");
+    test_mbist_start = 1'b0;
     scan_running = 1'b1;
     repeat (10) @(negedge scan_clk);
     reg_expect(REG_BIST_STATUS, '0, "BIST_STATUS once scan_clk runs again");
@@ -1948,6 +2082,25 @@ module lpm_top_tb;
     end
   endtask
 
+  // With the core running, the first access after an APB reset already sees it up and available,
+  // and a crossing access reaches it.
+  task automatic apb_reset_first_access(int delay_ns, logic [11:0] address, string name);
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    reg_read(address, expected);
+    apb_lock.get(1);
+    @(negedge pclk);
+    #(delay_ns);
+    pulse_apb_reset();
+    apb_transfer(1'b0, address, '0, data, error, aborted);
+    apb_lock.put(1);
+    if (error || aborted || data !== expected)
+      fail($sformatf("%s read first after an APB reset released %0d ns after a pclk fall: %h, pslverr %0d, expected %h",
+                     name, delay_ns, data, error, expected));
+  endtask
+
   task automatic test_reset_apb();
     command_state state;
     int           length;
@@ -1971,6 +2124,11 @@ module lpm_top_tb;
       apb_reset_in_transfer(offset % 4, offset, 1'b0);
     refresh_all();
     repeat (300) @(negedge clk_core);
+
+    for (int delay = 1; delay < 20; delay += 6) begin
+      apb_reset_first_access(delay, REG_STATUS, "STATUS");
+      apb_reset_first_access(delay, dom_status(delay % 4), $sformatf("DOM_STATUS%0d", delay % 4));
+    end
 
     // both resets together
     pulse_both_resets();
@@ -2147,6 +2305,7 @@ module lpm_top_tb;
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     drain();
+    check_run_end();
     $display("run %s: %0d lookups checked, %0d commands, longest latency %0d cycles", test_name, lookups_checked,
              commands_done, latency_top);
     if (lookups_checked == 0)
