@@ -27,11 +27,18 @@ set_input_delay {*}$apb -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb
 set_output_delay {*}$apb -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# test controller and scan data
-set_input_delay {*}$test -max 20.0 [get_ports {test_mbist_start test_scan_in*}]
-set_input_delay {*}$test -min 0.0 [get_ports {test_mbist_start test_scan_in*}]
-set_output_delay {*}$test -max 20.0 [get_ports {test_mbist_done test_mbist_fail test_scan_out*}]
-set_output_delay {*}$test -min 0.0 [get_ports {test_mbist_done test_mbist_fail test_scan_out*}]
+# test controller
+set_input_delay {*}$test -max 20.0 [get_ports test_mbist_start]
+set_input_delay {*}$test -min 0.0 [get_ports test_mbist_start]
+set_output_delay {*}$test -max 20.0 [get_ports {test_mbist_done test_mbist_fail}]
+set_output_delay {*}$test -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
+
+# Scan data ports meet only scan flops clocked by clk_core in service, so they take the
+# core's port budget here and the scan clock's in the shift mode.
+set_input_delay {*}$core -max 2.7 [get_ports test_scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports test_scan_in*]
+set_output_delay {*}$core -max 2.7 [get_ports test_scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports test_scan_out*]
 
 # Both resets are asserted at any time and released through synchronizers, the core reset
 # in each partition too, so their paths are bounded and have no hold check.
