@@ -2,10 +2,11 @@ source $::env(SETTINGS)
 
 # settings that every level gives
 set missing_settings {}
-foreach name {utilization utilization_max macro_halo macro_orientation pin_sides signal_layers
+foreach name {utilization utilization_max macro_halo pin_sides signal_layers
               scan_chains scan_first_bit scan_in scan_out scan_enable sync_first_stage} {
   if {![info exists $name]} { lappend missing_settings $name }
 }
+if {![info exists macro_stack] && ![info exists macro_orientation]} { lappend missing_settings "macro_stack or macro_orientation" }
 if {[llength $missing_settings] > 0} {
   puts "FAIL settings: $::env(SETTINGS) lacks $missing_settings"
   puts "0 passed, 1 failed"
@@ -60,11 +61,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-lassign $macro_halo west south east north
+# each macro's orientation as set, the pin side taking the larger keep-out
+proc planned_orientation {inst} {
+  if {[info exists ::macro_stack]} {
+    foreach {strip pattern orientation gap} $::macro_stack {
+      if {[string match $pattern [$inst getName]]} { return $orientation }
+    }
+    return none
+  }
+  return $::macro_orientation
+}
+
 set core [$block getCoreArea]
 set keep_out_area 0.0
 set keep_outs {}
 foreach inst $macros {
+  lassign $macro_halo west south east north
+  if {[$inst getOrient] eq "MX"} { lassign $macro_halo west north east south }
   set box [$inst getBBox]
   set x0 [expr {max([$box xMin] - round($west * $dbu), [$core xMin])}]
   set y0 [expr {max([$box yMin] - round($south * $dbu), [$core yMin])}]
@@ -88,16 +101,16 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
   }
-  if {[$inst getOrient] ne $macro_orientation} { lappend turned "[$inst getName] [$inst getOrient]" }
+  if {[$inst getOrient] ne [planned_orientation $inst]} { lappend turned "[$inst getName] [$inst getOrient]" }
 }
 result macros_in_core [expr {[llength $macros] > 0 && [llength $outside] == 0}] "[llength $macros] macros, outside: $outside"
-result macro_orientation [expr {[llength $turned] == 0}] "all $macro_orientation; other: $turned"
+result macro_orientation [expr {[llength $turned] == 0}] "all as set; other: $turned"
 
 if {[info exists macro_stack]} {
   set order {}
   set last -1
   set ascending 1
-  foreach {strip pattern} $macro_stack {
+  foreach {strip pattern orientation gap} $macro_stack {
     set found {}
     foreach inst $macros { if {[string match $pattern [$inst getName]]} { lappend found $inst } }
     if {[llength $found] != 1} { set ascending 0; lappend order "$strip: [llength $found] matches"; continue }

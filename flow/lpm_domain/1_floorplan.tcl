@@ -63,54 +63,65 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 align_tracks
 
-# macros, south to north, each strip's pins facing south
+# macros, south to north, each with the gap above it; a strip in MX faces its pins north
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 set macro_x [expr {$core_x + ceil($west_halo / $site_width) * $site_width}]
 
-foreach {strip pattern} $macro_stack {
+foreach {strip pattern orientation gap} $macro_stack {
   set inst [lindex [lsearch -inline -all -glob -index 0 [lmap m $macros {list [$m getName] $m}] $pattern] 0 1]
   if {$inst eq ""} { error "floorplan: no macro matches $pattern" }
   set strip_inst($strip) $inst
 }
 
-set stack_height $north_band
-foreach {strip pattern} $macro_stack {
-  set master [$strip_inst($strip) getMaster]
-  set stack_height [expr {$stack_height + $channel_height + [microns [$master getHeight]] + $south_halo + $north_halo}]
+# the larger keep-out lies on the pin side
+proc strip_halos {orientation} {
+  lassign $::macro_halo west south east north
+  if {$orientation eq "MX"} { return [list $north $south] }
+  return [list $south $north]
 }
-set port_region [expr {$core_top - $core_y - $stack_height + $channel_height}]
+
+set stack_height $north_band
+foreach {strip pattern orientation gap} $macro_stack {
+  set master [$strip_inst($strip) getMaster]
+  set stack_height [expr {$stack_height + $gap + [microns [$master getHeight]] + $south_halo + $north_halo}]
+}
+set port_region [expr {$core_top - $core_y - $stack_height}]
 puts [format "floorplan: port region %.2f um" $port_region]
 if {$port_region < 4 * $channel_height} { error "floorplan: the port region is too low for the port logic" }
 
 # strips stand on the row grid, so the channels between them hold whole rows
 set y [expr {$core_y + $port_region}]
-foreach {strip pattern} $macro_stack {
+foreach {strip pattern orientation gap} $macro_stack {
   set inst $strip_inst($strip)
-  set macro_y [expr {$core_y + ceil(($y + $south_halo - $core_y) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $macro_orientation -exact
+  lassign [strip_halos $orientation] below above
+  set macro_y [expr {$core_y + ceil(($y + $below - $core_y) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  set y [expr {$macro_y + [microns [[$inst getMaster] getHeight]] + $north_halo + $channel_height}]
+  set strip_halo([$inst getName]) [list $below $above]
+  set y [expr {$macro_y + [microns [[$inst getMaster] getHeight]] + $above + $gap}]
 }
 
 # keep-outs, and no rows under the macros
 foreach inst $macros {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - round($west_halo * $dbu)}]
-  set y0 [expr {[$box yMin] - round($south_halo * $dbu)}]
+  lassign $strip_halo([$inst getName]) below above
+  set y0 [expr {[$box yMin] - round($below * $dbu)}]
   set x1 [expr {[$box xMax] + round($east_halo * $dbu)}]
-  set y1 [expr {[$box yMax] + round($north_halo * $dbu)}]
+  set y1 [expr {[$box yMax] + round($above * $dbu)}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 cut_rows -halo_width_x $west_halo -halo_width_y $north_halo
 
-# pins
-source flow/lpm_domain/pins.tcl
 
 # power
 source flow/lpm_domain/power.tcl
+
+# pins, clear of the supply straps
+source flow/lpm_domain/pins.tcl
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

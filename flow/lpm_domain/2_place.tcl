@@ -1,5 +1,7 @@
 source flow/lpm_domain/load.tcl
 source flow/scan.tcl
+source flow/lpm_domain/anchors.tcl
+source flow/lpm_domain/regions.tcl
 
 read_db $build/1_floorplan.odb
 read_sdc $::env(SDC_FILE)
@@ -12,9 +14,15 @@ foreach {layer adjustment} $layer_adjustment {
 
 file mkdir $build/reports
 
+anchor_flops $anchor_patterns $anchor_rows [lindex $macro_halo 1] $build/reports/2_place_anchors.rpt
+anchor_band $north_anchor_patterns [lindex $macro_halo 1] $build/reports/2_place_anchors.rpt
+
 # a first placement gives the flops the places that order the chains
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $sync_first_stage $build/reports/2_place_scan.rpt
+
+keep_south $south_patterns [lindex $macro_halo 1]
+split_at_strip $split_min_loads $split_buffer [lindex $macro_halo 1] $build/reports/2_place_split.rpt
 
 global_placement -timing_driven -incremental -density $place_density
 

@@ -11,9 +11,9 @@ define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# no strap falls in the corridor east of the macros, which needs every vertical track
+# no strap falls in the corridors beside the macros, which need every vertical track
 set macro_east [expr {$macro_x + $macro_width}]
-set strap_offset [expr {$strap_pitch / 4.0}]
+set strap_offset [expr {$macro_x - $core_x + $strap_pitch / 4.0}]
 set strap_count [expr {int(floor(($macro_east - $core_x - $strap_offset) / ($strap_pitch / 2.0))) + 1}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -number_of_straps $strap_count -extend_to_boundary

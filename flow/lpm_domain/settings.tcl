@@ -12,26 +12,29 @@ set utilization_max 75
 set core_margin {7.56 7.56 7.56 7.56}
 set corridor_width 60.0
 set north_band 41.58
+# strips south to north: name, instance, orientation, channel above. The narrow root faces
+# the port region, and the other strips stand back to back in pairs, so that two memories
+# share each channel on their pin sides.
 set macro_stack {
-  result *u_result*
-  root   *u_root*
-  level1 *u_level1*
-  level2 *u_level2*
-  level3 *u_level3*
-  level4 *u_level4*
+  root   *u_root*   R0 45.36
+  result *u_result* R0 0
+  level1 *u_level1* MX 90.72
+  level2 *u_level2* R0 0
+  level3 *u_level3* MX 90.72
+  level4 *u_level4* R0 0
 }
 set channel_height 45.36
-set macro_orientation R0
 # keep-out around each macro: west south east north
 set macro_halo {4.8 7.56 4.8 3.78}
 
 # pins
 set pin_sides {
-  south {req* rsp* clk}
-  north {upd_* sts_* bist_* test_* rst_n}
+  south {req* rsp*}
+  north {upd_* sts_* bist_* test_* rst_n clk}
 }
 set port_count 8
 set pin_layers {Metal2 Metal4}
+set strap_clearance 1.0
 
 # power
 set strap_width 2.2
@@ -49,7 +52,28 @@ set scan_band_height 30.24
 set sync_first_stage *stage1*
 
 # place
+set anchor_patterns {*.captured* u_issue.far_data* u_issue.far_result_data* u_result_stage.wdata*}
+set anchor_rows 6
+set north_anchor_patterns {u_issue.buffer_* u_issue.near_*}
+set south_patterns {u_meta_line.*}
+set split_strip *u_result.*
+set split_min_loads 16
+set split_buffer sg13g2_buf_8
 set place_density 0.80
 set signal_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set setup_margin 0.05
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+set hold_margin 0.05
+
+# route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set eco_hold_margin 0.05
+set route_allow_congestion 1

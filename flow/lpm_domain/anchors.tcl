@@ -1,0 +1,173 @@
+# Flops that take a macro's read data or drive its write data stand in rows beside the macro's
+# pins, each at the pin it serves, and stay there. The placer otherwise pulls a stage's flops
+# into the channel of the next strip, and the read data then crosses that strip.
+
+proc anchor_flops {patterns row_count keepout report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+
+  # each flop, the macro pin it meets, and the pin's x
+  set wanted {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_sdf* [$master getName]]} { continue }
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} { continue }
+    # read data into D, or write data out of Q
+    set found ""
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {D Q}} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      foreach other [$net getITerms] {
+        if {[lsearch -exact $macros [$other getInst]] < 0} { continue }
+        if {($pin eq "D" && [$other isOutputSignal]) || ($pin eq "Q" && [$other isInputSignal])} {
+          set box [$other getBBox]
+          set found [list [$other getInst] [expr {([$box xMin] + [$box xMax]) / 2}]]
+          break
+        }
+      }
+      if {$found ne ""} { break }
+    }
+    if {$found ne ""} { lappend wanted [list $inst {*}$found] }
+  }
+
+  # rows under each macro's keep-out, nearest first
+  set placed 0
+  if {![info exists ::anchor_taken]} { set ::anchor_taken [dict create] }
+  foreach item [lsort -integer -index 2 $wanted] {
+    lassign $item inst macro pin_x
+    # rows on the macro's pin side, nearest first
+    set macro_box [$macro getBBox]
+    set facing_north [expr {[$macro getOrient] eq "MX"}]
+    set under {}
+    foreach row $rows {
+      lassign $row row_y row_x0 row_x1 row_orient
+      if {$row_x0 > $pin_x || $pin_x >= $row_x1} { continue }
+      if {$facing_north && $row_y >= [$macro_box yMax] + round($keepout * $dbu)} { lappend under $row }
+      if {!$facing_north && $row_y + $row_height <= [$macro_box yMin] - round($keepout * $dbu)} { lappend under $row }
+    }
+    set order [expr {$facing_north ? "-increasing" : "-decreasing"}]
+    set under [lrange [lsort -integer $order -index 0 $under] 0 [expr {$row_count - 1}]]
+    set width [[$inst getMaster] getWidth]
+    set done 0
+    foreach row $under {
+      lassign $row row_y row_x0 row_x1 row_orient
+      set sites [expr {$width / $site_width}]
+      set start [expr {$row_x0 + (($pin_x - $width / 2 - $row_x0) / $site_width) * $site_width}]
+      # search outwards from the pin for free sites
+      for {set step 0} {$step < 200 && !$done} {incr step} {
+        foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+          if {$x < $row_x0 || $x + $width > $row_x1} { continue }
+          set free 1
+          for {set s 0} {$s < $sites} {incr s} {
+            if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
+          }
+          if {!$free} { continue }
+          for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
+          $inst setOrient $row_orient
+          $inst setLocation $x $row_y
+          $inst setPlacementStatus FIRM
+          set done 1
+          break
+        }
+      }
+      if {$done} { break }
+    }
+    if {$done} { incr placed } else { puts "anchors: no room for [$inst getName]" }
+  }
+
+  set file [open $report w]
+  puts $file "anchored flops: $placed of [llength $wanted] that meet a macro pin"
+  foreach item $wanted {
+    lassign $item inst macro pin_x
+    set location [$inst getLocation]
+    puts $file [format "%-50s %-28s %10.2f %10.2f" [$inst getName] [$macro getName] \
+      [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  }
+  close $file
+  puts "anchors: $placed of [llength $wanted] flops placed under their macro pins"
+}
+
+# Flops of the update buffer and the near copy stand in the north band, next to the update
+# pins, spread along it, so that the write runs down the column once from there.
+proc anchor_band {patterns keepout report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set bottom [expr {max($bottom, [[$inst getBBox] yMax] + round($keepout * $dbu))}] }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  if {![info exists ::anchor_taken]} { set ::anchor_taken [dict create] }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box dx] > [$box dy] * 20} { lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]] }
+  }
+  if {[llength $rows] == 0} { error "anchors: no rows in the north band" }
+  set rows [lsort -integer -index 0 $rows]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { continue }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { lappend insts $inst; break }
+    }
+  }
+  set insts [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+
+  # evenly along each row, searching outwards from each flop's share of the row for free sites
+  set per_row [expr {int(ceil([llength $insts] / double([llength $rows])))}]
+  set file [open $report a]
+  set index 0
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    set sites [expr {$width / $site_width}]
+    set slot [expr {$index % $per_row}]
+    set done 0
+    # the flop's own row first, then the rows above it
+    for {set row_index [expr {$index / $per_row}]} {$row_index < [llength $rows] && !$done} {incr row_index} {
+      lassign [lindex $rows $row_index] row_y row_x0 row_x1 row_orient
+      set target [expr {$row_x0 + (($row_x1 - $row_x0) * (2 * $slot + 1) / (2 * $per_row) / $site_width) * $site_width}]
+      set steps [expr {($row_x1 - $row_x0) / $site_width}]
+      for {set step 0} {$step < $steps && !$done} {incr step} {
+        foreach x [list [expr {$target + $step * $site_width}] [expr {$target - $step * $site_width}]] {
+          if {$x < $row_x0 || $x + $width > $row_x1} { continue }
+          set free 1
+          for {set s 0} {$s < $sites} {incr s} {
+            if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
+          }
+          if {!$free} { continue }
+          for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
+          $inst setOrient $row_orient
+          $inst setLocation $x $row_y
+          $inst setPlacementStatus FIRM
+          puts $file [format "%-50s north band %10.2f %10.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} { error "anchors: no room in the north band for [$inst getName]" }
+    incr index
+  }
+  close $file
+  puts "anchors: [llength $insts] flops in the north band"
+}
