@@ -1,0 +1,241 @@
+Layout checks
+=============
+
+Sign-off judges the static drop of each level at the peak workload's power and
+times each level alone. The plan (doc/plan.rst, section Power) asks for more:
+the drop at 1.25 times peak power with the levels' shares of the 2% limit, and
+TopMetal2 wide spacing at the top. The current density of the grid and the
+timing of paths through both levels at once are checked here as well. The
+checks are small scripts in ``flow/checks/``, run by ``flow/checks.mk`` after
+sign-off. Each prints one line per item that begins with ``pass`` or ``FAIL``
+and exits non-zero on a failure. A missing file, a column or word that the
+script does not know, or a line that cannot be parsed is a failure too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - limit
+   * - ``check-ir-lpm_domain``, ``check-ir-lpm_top``
+     - ``build/signoff/LEVEL/ir/NET.voltage.csv``,
+       ``signoff/LEVEL.limits.toml``
+     - 0.6% (partition) and 1.35% (top) of the supply at 1.25 x peak
+   * - ``check-current-lpm_domain``, ``check-current-lpm_top``
+     - ``build/signoff/LEVEL/ir/NET.current.csv``, ``build/LEVEL/5_final.def``,
+       the technology LEF and the macros' LEF
+     - 70% of the LEF's ``DCCURRENTDENSITY`` at 1.25 x peak
+   * - ``check-tm2``
+     - ``build/lpm_top/final.gds``
+     - TM2.bR, 5 um
+   * - ``flat-timing``
+     - ``build/LEVEL/5_final.v`` and ``build/LEVEL/5_final.spef`` of both levels,
+       ``constraints/lpm_top_MODE.sdc``
+     - setup and hold slack at least 0 in every mode and corner
+
+``make checks`` runs all of them. Results go to ``build/checks/``
+(``CHECKS_DIR``).
+
+``make checks-faults`` runs the IR, current and TopMetal2 checks on the samples
+in ``flow/checks/samples/`` and on a GDS that ``tm2_sample.py`` draws. The good
+samples must pass, and each bad one must fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - fault
+     - message
+   * - ``ir_over``
+     - VDD drop of 6.5 mV, 0.68% at 1.25 x
+     - ``1 of 2 rails over``
+   * - ``ir_line``
+     - a voltage that is no number
+     - ``is no number``
+   * - ``ir_column``
+     - an unknown column
+     - ``unknown column``
+   * - ``ir_missing``
+     - no ``VSS.voltage.csv``
+     - ``No such file``
+   * - ``ir_supply``
+     - VDD solved at 1.32 V without a ``Supply`` column
+     - ``beyond the rail``
+   * - ``ir_good`` with a share of 1.0%
+     - share and ``ir_drop_pct`` disagree
+     - ``is not the share``
+   * - ``current_over``
+     - 1.56 mA/um on Metal5 and 0.3 mA per cut on Via4 at 1.25 x
+     - ``2 of 5 net``
+   * - ``current_hole``
+     - a Metal5 piece beside the DEF's stripe
+     - ``no wire on Metal5``
+   * - ``tm2_sample.gds``
+     - 6 um lines 4 um apart over 100 um, and a 10 um line 4.9 um from a
+       2 um line over 60 um
+     - ``2 places under 5 um``
+
+The other four pairs of the drawing keep the rule (a common run of 40 um, two
+4 um lines, two lines of exactly 5 um, and a space of exactly 5 um), so the
+count of two also shows that they raise no marker.
+
+Static IR drop
+--------------
+
+Sign-off's ir step solves each supply net at the peak workload's power and
+writes the voltage of every node to ``NET.voltage.csv``. A static drop is
+linear in the load currents, so the drop at 1.25 times peak power is 1.25
+times the drop in the file. For each rail the script takes the worst node
+(the lowest voltage of VDD, the highest of VSS) and reports its drop in mV and
+in percent of the supply, at peak and at 1.25 x.
+
+The limit at 1.25 x is the level's share of the 2% budget, 0.6% in the
+partition and 1.35% at the top. The locked limits give the same bound at peak
+power as ``ir_drop_pct`` (0.48% and 1.08%). The check reads ``ir_drop_pct`` and
+fails if it is not the share divided by 1.25, so the plan and the locked
+limits cannot drift apart unnoticed.
+
+The supply is 1.2 V unless the file has a ``Supply`` column, whose value must
+be the same on every line. A VDD node above the supply, or a VSS node below
+0 V, by more than 0.5 mV means that the file was solved at another corner, and
+the check fails rather than use the wrong base.
+
+Columns are found by their header names, with an optional unit in parentheses
+(``Voltage (mV)``). Any other column fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - use
+   * - ``Voltage``
+     - node voltage, V unless a unit is given (required)
+   * - ``Instance``, ``Terminal``, ``Layer``, ``X location``, ``Y location``
+     - place of the worst node in the report
+   * - ``Supply``
+     - the corner's supply
+
+The check does not cover dynamic drop, the drop in the chip's ring and
+package outside the five taps, or the 0.05% left spare between the shares.
+It judges the drop only as far as sign-off's solution is right.
+
+Current density
+---------------
+
+``NET.current.csv`` gives the current of every piece of the grid between two
+nodes. The script multiplies each current by 1.25 and compares it with 70% of
+the DC limit of its layer, as the technology LEF gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``DCCURRENTDENSITY``
+     - limit at 70%
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.28 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.98 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+     - 7 mA per cut
+
+A piece whose two nodes are on one layer is a wire. Its current is divided by
+the width of the metal that holds it. A piece between two layers is a via, and
+its current is shared among the via's cuts. Width and cuts come from ``Width``
+and ``Cuts`` columns where the file has them, and otherwise from the level's
+final DEF. The DEF's special wires of the net, the metal of its vias and the
+supply pins of the placed macros (the SRAMs, and the partition's abstract at the
+top) are read as rectangles. Wires that abut or overlap along a piece are
+joined, and the narrowest stretch counts. A piece that runs diagonally inside a
+wide wire takes that wire's width. A solver may split one via into several
+pieces and join it to the nearest node of a wire beside it, so the pieces that
+have an end on a via's metal are summed over that via.
+
+A piece that no metal of the DEF holds, or a via piece with no via at its end,
+fails the check, since either means that the DEF and the solution disagree.
+
+The check does not cover AC (RMS and peak) limits of signal wires, the metal
+inside the SRAMs and standard cells beyond their pins, or temperatures other
+than the one for which the LEF's values hold. Current is taken as evenly shared
+among the cuts of a via.
+
+TopMetal2 wide spacing
+----------------------
+
+TM2.bR asks for 5 um between two TopMetal2 lines where one of them is wider
+than 5 um and they run side by side for more than 50 um. At the top this
+concerns the power straps over the partitions, the headers and the taps,
+whose width is 10 um and more.
+
+The script reads the drawn TopMetal2 shapes, whose GDS layer it takes from the
+kit's layer map (134/0), and merges them. Shrinking every shape by 2.5 um and
+growing it back keeps only the parts wider than 5 um. Every edge of such a part
+that faces another TopMetal2 edge at less than 5 um over a projected length of
+more than 50 um is a marker. The markers are listed in ``tm2_markers.txt``.
+
+The input is ``TM2_LAYOUT``. A DEF is read with the LEFs of ``TM2_LEFS``, so the
+check can run on the top's grid before there is a GDS::
+
+    make check-tm2 TM2_LAYOUT=build/lpm_top/1_floorplan.def
+
+The check does not read fill (134/22) or pins drawn only on the pin layer,
+and it does not cover the other TopMetal2 rules, which are left to sign-off's
+DRC.
+
+Flat timing
+-----------
+
+Sign-off times each level with the partition as its timing view. The flat
+check links the top's final netlist with the partition's final netlist, keeps
+the hierarchy, and reads the top's SPEF once and the partition's SPEF once for
+each of ``u_domain0`` to ``u_domain3``. Every path through a partition
+boundary is then timed on its real cells and wires at both ends.
+
+Each mode (func, shift, mbist) and corner (slow, fast) has a session of its
+own with the kit's standard cell and SRAM Liberty of that corner (slow at
+1.08 V and 125 C, fast at 1.32 V and -40 C, with the SRAMs' fast view at
+-55 C), the mode's SDC and propagated clocks. A session passes when every driver has parasitics
+from a SPEF and the worst setup and hold slacks are at least 0. A session
+without a constrained path, a Tcl error or a SPEF that cannot be read fails
+it. ``flat-timing`` runs all six sessions even after one fails, and fails if
+any did. ``flat-timing-MODE-CORNER`` runs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - file under ``build/checks/flat_timing/``
+   * - pass and FAIL lines, the ten worst setup and hold ends
+     - ``MODE-CORNER.log``
+   * - ten worst paths of each path group, setup and hold
+     - ``MODE-CORNER/setup.rpt``, ``MODE-CORNER/hold.rpt``
+   * - drivers without parasitics
+     - ``MODE-CORNER/annotation.rpt``
+
+Before routing, ``make flat-views-placed`` writes each level's placed database
+as a netlist and a SPEF estimated from the placement into
+``build/checks/placed/``, and the sessions can run on them with
+``FLAT_CLOCKS=ideal`` and the ``FLAT_*`` file variables set to these files.
+The placement estimate leaves some nets without parasitics, so such a run
+fails the parasitics item and serves only to develop the check.
+
+Note that ``set_max_delay -to [get_pins u_domain*/rst_n]`` has no endpoint in
+a flat session, because a hierarchical pin ends no path. The reset paths stay
+bounded by the constraint from the reset ports. The check covers setup, hold,
+recovery and removal. Pulse width, slew, capacitance and fanout limits, the
+typical corner and crosstalk are left to sign-off.

@@ -1,0 +1,168 @@
+# layout checks beside sign-off, with their results under CHECKS_DIR
+CHECKS_DIR ?= build/checks
+CHECKS_PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+SIGNOFF_IR = build/signoff
+SUPPLY_POWER = VDD
+SUPPLY_GROUND = VSS
+SUPPLY_NETS = $(SUPPLY_POWER) $(SUPPLY_GROUND)
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SRAM_LEF = $(KIT)/sg13g2_sram/lef
+
+# the plan's split of the 2% drop at 1.25 times peak power on a 1.2 V supply, and the share of
+# the DC limit
+IR_SCALE = 1.25
+IR_SUPPLY = 1.2
+IR_SHARE_lpm_domain = 0.6
+IR_SHARE_lpm_top = 1.35
+CURRENT_FRACTION = 0.7
+
+CHECK_DEF_lpm_domain ?= build/lpm_domain/5_final.def
+CHECK_DEF_lpm_top ?= build/lpm_top/5_final.def
+MACRO_LEFS_lpm_domain ?= $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+MACRO_LEFS_lpm_top ?= $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/lpm_top/abstract/lpm_domain.lef
+
+.PHONY: checks checks-faults check-ir-lpm_domain check-ir-lpm_top check-current-lpm_domain \
+	check-current-lpm_top check-tm2 flat-timing flat-views-placed
+
+checks: check-ir-lpm_domain check-ir-lpm_top check-current-lpm_domain check-current-lpm_top \
+	check-tm2 flat-timing
+
+# static IR per rail
+IR_RUN = $(CHECKS_PYTHON) flow/checks/ir_drop.py --scale $(IR_SCALE) --supply $(IR_SUPPLY) \
+	--power $(SUPPLY_POWER) --ground $(SUPPLY_GROUND)
+
+check-ir-lpm_domain: $(SUPPLY_NETS:%=$(SIGNOFF_IR)/lpm_domain/ir/%.voltage.csv) signoff/lpm_domain.limits.toml
+	@mkdir -p $(CHECKS_DIR)
+	$(IR_RUN) --level lpm_domain --ir-dir $(SIGNOFF_IR)/lpm_domain/ir \
+	  --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain) | tee $(CHECKS_DIR)/ir_lpm_domain.txt
+
+check-ir-lpm_top: $(SUPPLY_NETS:%=$(SIGNOFF_IR)/lpm_top/ir/%.voltage.csv) signoff/lpm_top.limits.toml
+	@mkdir -p $(CHECKS_DIR)
+	$(IR_RUN) --level lpm_top --ir-dir $(SIGNOFF_IR)/lpm_top/ir \
+	  --limits signoff/lpm_top.limits.toml --share $(IR_SHARE_lpm_top) | tee $(CHECKS_DIR)/ir_lpm_top.txt
+
+# supply current density; widths and cuts come from the level's final DEF
+CURRENT_RUN = $(CHECKS_PYTHON) flow/checks/current_density.py --scale $(IR_SCALE) \
+	--fraction $(CURRENT_FRACTION) --nets $(SUPPLY_NETS) --tech-lef $(TECH_LEF)
+
+check-current-lpm_domain: $(SUPPLY_NETS:%=$(SIGNOFF_IR)/lpm_domain/ir/%.current.csv) $(CHECK_DEF_lpm_domain)
+	@mkdir -p $(CHECKS_DIR)
+	$(CURRENT_RUN) --level lpm_domain --ir-dir $(SIGNOFF_IR)/lpm_domain/ir --def $(CHECK_DEF_lpm_domain) \
+	  --macro-lefs $(MACRO_LEFS_lpm_domain) | tee $(CHECKS_DIR)/current_lpm_domain.txt
+
+check-current-lpm_top: $(SUPPLY_NETS:%=$(SIGNOFF_IR)/lpm_top/ir/%.current.csv) $(CHECK_DEF_lpm_top)
+	@mkdir -p $(CHECKS_DIR)
+	$(CURRENT_RUN) --level lpm_top --ir-dir $(SIGNOFF_IR)/lpm_top/ir --def $(CHECK_DEF_lpm_top) \
+	  --macro-lefs $(MACRO_LEFS_lpm_top) | tee $(CHECKS_DIR)/current_lpm_top.txt
+
+# TopMetal2 wide spacing (TM2.bR) on the top's GDS; a DEF is read with TM2_LEFS
+TM2_LAYOUT ?= build/lpm_top/final.gds
+TM2_LEFS ?= $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/lpm_top/abstract/lpm_domain.lef
+
+check-tm2: $(TM2_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(TM2_LAYOUT) --map $(KIT_LAYER_MAP) \
+	  $(if $(filter %.def,$(TM2_LAYOUT)),--lefs $(TM2_LEFS)) --markers $(CHECKS_DIR)/tm2_markers.txt \
+	  | tee $(CHECKS_DIR)/tm2.txt
+
+# Flat timing: the top's and the partition's netlists linked as one design, each level with its
+# own SPEF. Every session runs even after one has failed, and the target then fails.
+FLAT_MODES = func shift mbist
+FLAT_CORNERS = slow fast
+FLAT_TOP_NETLIST ?= build/lpm_top/5_final.v
+FLAT_PARTITION_NETLIST ?= build/lpm_domain/5_final.v
+FLAT_TOP_SPEF ?= build/lpm_top/5_final.spef
+FLAT_PARTITION_SPEF ?= build/lpm_domain/5_final.spef
+FLAT_CLOCKS ?= propagated
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF)
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=flat-timing-$(mode)-%))
+
+.PHONY: $(FLAT_SESSIONS)
+
+# one session, $(call flat_session,MODE,CORNER), with words of make or of the shell
+define flat_session
+log=$(CHECKS_DIR)/flat_timing/$(1)-$(2).log; \
+if MODE=$(1) CORNER=$(2) REPORT_DIR=$(CHECKS_DIR)/flat_timing/$(1)-$(2) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  PARTITION_INSTANCES="u_domain0 u_domain1 u_domain2 u_domain3" CLOCKS=$(FLAT_CLOCKS) \
+  $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1; then \
+  grep "^pass \|^FAIL \|^  " $$log; \
+else \
+  grep "^pass \|^FAIL \|^  \|^Error" $$log; echo "FAIL flat timing $(1) $(2) ($$log)"; false; \
+fi
+endef
+
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@failed=""; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_session,$$mode,$$corner) || failed="$$failed $$mode-$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
+	echo "pass flat timing: $(words $(FLAT_SESSIONS)) sessions"
+
+# Before routing the flat timing can run on the placed databases, written out as netlists with
+# SPEF estimated from the placement, and with FLAT_CLOCKS=ideal. The databases are named here
+# and not as prerequisites, so that this target never starts the layout flow.
+PLACED_lpm_domain ?= build/lpm_domain/2_place.odb
+PLACED_lpm_top ?= build/lpm_top/2_place.odb
+PLACED_LIBERTY_lpm_domain ?= $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+PLACED_LIBERTY_lpm_top ?= $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	build/lpm_top/abstract/lpm_domain_slow.lib
+
+placed_views = DESIGN=$(PLACED_$(1)) EXTRA_LIBERTY="$(PLACED_LIBERTY_$(1))" \
+	NETLIST=$(CHECKS_DIR)/placed/$(1).v SPEF=$(CHECKS_DIR)/placed/$(1).spef \
+	$(PNR) flow/checks/placed_views.tcl > $(CHECKS_DIR)/placed/$(1).log 2>&1
+
+flat-views-placed:
+	@mkdir -p $(CHECKS_DIR)/placed
+	$(call placed_views,lpm_domain)
+	$(call placed_views,lpm_top)
+
+# Each check is seen to pass on a good sample and to fail with the expected message on a bad
+# one: $(call check_fault,NAME,COMMAND,MESSAGE)
+CHECK_SAMPLES = flow/checks/samples
+
+define check_fault
+	@log=$(CHECKS_DIR)/faults/$(1).log; \
+	if $(2) > $$log 2>&1; then \
+	  cat $$log; echo "FAIL faults/$(1): the check passed"; exit 1; \
+	elif ! grep -q "$(3)" $$log; then \
+	  cat $$log; echo "FAIL faults/$(1): failed without '$(3)'"; exit 1; \
+	else \
+	  grep -m 1 "$(3)" $$log; echo "pass faults/$(1) fails as it must"; \
+	fi
+endef
+
+SAMPLE_IR = $(IR_RUN) --level lpm_domain --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain)
+SAMPLE_CURRENT = $(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_hole/grid.def
+
+checks-faults:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good
+	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_corner
+	$(call check_fault,ir_over,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_over,1 of 2 rails over)
+	$(call check_fault,ir_line,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_line,is no number)
+	$(call check_fault,ir_column,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_column,unknown column)
+	$(call check_fault,ir_missing,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_missing,No such file)
+	$(call check_fault,ir_supply,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_supply,beyond the rail)
+	$(call check_fault,ir_share,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good --share 1.0,is not the share)
+	$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_good
+	$(call check_fault,current_over,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_over,2 of 5 net)
+	$(call check_fault,current_hole,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_hole,no wire on Metal5)
+	$(KLAYOUT_PYTHON) flow/checks/tm2_sample.py $(KIT_LAYER_MAP) $(CHECKS_DIR)/faults/tm2_sample.gds
+	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
+	  --map $(KIT_LAYER_MAP),2 places under 5 um)

@@ -1,0 +1,78 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set reports $::env(REPORT_DIR)
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $reports
+
+# one corner a session
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+
+# The partition enters by its own netlist, not by its timing view, so that every path through
+# it is timed on its own cells and wires.
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+link_design -hier lpm_top
+
+read_sdc constraints/lpm_top_$mode.sdc
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics, the partition's once for each instance
+read_spef $::env(TOP_SPEF)
+foreach instance $::env(PARTITION_INSTANCES) {
+  read_spef -path $instance $::env(PARTITION_SPEF)
+}
+report_parasitic_annotation > $reports/annotation.rpt
+
+# worst paths
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $reports/hold.rpt
+
+set failed 0
+proc result {ok message} {
+  if {$ok} {
+    puts "pass $::mode $::corner $message"
+  } else {
+    puts "FAIL $::mode $::corner $message"
+    incr ::failed
+  }
+}
+
+# Every driver must have its wires from a SPEF, or its delays are too short.
+set file [open $reports/annotation.rpt]
+set annotation [read $file]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  result 0 "parasitics: no annotation count in $reports/annotation.rpt"
+} else {
+  result [expr {$unannotated + $partial == 0}] \
+    "parasitics: $unannotated drivers without parasitics, $partial in part"
+}
+
+# A session without a constrained path gives an infinite slack, which is no pass.
+foreach {check side} {setup max hold min} {
+  set slack [worst_slack -$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    result 0 "$check: no constrained path"
+    continue
+  }
+  result [expr {$slack >= 0}] "$check: worst slack [format %.3f $slack] ns"
+
+  puts "  ten worst $check ends (ns, group, end)"
+  set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lrange $ends 0 9] {
+    puts [format "  %8s  %-12s %s" [sta::format_time [$end slack] 3] [$end path_group] \
+      [get_full_name [[$end vertex] pin]]]
+  }
+}
+
+exit [expr {$failed > 0}]
