@@ -29,8 +29,10 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 -include flow/lpm_domain.mk
 -include flow/lpm_top.mk
+include flow/gds.mk
 include tests/tests.mk
 include tools/equiv.mk
+include flow/checks.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
@@ -89,17 +91,19 @@ model:
 # levels check reads it
 .PHONY: signoff $(LEVELS:%=signoff-%)
 signoff: $(LEVELS:%=signoff-%)
+	$(MAKE) checks
 
 signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml
 
-signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.def build/lpm_top/final.gds
+signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.def build/lpm_top/final.gds \
+	$(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml
 
 # CI: the checks on the sources, the layout flows as far as they are written, the constraints and taps
 # on each level's placed database or else its netlist, and the floorplan targets
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan $(LEVELS:%=early-%)
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan check-flow checks-faults
 
 ci-function:
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,mutants
@@ -117,9 +121,20 @@ ci-flow:
 ci-early: $(LEVELS:%=early-%)
 
 $(LEVELS:%=early-%): early-%: build/%/synth.v
-	placed=build/$*/2_place.def; \
+	placed=build/$*/5_final.def; \
 	if [ ! -f $$placed ]; then placed=build/$*/synth.v; fi; \
 	signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --early $$placed
+
+# The routed layout of each level against the flow's own bars: constraints, macros, supply pins,
+# unrouted nets, router violations and slack, each failing unless signoff/pending lists it.
+.PHONY: check-flow $(LEVELS:%=check-flow-%)
+check-flow: $(LEVELS:%=check-flow-%)
+
+$(LEVELS:%=check-flow-%): check-flow-%: build/%/5_final.odb flow/check_flow.tcl signoff/pending
+	mkdir -p build/$*/reports
+	LEVEL=$* BUILD_DIR=build/$* SDC_FILE=constraints/$*_func.sdc DESIGN=build/$*/5_final.odb \
+	  SPEF=build/$*/5_final.spef DRC_REPORT=build/$*/reports/4_eco_drc.rpt PENDING=signoff/pending \
+	  REPORT_DIR=build/$*/reports $(PNR) flow/check_flow.tcl 2>&1 | tee build/$*/reports/check_flow.log
 
 # the top's early check reads the partition's view at every corner, the typical one too
 ifdef LPM_TOP_ABSTRACT

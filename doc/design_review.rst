@@ -119,11 +119,14 @@ finding, and says where that coverage is still open.
        insertion at the south port registers, against 3.77 ns of output
        budget.
      - medium
-     - The partition clock pin is on the south edge, fed along the port
-       buffer strip, and the top balances partition pins by their insertion
-       delay.
-     - clock tree reports and flat timing in every mode (open, first full
-       pass)
+     - The top balances the partition pins by the insertion delay in their
+       timing views, and port budgets count from the registers' mean clock
+       arrival, so the insertion does not come off them. The pin was first
+       put on the south edge, but the top's tree could then not reach its own
+       registers in the north band (run lpm_top-02), so it is on the north
+       edge, beside the top's tree.
+     - clock tree reports of lpm_domain-07 and lpm_top-02, sign-off clocks
+       check and flat timing in every mode
    * - R13
      - The 1.82 aspect ratio came from wide channels, not from the macros.
      - medium

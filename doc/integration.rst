@@ -54,8 +54,8 @@ Port timing
 Each port of the neighbor interfaces is budgeted at 2.7 ns of outside delay
 in and out, APB at 9 ns and the test pins at half the scan period. The port
 pins of the 32 neighbor interfaces lie on the south edge in port and bit
-order, port 0 at the west. APB and test pins lie at the north end of the west
-edge, and ``clk_core`` at its south end.
+order, port 0 at the west. APB and test pins and ``clk_core`` lie at the north
+end of the west edge.
 
 Power
 -----

@@ -36,25 +36,36 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a column about 840 um wide. Its width is that of the
+The partition is a column about 865 um wide. Its width is that of the
 256 x 64 macro (784.48 um) with its halos, plus a corridor on the east side.
 The six macros are stacked from south to north in walk order, so the walk
 climbs the column and only the final 9-bit result index comes back down:
-result, root, level 1, level 2, level 3, level 4. Every macro is placed R0
-with its pins facing south into a logic channel below it, which holds that
-memory's address, capture and correction stages. The root macro (416.64 um)
-sits at the west end of its row, with level-1 logic beside it.
+result, root, level 1, level 2, level 3, level 4. The result macro is R0 with
+its pins facing south into the port region. Above it the strips stand in
+pairs back to back: root (MX) and level 1 (R0) face each other across one
+channel, level 2 (MX) and level 3 (R0) across the next, and level 4 (MX)
+faces the north band. Each channel is 90.72 um high and holds the address,
+capture and correction stages of both memories that face it, so the walk
+passes from root to level 1 and from level 2 to level 3 without crossing a
+strip. The root macro (416.64 um) sits at the west end of its row.
+
+The flops that capture a macro's read data and those that hold its write data
+are placed in rows at the macro's pins before placement and stay there. The
+update buffer and the near copy of the write stand in the north band next to
+the update pins, so the write is sent down the column once.
 
 The SRAMs block Metal1 to Metal4, and the grid takes Metal5, so signals cross
-a strip only in the corridor. The corridor carries the update write (sent
-down once from the north edge), one level's walk state (about 33 wires), the
-result index and a few control and test wires across each strip. It is sized
-for at most 60% of its Metal2 and Metal4 tracks.
+a strip only in the corridor or the 12-um margin west of the strips. The
+corridor carries the update write, one level's walk state (about 33 wires),
+the result index and the control and test wires across each strip.
 
 The port region lies at the south. Its 944 pins are on the south edge in port
 and bit order, port l's pins, input registers and FIFO in the l-th eighth of
-the width, with the clock pin among them. The result strip sits directly above
-it. The update bus, status, BIST, test and reset pins are on the north edge.
+the width. The result strip sits directly above it. The update bus, status,
+BIST, test and reset pins are on the north edge, and so is the clock pin, at
+the middle of the edge next to the top's clock tree in the north band. The
+partition's own tree carries the clock down the corridor to the port
+registers.
 
 Top
 ~~~
@@ -65,20 +76,29 @@ runs along the south edge, and every top port pin lies directly under its
 partition pin. A north band holds the four route stores in a row, route store
 d above partition d, R0 with pins facing south, and between them and the
 partitions the update engine, APB block, BIST sequencer and clock muxes. APB
-and test pins are at the north end of the west edge and ``clk_core`` at its
-south end.
+and test pins and ``clk_core`` are at the north end of the west edge. The core
+clock mux stands at the west end of the north band, so the top's tree reaches
+its own registers and the four partition clock pins within the band's rows.
 
 Clocking
 --------
 
-``clk_core`` enters at the south end of the west edge. The top's core tree
-runs along the port buffer strip to the four partition clock pins, which lie
-on their south edges among the port pins, with a branch to the north band.
-Each partition pin is reached ahead of the top's own registers by the
-partition's insertion delay, so that the port registers inside the partitions
-and the top's registers share one mean arrival. In each partition the tree
-reaches the port registers first, at the south edge, because the port budgets
-count from the clock at the registers.
+``clk_core`` enters at the north end of the west edge. The top's core tree
+runs along the north band to the top's own registers and to the four
+partition clock pins, which lie on the partitions' north edges. The timing
+view of each partition carries its insertion delay, and the tree reaches the
+partition pins ahead of the top's own registers by that delay, so that the
+registers inside the partitions and the top's registers share one mean
+arrival. The port budgets count from that arrival, so the insertion does not
+come off them. In each partition the tree runs down the corridor and reaches
+all registers, the port registers at the south edge among them, within its
+skew limit.
+
+A first layout had the partition pins on their south edges, fed along the
+port buffer strip. There are no rows between that strip and the north band,
+so the branch to the top's own registers ran 1.9 mm without a buffer, with
+1.7 ns of slew and thousands of hold buffers on the port paths (run record
+lpm_top-02).
 
 With ``test_mode`` at 1, the clock muxes at the top feed ``scan_clk`` to the
 core tree and the pclk tree, so every flop shifts on ``scan_clk``. Lockup

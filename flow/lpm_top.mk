@@ -1,31 +1,37 @@
 # top layout, one database and DEF per stage under build/lpm_top; the partition enters as an
 # abstract of its placed database until it is routed
 LPM_TOP_ABSTRACT = build/lpm_top/abstract
-LPM_TOP_PARTITION_STAGE ?= 2_place
+LPM_TOP_PARTITION_STAGE ?= 5_final
 LPM_TOP_PARTITION = build/lpm_domain/$(LPM_TOP_PARTITION_STAGE).odb
+LPM_TOP_PARTITION_TREE = $(if $(filter 2_place,$(LPM_TOP_PARTITION_STAGE)),0,1)
+LPM_TOP_PARTITION_SPEF = $(if $(filter 5_final,$(LPM_TOP_PARTITION_STAGE)),build/lpm_domain/5_final.spef)
 LPM_TOP_SDC = constraints/lpm_top_func.sdc
 LPM_TOP_VIEWS = $(LPM_TOP_ABSTRACT)/lpm_domain.lef $(LPM_TOP_ABSTRACT)/lpm_domain_slow.lib \
 	$(LPM_TOP_ABSTRACT)/lpm_domain_fast.lib
 LPM_TOP_SETUP = flow/lpm_top/settings.tcl flow/lpm_top/load.tcl flow/scan.tcl \
 	$(LPM_TOP_SDC) constraints/lpm_top_common.sdc $(LPM_TOP_VIEWS)
-LPM_TOP_RUN = BUILD_DIR=build/lpm_top SDC_FILE=$(LPM_TOP_SDC) \
+LPM_TOP_RUN = LEVEL=lpm_top BUILD_DIR=build/lpm_top SDC_FILE=$(LPM_TOP_SDC) \
 	PARTITION_LEF=$(LPM_TOP_ABSTRACT)/lpm_domain.lef \
 	PARTITION_LIB_SLOW=$(LPM_TOP_ABSTRACT)/lpm_domain_slow.lib \
 	PARTITION_LIB_FAST=$(LPM_TOP_ABSTRACT)/lpm_domain_fast.lib $(PNR)
 LPM_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LPM_TOP_ABSTRACT)/lpm_domain.lef
 
-FLOW_STAGES += lpm_top-place
+FLOW_STAGES += lpm_top-final lpm_top-gds
 FLOORPLAN_CHECKS += check-lpm_top
 
-.PHONY: lpm_top-abstract lpm_top-floorplan lpm_top-place check-lpm_top picture-lpm_top
+.PHONY: lpm_top-abstract lpm_top-floorplan lpm_top-place lpm_top-cts lpm_top-route lpm_top-final \
+	check-lpm_top picture-lpm_top
 lpm_top-abstract: $(LPM_TOP_VIEWS) $(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
 lpm_top-floorplan: build/lpm_top/1_floorplan.odb
 lpm_top-place: build/lpm_top/2_place.odb
+lpm_top-cts: build/lpm_top/3_cts.odb
+lpm_top-route: build/lpm_top/4_route.odb
+lpm_top-final: build/lpm_top/5_final.odb
 
 # partition abstract, and its timing views each in a session of its own
 $(STAMPS)/lpm_top-abstract.sha: $(LPM_TOP_PARTITION) flow/lpm_top/abstract.tcl
-$(STAMPS)/lpm_top-views.sha: $(LPM_TOP_PARTITION) flow/lpm_top/timing_model.tcl flow/lpm_top/settings.tcl \
+$(STAMPS)/lpm_top-views.sha: $(LPM_TOP_PARTITION) $(LPM_TOP_PARTITION_SPEF) flow/lpm_top/timing_model.tcl flow/lpm_top/settings.tcl \
 	constraints/lpm_domain_func.sdc constraints/lpm_domain_common.sdc
 
 $(LPM_TOP_ABSTRACT)/lpm_domain.lef: $(STAMPS)/lpm_top-abstract.sha
@@ -42,7 +48,8 @@ $(LPM_TOP_ABSTRACT)/lpm_domain_func.sdc: $(STAMPS)/lpm_top-views.sha
 	  constraints/lpm_domain_func.sdc > $@
 
 $(LPM_TOP_ABSTRACT)/lpm_domain_%.lib: $(LPM_TOP_ABSTRACT)/lpm_domain_func.sdc
-	PARTITION_ODB=$(LPM_TOP_PARTITION) SDC_FILE=$< CORNER=$* TIMING_MODEL=$@ \
+	PARTITION_ODB=$(LPM_TOP_PARTITION) PARTITION_TREE=$(LPM_TOP_PARTITION_TREE) \
+	  PARTITION_SPEF=$(LPM_TOP_PARTITION_SPEF) SDC_FILE=$< CORNER=$* TIMING_MODEL=$@ \
 	  $(PNR) flow/lpm_top/timing_model.tcl > $(LPM_TOP_ABSTRACT)/timing_model_$*.log 2>&1
 
 # floorplan: outline, partitions and stores, pins, port buffers, scan flops and grid
@@ -60,9 +67,30 @@ build/lpm_top/2_place.odb build/lpm_top/2_place.def &: $(STAMPS)/lpm_top-place.s
 	mkdir -p build/lpm_top/reports
 	$(LPM_TOP_RUN) flow/lpm_top/2_place.tcl 2>&1 | tee build/lpm_top/reports/2_place.log
 
+# clock tree, routing and the final database, with the scripts that both levels share
+$(STAMPS)/lpm_top-cts.sha: build/lpm_top/2_place.odb flow/cts.tcl $(LPM_TOP_SETUP)
+
+build/lpm_top/3_cts.odb build/lpm_top/3_cts.def &: $(STAMPS)/lpm_top-cts.sha
+	$(LPM_TOP_RUN) flow/cts.tcl 2>&1 | tee build/lpm_top/reports/3_cts.log
+
+$(STAMPS)/lpm_top-route.sha: build/lpm_top/3_cts.odb flow/route.tcl $(LPM_TOP_SETUP)
+
+build/lpm_top/4_route.odb build/lpm_top/4_route.def &: $(STAMPS)/lpm_top-route.sha
+	$(LPM_TOP_RUN) flow/route.tcl 2>&1 | tee build/lpm_top/reports/4_route.log
+
+$(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_route.odb flow/eco.tcl $(LPM_TOP_SETUP)
+
+build/lpm_top/4_eco.odb &: $(STAMPS)/lpm_top-eco.sha
+	$(LPM_TOP_RUN) flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco.log
+
+$(STAMPS)/lpm_top-final.sha: build/lpm_top/4_eco.odb flow/final.tcl $(LPM_TOP_SETUP)
+
+build/lpm_top/5_final.odb build/lpm_top/5_final.def &: $(STAMPS)/lpm_top-final.sha
+	$(LPM_TOP_RUN) flow/final.tcl 2>&1 | tee build/lpm_top/reports/5_final.log
+
 # floorplan and scan targets on the placed top
-check-lpm_top: build/lpm_top/2_place.odb
-	SETTINGS=flow/lpm_top/settings.tcl DESIGN=build/lpm_top/2_place.odb \
+check-lpm_top: build/lpm_top/5_final.odb
+	SETTINGS=flow/lpm_top/settings.tcl DESIGN=build/lpm_top/5_final.odb \
 	LIMITS=signoff/lpm_top.limits.toml $(PNR) flow/check_floorplan.tcl
 
 picture-lpm_top: build/lpm_top/2_place.def

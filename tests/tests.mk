@@ -1,6 +1,6 @@
 # Netlist tests of both levels: scan shift, outputs after reset from X, and memory BIST. They run
-# on the netlist of TESTS_STAGE, the placed database until the final one is written.
-TESTS_STAGE ?= 2_place
+# on the netlist of TESTS_STAGE, the final database of each level.
+TESTS_STAGE ?= 5_final
 TESTS_BUILD = build/tests
 TESTS_NETLISTS_lpm_domain = $(TESTS_BUILD)/lpm_domain/netlist.v
 TESTS_NETLISTS_lpm_top = $(TESTS_BUILD)/lpm_top/netlist.v $(TESTS_BUILD)/lpm_domain/netlist.v

@@ -136,11 +136,13 @@ foreach row [$block getRows] {
   if {[[$row getBBox] yMax] > $band_bottom} { odb::dbRow_destroy $row }
 }
 
-# the core clock mux at the south end of the west edge, where clk_core enters and the tree
-# sets out along the strip
+# The core clock mux stands at the west end of the north band, where clk_core enters. The top's
+# own registers and the partitions' clock pins all lie along that band, so the tree stays in
+# rows and never has to cross a partition.
+set mux_y [expr {$core_bottom + ceil(($partition_top - $core_bottom) / $row_height) * $row_height}]
 foreach inst [$block getInsts] {
   if {![string match $clock_mux_pattern [$inst getName]]} { continue }
-  $inst setLocation 0 [dbu $core_bottom]
+  $inst setLocation 0 [dbu $mux_y]
   $inst setPlacementStatus FIRM
 }
 

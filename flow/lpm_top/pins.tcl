@@ -40,16 +40,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $south_count port pins under their partition pins"
 
-# west edge: APB and test at the north end, the core clock at the south end
+# west edge: APB, test and the core clock at the north end
 set west_north {}
 foreach pattern $west_north_pins {
   foreach port [get_ports $pattern] { lappend west_north [get_property $port name] }
 }
-set west_south {}
-foreach pattern $west_south_pins {
-  foreach port [get_ports $pattern] { lappend west_south [get_property $port name] }
-}
 set band [expr {$die_height * $west_pin_band}]
 set_io_pin_constraint -pin_names $west_north -region left:[expr {$die_height - $band}]-$die_height
-set_io_pin_constraint -pin_names $west_south -region left:0-[expr {$buffer_strip_height}]
 place_pins -hor_layers $west_pin_layer -ver_layers Metal2 -exclude top:* -exclude right:* -exclude bottom:*

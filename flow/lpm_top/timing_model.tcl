@@ -11,8 +11,20 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 }
 
 read_db $::env(PARTITION_ODB)
-read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# behind the partition's clock tree its insertion delay counts into every arc
+if {$::env(PARTITION_TREE)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$::env(PARTITION_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+if {$::env(PARTITION_SPEF) ne ""} {
+  read_spef $::env(PARTITION_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name lpm_domain_$corner -cell_name lpm_domain $::env(TIMING_MODEL)

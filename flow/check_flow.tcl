@@ -1,0 +1,102 @@
+source flow/$::env(LEVEL)/load.tcl
+
+# A finding fails unless signoff/pending lists its key, LEVEL_NAME.
+set level $::env(LEVEL)
+set pending {}
+set file [open $::env(PENDING)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
+}
+close $file
+set passed 0
+set failed 0
+set listed 0
+
+proc finding {name ok detail} {
+  set key "$::level\_$name"
+  if {$ok} {
+    incr ::passed
+    puts "pass $name: $detail"
+  } elseif {$key in $::pending} {
+    incr ::listed
+    puts "open $name: $detail (listed as $key)"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+read_db $::env(DESIGN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+set block [ord::get_db_block]
+
+# every endpoint constrained and clocked
+set setup_report $::env(REPORT_DIR)/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
+set file [open $setup_report]
+set gaps [regexp -all -inline -line {^Warning: .*} [read $file]]
+close $file
+finding constraints [expr {[llength $gaps] == 0}] "[llength $gaps] warnings in $setup_report [lrange $gaps 0 1]"
+
+# macros placed, fixed, inside the core and apart
+set core [$block getCoreArea]
+set bad {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad [$inst getName]
+  }
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend bad "[$inst getName] over [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+finding macros [expr {[llength $macros] > 0 && [llength $bad] == 0}] "[llength $macros] macros, faults: [lrange $bad 0 4]"
+
+# every supply pin on its net
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} { continue }
+    if {[$iterm getNet] eq "NULL"} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+finding supply [expr {[llength $loose] == 0}] "[llength $loose] supply pins on no net [lrange $loose 0 4]"
+
+# every signal net with two or more pins has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+finding unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
+
+# router violations as the last detailed route left them
+if {![file exists $::env(DRC_REPORT)]} { error "no router report $::env(DRC_REPORT)" }
+set file [open $::env(DRC_REPORT)]
+set violations [regexp -all {violation type:} [read $file]]
+close $file
+finding router_drc [expr {$violations == 0}] "$violations violations in $::env(DRC_REPORT)"
+
+# slack at both corners from the extracted parasitics
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  finding setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
+  finding hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.3f ns" $hold]
+}
+
+puts "$passed passed, $listed open, $failed failed"
+if {$failed > 0} { exit 1 }

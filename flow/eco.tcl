@@ -1,0 +1,57 @@
+source flow/$::env(LEVEL)/load.tcl
+
+read_db $build/4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the routed wires' parasitics, as the final stage reads them
+define_process_corner -ext_model_index 0 X
+set fault_option [expr {$route_allow_congestion ? "-allow_connection_faults" : ""}]
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules {*}$fault_option
+write_spef $build/4_eco_before.spef
+read_spef -corner slow $build/4_eco_before.spef
+read_spef -corner fast $build/4_eco_before.spef
+foreach corner {slow fast} {
+  puts [format "before eco %s: setup %.3f hold %.3f" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# cells as they stand, so that the nets of new and resized cells lose their wires
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin 0
+detailed_placement
+
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "eco: wires of $touched nets taken up"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $build/reports/4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+write_db $build/4_eco.odb

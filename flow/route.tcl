@@ -1,0 +1,34 @@
+source flow/$::env(LEVEL)/load.tcl
+
+read_db $build/3_cts.odb
+# behind the tree the port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A level whose global route still overflows goes on to detailed routing only where its
+# settings say so, and its router violations are then listed as open.
+set congestion_option [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 50 -verbose {*}$congestion_option \
+  -congestion_report_file $build/reports/4_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# antennas, then fill before the wires so that the fill is clean
+repair_antennas -iterations 5 -ratio_margin 20
+filler_placement $fill_cells
+global_connect
+check_placement
+
+detailed_route -output_drc $build/reports/4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build/reports/4_route_antennas.rpt
+
+write_db $build/4_route.odb
+write_def $build/4_route.def
