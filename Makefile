@@ -100,14 +100,15 @@ signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.
 	$(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml
 
-# CI: the checks on the sources, the layout flows as far as they are written, the constraints and taps
-# on each level's placed database or else its netlist, and the floorplan targets
+# CI: the checks on the sources with coverage and mutants, both layout flows to GDS, the constraints
+# and taps on each final layout, the floorplan targets, the routed layouts against the open list,
+# the own checks on bad inputs, the netlist tests and flat timing
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan $(LEVELS:%=early-%)
-ci: ci-function ci-flow ci-early ci-floorplan check-flow checks-faults
+ci: ci-function ci-flow ci-early ci-floorplan check-flow checks-faults tests flat-timing
 
 ci-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,mutants
-	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml --only lock,design,bench,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml --only lock,design,bench,coverage,mutants
 
 # each level's layout include adds its furthest stage to FLOW_STAGES and its check to FLOORPLAN_CHECKS
 ci-flow:

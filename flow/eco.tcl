@@ -1,6 +1,6 @@
 source flow/$::env(LEVEL)/load.tcl
 
-read_db $build/4_route.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -15,9 +15,10 @@ foreach {layer adjustment} $layer_adjustment {
 define_process_corner -ext_model_index 0 X
 set fault_option [expr {$route_allow_congestion ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules {*}$fault_option
-write_spef $build/4_eco_before.spef
-read_spef -corner slow $build/4_eco_before.spef
-read_spef -corner fast $build/4_eco_before.spef
+set spef [file rootname $::env(ECO_OUT)]_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 foreach corner {slow fast} {
   puts [format "before eco %s: setup %.3f hold %.3f" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
@@ -27,10 +28,13 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+# Sign-off times the slow corner with 12% more capacitance than these nominal parasitics,
+# so the repairs keep that much in hand.
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin $eco_design_margin -slew_margin $eco_design_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
 detailed_placement
 
 set touched 0
@@ -52,6 +56,6 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $build/reports/4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/reports/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-write_db $build/4_eco.odb
+write_db $::env(ECO_OUT)

@@ -47,7 +47,8 @@ build/lpm_domain/4_route.odb build/lpm_domain/4_route.def &: $(STAMPS)/lpm_domai
 $(STAMPS)/lpm_domain-eco.sha: build/lpm_domain/4_route.odb flow/eco.tcl $(LPM_DOMAIN_SETUP)
 
 build/lpm_domain/4_eco.odb &: $(STAMPS)/lpm_domain-eco.sha
-	$(LPM_DOMAIN_RUN) flow/eco.tcl 2>&1 | tee build/lpm_domain/reports/4_eco.log
+	ECO_IN=build/lpm_domain/4_route.odb ECO_OUT=build/lpm_domain/4_eco.odb \
+	  $(LPM_DOMAIN_RUN) flow/eco.tcl 2>&1 | tee build/lpm_domain/reports/4_eco.log
 
 $(STAMPS)/lpm_domain-final.sha: build/lpm_domain/4_eco.odb flow/final.tcl $(LPM_DOMAIN_SETUP)
 
@@ -55,8 +56,8 @@ build/lpm_domain/5_final.odb build/lpm_domain/5_final.def &: $(STAMPS)/lpm_domai
 	$(LPM_DOMAIN_RUN) flow/final.tcl 2>&1 | tee build/lpm_domain/reports/5_final.log
 
 # floorplan and scan targets on the placed partition
-check-lpm_domain: build/lpm_domain/5_final.odb
-	SETTINGS=flow/lpm_domain/settings.tcl DESIGN=build/lpm_domain/5_final.odb \
+check-lpm_domain: build/lpm_domain/2_place.odb
+	SETTINGS=flow/lpm_domain/settings.tcl DESIGN=build/lpm_domain/2_place.odb \
 	LIMITS=signoff/lpm_domain.limits.toml $(PNR) flow/check_floorplan.tcl
 
 picture-lpm_domain: build/lpm_domain/2_place.def

@@ -78,10 +78,18 @@ $(STAMPS)/lpm_top-route.sha: build/lpm_top/3_cts.odb flow/route.tcl $(LPM_TOP_SE
 build/lpm_top/4_route.odb build/lpm_top/4_route.def &: $(STAMPS)/lpm_top-route.sha
 	$(LPM_TOP_RUN) flow/route.tcl 2>&1 | tee build/lpm_top/reports/4_route.log
 
-$(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_route.odb flow/eco.tcl $(LPM_TOP_SETUP)
+# Hold is repaired in scan shift first, where the core and APB trees both carry scan_clk and
+# meet without the crossings' exceptions, then in service, whose figures the final stage reads.
+$(STAMPS)/lpm_top-eco-shift.sha: build/lpm_top/4_route.odb flow/eco.tcl constraints/lpm_top_shift.sdc $(LPM_TOP_SETUP)
+
+build/lpm_top/4_eco_shift.odb &: $(STAMPS)/lpm_top-eco-shift.sha
+	ECO_IN=build/lpm_top/4_route.odb ECO_OUT=$@ $(subst SDC_FILE=$(LPM_TOP_SDC),SDC_FILE=constraints/lpm_top_shift.sdc,$(LPM_TOP_RUN)) \
+	  flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco_shift.log
+
+$(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_eco_shift.odb flow/eco.tcl $(LPM_TOP_SETUP)
 
 build/lpm_top/4_eco.odb &: $(STAMPS)/lpm_top-eco.sha
-	$(LPM_TOP_RUN) flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco.log
+	ECO_IN=build/lpm_top/4_eco_shift.odb ECO_OUT=$@ $(LPM_TOP_RUN) flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco.log
 
 $(STAMPS)/lpm_top-final.sha: build/lpm_top/4_eco.odb flow/final.tcl $(LPM_TOP_SETUP)
 
@@ -89,8 +97,8 @@ build/lpm_top/5_final.odb build/lpm_top/5_final.def &: $(STAMPS)/lpm_top-final.s
 	$(LPM_TOP_RUN) flow/final.tcl 2>&1 | tee build/lpm_top/reports/5_final.log
 
 # floorplan and scan targets on the placed top
-check-lpm_top: build/lpm_top/5_final.odb
-	SETTINGS=flow/lpm_top/settings.tcl DESIGN=build/lpm_top/5_final.odb \
+check-lpm_top: build/lpm_top/2_place.odb
+	SETTINGS=flow/lpm_top/settings.tcl DESIGN=build/lpm_top/2_place.odb \
 	LIMITS=signoff/lpm_top.limits.toml $(PNR) flow/check_floorplan.tcl
 
 picture-lpm_top: build/lpm_top/2_place.def

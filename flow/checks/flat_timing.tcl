@@ -18,6 +18,10 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
 link_design -hier lpm_top
 
+# behind the trees the port budgets count from the registers' mean clock arrival
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/lpm_top_$mode.sdc
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]

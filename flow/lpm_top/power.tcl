@@ -38,7 +38,13 @@ foreach inst $partitions {
         dict set spans $key [list $y0 $y1]
       }
     }
-    dict for {key span} $spans { lappend pins [list $net {*}$key {*}$span] }
+    # The macro grids add short TopMetal1 pieces beside the strips, which take no overlay.
+    set box [$inst getBBox]
+    dict for {key span} $spans {
+      lassign $span y0 y1
+      if {$y0 > [microns [$box yMin]] + 1.0 || $y1 < [microns [$box yMax]] - 1.0} { continue }
+      lappend pins [list $net {*}$key {*}$span]
+    }
   }
 }
 set pins [lsort -real -index 1 $pins]
