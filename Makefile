@@ -27,6 +27,7 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
+include flow/stages.mk
 -include flow/lpm_domain.mk
 -include flow/lpm_top.mk
 include flow/gds.mk

@@ -50,8 +50,10 @@ set_false_path -hold -from [get_ports {rst_core_n presetn}]
 set_max_delay -ignore_clock_latency 6.0 -to [get_pins u_domain*/rst_n]
 
 # The APB crossing is a request and acknowledge handshake through two-flop synchronizers, with
-# command and response words held still while they are read. Each way is bounded by a core period.
-set_max_delay -ignore_clock_latency 6.0 -from [get_clocks pclk] -to [get_clocks clk_core]
+# command and response words held still while they are read. The command, which the core reads
+# two or more of its cycles after the request rises, is bounded by a core period, the response
+# by 6 ns.
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -8,7 +8,7 @@ LPM_TOP_PARTITION_SPEF = $(if $(filter 5_final,$(LPM_TOP_PARTITION_STAGE)),build
 LPM_TOP_SDC = constraints/lpm_top_func.sdc
 LPM_TOP_VIEWS = $(LPM_TOP_ABSTRACT)/lpm_domain.lef $(LPM_TOP_ABSTRACT)/lpm_domain_slow.lib \
 	$(LPM_TOP_ABSTRACT)/lpm_domain_fast.lib
-LPM_TOP_SETUP = flow/lpm_top/settings.tcl flow/lpm_top/load.tcl flow/scan.tcl \
+LPM_TOP_SETUP = flow/lpm_top/settings.tcl flow/stages.tcl flow/lpm_top/load.tcl flow/scan.tcl \
 	$(LPM_TOP_SDC) constraints/lpm_top_common.sdc $(LPM_TOP_VIEWS)
 LPM_TOP_RUN = LEVEL=lpm_top BUILD_DIR=build/lpm_top SDC_FILE=$(LPM_TOP_SDC) \
 	PARTITION_LEF=$(LPM_TOP_ABSTRACT)/lpm_domain.lef \
@@ -17,7 +17,7 @@ LPM_TOP_RUN = LEVEL=lpm_top BUILD_DIR=build/lpm_top SDC_FILE=$(LPM_TOP_SDC) \
 LPM_TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LPM_TOP_ABSTRACT)/lpm_domain.lef
 
-FLOW_STAGES += lpm_top-final lpm_top-gds
+FLOW_STAGES += lpm_top-final lpm_top-gds lpm_top-abstract
 FLOORPLAN_CHECKS += check-lpm_top
 
 .PHONY: lpm_top-abstract lpm_top-floorplan lpm_top-place lpm_top-cts lpm_top-route lpm_top-final \
@@ -67,17 +67,6 @@ build/lpm_top/2_place.odb build/lpm_top/2_place.def &: $(STAMPS)/lpm_top-place.s
 	mkdir -p build/lpm_top/reports
 	$(LPM_TOP_RUN) flow/lpm_top/2_place.tcl 2>&1 | tee build/lpm_top/reports/2_place.log
 
-# clock tree, routing and the final database, with the scripts that both levels share
-$(STAMPS)/lpm_top-cts.sha: build/lpm_top/2_place.odb flow/cts.tcl $(LPM_TOP_SETUP)
-
-build/lpm_top/3_cts.odb build/lpm_top/3_cts.def &: $(STAMPS)/lpm_top-cts.sha
-	$(LPM_TOP_RUN) flow/cts.tcl 2>&1 | tee build/lpm_top/reports/3_cts.log
-
-$(STAMPS)/lpm_top-route.sha: build/lpm_top/3_cts.odb flow/route.tcl $(LPM_TOP_SETUP)
-
-build/lpm_top/4_route.odb build/lpm_top/4_route.def &: $(STAMPS)/lpm_top-route.sha
-	$(LPM_TOP_RUN) flow/route.tcl 2>&1 | tee build/lpm_top/reports/4_route.log
-
 # Hold is repaired in scan shift first, where the core and APB trees both carry scan_clk and
 # meet without the crossings' exceptions, then in service, whose figures the final stage reads.
 $(STAMPS)/lpm_top-eco-shift.sha: build/lpm_top/4_route.odb flow/eco.tcl constraints/lpm_top_shift.sdc $(LPM_TOP_SETUP)
@@ -91,17 +80,4 @@ $(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_eco_shift.odb flow/eco.tcl $(LPM_TOP_
 build/lpm_top/4_eco.odb &: $(STAMPS)/lpm_top-eco.sha
 	ECO_IN=build/lpm_top/4_eco_shift.odb ECO_OUT=$@ $(LPM_TOP_RUN) flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco.log
 
-$(STAMPS)/lpm_top-final.sha: build/lpm_top/4_eco.odb flow/final.tcl $(LPM_TOP_SETUP)
-
-build/lpm_top/5_final.odb build/lpm_top/5_final.def &: $(STAMPS)/lpm_top-final.sha
-	$(LPM_TOP_RUN) flow/final.tcl 2>&1 | tee build/lpm_top/reports/5_final.log
-
-# floorplan and scan targets on the placed top
-check-lpm_top: build/lpm_top/2_place.odb
-	SETTINGS=flow/lpm_top/settings.tcl DESIGN=build/lpm_top/2_place.odb \
-	LIMITS=signoff/lpm_top.limits.toml $(PNR) flow/check_floorplan.tcl
-
-picture-lpm_top: build/lpm_top/2_place.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LPM_TOP_LEFS)" DEF_FILE=$< \
-	PNG_FILE=build/lpm_top/reports/2_place.png PICTURE_PIXELS=600 \
-	openroad -no_init -exit flow/picture.tcl
+$(eval $(call level_stages,lpm_top,LPM_TOP))

@@ -76,6 +76,13 @@ from = ["u_cross_pclk.command_addr", "u_cross_pclk.command_write", "u_cross_pclk
 reason = "Command and response words are loaded before the request or acknowledge rises and stay still until the other side has taken them behind its synchronizer."
 
 [[crossing]]
+scheme = "other"
+from = ["u_test_interface.u_fail_sync.stage2"]
+to = ["test_scan_out"]
+modes = ["func", "mbist"]
+reason = "The last flop of the top's fourth scan chain drives test_scan_out[19]. The port carries shift data only, which the tester reads in the shift mode, and is not read in service or in memory BIST."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_test_interface.start_level", "u_bist_sequencer.done", "u_bist_sequencer.fail"]
 reason = "The test controller's BIST start enters the core, and the BIST result leaves it, through two-flop synchronizers."
@@ -84,3 +91,8 @@ reason = "The test controller's BIST start enters the core, and the BIST result 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1 with its clear tied high) where a scan chain passes from one clock tree to another, so that shift data is held for half a cycle."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32-bit words at word addresses, and the interface manual gives apb_paddr bits 1:0 as ignored."

@@ -62,16 +62,6 @@ set signal_layers Metal2-TopMetal1
 set layer_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15 TopMetal1 0.2}
 set setup_margin 0.05
 
-# clock tree
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_max_skew 0.15
-set hold_margin 0.05
-
-# route
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_iterations 64
-set eco_hold_margin 0.05
+# clock tree and route, as at the other level
+source flow/stages.tcl
 set route_allow_congestion 0

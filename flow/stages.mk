@@ -1,0 +1,29 @@
+# Rules that both levels share: clock tree, routing, the final database, the floorplan check
+# and the picture. $(call level_stages,LEVEL,PREFIX) reads PREFIX_RUN, PREFIX_SETUP and
+# PREFIX_LEFS; each level writes its own hold ECO, which ends in build/LEVEL/4_eco.odb.
+define level_stages
+$$(STAMPS)/$(1)-cts.sha: build/$(1)/2_place.odb flow/cts.tcl $$($(2)_SETUP)
+
+build/$(1)/3_cts.odb build/$(1)/3_cts.def &: $$(STAMPS)/$(1)-cts.sha
+	$$($(2)_RUN) flow/cts.tcl 2>&1 | tee build/$(1)/reports/3_cts.log
+
+$$(STAMPS)/$(1)-route.sha: build/$(1)/3_cts.odb flow/route.tcl $$($(2)_SETUP)
+
+build/$(1)/4_route.odb build/$(1)/4_route.def &: $$(STAMPS)/$(1)-route.sha
+	$$($(2)_RUN) flow/route.tcl 2>&1 | tee build/$(1)/reports/4_route.log
+
+$$(STAMPS)/$(1)-final.sha: build/$(1)/4_eco.odb flow/final.tcl $$($(2)_SETUP)
+
+build/$(1)/5_final.odb build/$(1)/5_final.def &: $$(STAMPS)/$(1)-final.sha
+	$$($(2)_RUN) flow/final.tcl 2>&1 | tee build/$(1)/reports/5_final.log
+
+# floorplan and scan targets on the placed database
+check-$(1): build/$(1)/2_place.odb
+	SETTINGS=flow/$(1)/settings.tcl DESIGN=build/$(1)/2_place.odb \
+	LIMITS=signoff/$(1).limits.toml $$(PNR) flow/check_floorplan.tcl
+
+picture-$(1): build/$(1)/5_final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$$($(2)_LEFS)" DEF_FILE=$$< \
+	PNG_FILE=build/$(1)/reports/5_final.png PICTURE_PIXELS=600 \
+	openroad -no_init -exit flow/picture.tcl
+endef
