@@ -101,10 +101,13 @@ finding, and says where that coverage is still open.
      - A 40 um corridor past the SRAM strips has about 166 vertical tracks
        against about 250 planned wires.
      - high
-     - The write goes down once, the result strip sits next to the port
-       region, BIST patterns are made beside each macro, and the corridor is
-       sized for 60% of its tracks.
-     - partition global route (congestion map and overflow) in runs/
+     - The write goes down once, BIST patterns are made beside each macro,
+       and the corridor is 60 um. The root strip faces the port region and
+       the other strips stand back to back in pairs, so that the walk crosses
+       a strip only between pairs and the issue logic never crosses one
+       (at most 231 nets cross a strip).
+     - run lpm_domain-07: detailed routing with 0 violations, sign-off
+       routing check
    * - R11
      - With horizontal TopMetal2 and no top TopMetal1 over the partitions,
        current for the south port regions came down narrow channels: about

@@ -458,3 +458,12 @@ a command and keeps the copies apart should the pipeline ever gain a stall.
 The counterexamples are covered by ``lpm_top_tb +test=flip`` (commands back
 to back under full traffic), ``lpm_top_tb +test=latency`` and
 ``lpm_domain_tb +test=flip``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 504aca8, after the first full pass through layout and
+sign-off at both levels. It changed the write path to one far copy beside each far memory
+and let the BIST ports compare the walk stages' read registers, with no change to any
+behaviour given here. A later RTL change needs a reason from a report, a review finding or
+a failing test, and is recorded in the review table.

@@ -21,9 +21,12 @@ CURRENT_FRACTION = 0.7
 
 CHECK_DEF_lpm_domain ?= build/lpm_domain/5_final.def
 CHECK_DEF_lpm_top ?= build/lpm_top/5_final.def
+# the cells' own supply pins carry the current between the rails and the solver's nodes in them
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS_lpm_domain ?= $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-MACRO_LEFS_lpm_top ?= $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/lpm_top/abstract/lpm_domain.lef
+	$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CELL_LEF)
+MACRO_LEFS_lpm_top ?= $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/lpm_top/abstract/lpm_domain.lef \
+	$(CELL_LEF)
 
 .PHONY: checks checks-faults check-ir-lpm_domain check-ir-lpm_top check-current-lpm_domain \
 	check-current-lpm_top check-tm2 flat-timing flat-views-placed

@@ -63,11 +63,16 @@ def wire_width(index, layer, start, end):
                       f"({end[0]:.3f}, {end[1]:.3f})")
 
     # A solver may join the nodes of a wide wire across; such a piece takes the wire's width.
+    # Inside a cell's pin, whose rectangles overlap, the two ends may lie in different ones: the
+    # narrower of the two ends then counts.
     if not horizontal and not vertical:
         wires = index.containing(layer, [start, end])
-        if not wires:
+        if wires:
+            return max(min(wire[3] - wire[1], wire[4] - wire[2]) for wire in wires)
+        ends = [index.containing(layer, [point]) for point in (start, end)]
+        if not all(ends):
             raise hole
-        return max(min(wire[3] - wire[1], wire[4] - wire[2]) for wire in wires)
+        return min(max(min(wire[3] - wire[1], wire[4] - wire[2]) for wire in found) for found in ends)
 
     axis = 0 if horizontal else 1
     level = start[1 - axis]
