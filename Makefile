@@ -47,7 +47,7 @@ LPM_TOP_RTL := $(call design_list,lpm_top,files)
 $(STAMPS)/lpm_domain-synth.sha: tools/synth.tcl designs/lpm_domain.json $(LPM_DOMAIN_RTL) \
 	constraints/lpm_domain_func.sdc constraints/lpm_domain_common.sdc
 $(STAMPS)/lpm_top-synth.sha: tools/synth.tcl designs/lpm_top.json $(LPM_TOP_RTL) \
-	constraints/lpm_top_func.sdc constraints/lpm_top_common.sdc
+	constraints/lpm_top_func.sdc constraints/lpm_top_service.sdc constraints/lpm_top_common.sdc
 
 build/lpm_domain/synth.v: $(STAMPS)/lpm_domain-synth.sha
 	mkdir -p build/lpm_domain/reports

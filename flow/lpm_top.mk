@@ -9,7 +9,7 @@ LPM_TOP_SDC = constraints/lpm_top_func.sdc
 LPM_TOP_VIEWS = $(LPM_TOP_ABSTRACT)/lpm_domain.lef $(LPM_TOP_ABSTRACT)/lpm_domain_slow.lib \
 	$(LPM_TOP_ABSTRACT)/lpm_domain_fast.lib
 LPM_TOP_SETUP = flow/lpm_top/settings.tcl flow/stages.tcl flow/lpm_top/load.tcl flow/scan.tcl \
-	$(LPM_TOP_SDC) constraints/lpm_top_common.sdc $(LPM_TOP_VIEWS)
+	$(LPM_TOP_SDC) constraints/lpm_top_service.sdc constraints/lpm_top_common.sdc $(LPM_TOP_VIEWS)
 LPM_TOP_RUN = LEVEL=lpm_top BUILD_DIR=build/lpm_top SDC_FILE=$(LPM_TOP_SDC) \
 	PARTITION_LEF=$(LPM_TOP_ABSTRACT)/lpm_domain.lef \
 	PARTITION_LIB_SLOW=$(LPM_TOP_ABSTRACT)/lpm_domain_slow.lib \
