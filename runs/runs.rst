@@ -3,10 +3,9 @@ Runs
 
 Each row is a run that decided something. Figures are at the slow corner with ideal
 clocks, 5% derates and 0.2 ns of setup uncertainty. WNS and TNS are setup figures
-after placement. Hold is the worst hold slack before the clock tree, which is where
-the SRAM inputs stand until the tree is built. Overflow is the global router's total
-overflow in tracks, from a trial route after placement. No run has reached detailed
-routing yet, so no DRC count exists.
+after placement, unless the stage reached says otherwise. Hold is the worst hold slack
+at the same stage. Overflow is the global router's total overflow in tracks, from a trial
+route after placement. The DRC count is what the detailed router left.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +91,21 @@ routing yet, so no DRC count exists.
      - 8,337
      - none yet
      - 1,399,000
+   * - `lpm_domain-07 <lpm_domain-07.rst>`_ strips in pairs, root at the port region
+     - 2026-12-24
+     - GDS, sign-off
+     - +0.029 (final, slow)
+     - 0
+     - +0.152 (slow), +0.065 (fast)
+     - 3,115
+     - 0
+     - 1,379,370
+   * - `lpm_top-02 <lpm_top-02.rst>`_ clock from the north, first routed top
+     - 2026-12-24
+     - GDS, sign-off
+     - +0.264 (final, slow)
+     - 0
+     - +0.183 (slow), +0.073 (fast)
+     - 10
+     - 0
+     - 6,895,000

@@ -53,6 +53,13 @@ reason = "The layout swaps every flop of the top for its scan twin and stitches 
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_domain*.rst_n"]
+modes = ["func", "mbist"]
+reason = "Each partition releases its reset through its own two-flop synchronizer, which the partition's own sign-off run checks as a reset crossing."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func", "mbist"]
@@ -77,10 +84,24 @@ reason = "Command and response words are loaded before the request or acknowledg
 
 [[crossing]]
 scheme = "other"
-from = ["u_test_interface.u_fail_sync.stage2"]
+from = ["test_scan_in"]
+to = ["u_domain*.test_scan_in"]
+modes = ["mbist"]
+reason = "In memory BIST the scan data ports are timed on the scan clock and test_scan_en holds every scan flop on its functional input, so the partitions' scan inputs carry nothing that is read."
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_sequencer.state[2]", "u_domain*.test_scan_out", "u_engine.g_channel[2].u_channel.route_slot[25][1]", "u_engine.g_channel[2].u_channel.short_seen[3]"]
+to = ["test_scan_out"]
+modes = ["mbist"]
+reason = "The last flops of the scan chains drive the scan outputs, which the tester reads only in the shift mode."
+
+[[crossing]]
+scheme = "other"
+from = ["u_test_interface.start_level"]
 to = ["test_scan_out"]
 modes = ["func", "mbist"]
-reason = "The last flop of the top's fourth scan chain drives test_scan_out[19]. The port carries shift data only, which the tester reads in the shift mode, and is not read in service or in memory BIST."
+reason = "The last flop of the top's fourth scan chain, in the test interface, drives test_scan_out[19]. The port carries shift data only, which the tester reads in the shift mode, and is not read in service or in memory BIST."
 
 [[crossing]]
 scheme = "synchroniser"
