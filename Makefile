@@ -129,14 +129,17 @@ $(LEVELS:%=early-%): early-%: build/%/synth.v
 
 # The routed layout of each level against the flow's own bars: constraints, macros, supply pins,
 # unrouted nets, router violations and slack, each failing unless signoff/pending lists it.
+LEVEL_RUN_lpm_domain = $(LPM_DOMAIN_RUN)
+LEVEL_RUN_lpm_top = $(LPM_TOP_RUN)
+
 .PHONY: check-flow $(LEVELS:%=check-flow-%)
 check-flow: $(LEVELS:%=check-flow-%)
 
 $(LEVELS:%=check-flow-%): check-flow-%: build/%/5_final.odb flow/check_flow.tcl signoff/pending
 	mkdir -p build/$*/reports
-	LEVEL=$* BUILD_DIR=build/$* SDC_FILE=constraints/$*_func.sdc DESIGN=build/$*/5_final.odb \
-	  SPEF=build/$*/5_final.spef DRC_REPORT=build/$*/reports/4_eco_drc.rpt PENDING=signoff/pending \
-	  REPORT_DIR=build/$*/reports $(PNR) flow/check_flow.tcl 2>&1 | tee build/$*/reports/check_flow.log
+	DESIGN=build/$*/5_final.odb SPEF=build/$*/5_final.spef DRC_REPORT=build/$*/reports/4_eco_drc.rpt \
+	  PENDING=signoff/pending REPORT_DIR=build/$*/reports $(LEVEL_RUN_$*) flow/check_flow.tcl 2>&1 \
+	  | tee build/$*/reports/check_flow.log
 
 # the top's early check reads the partition's view at every corner, the typical one too
 ifdef LPM_TOP_ABSTRACT
