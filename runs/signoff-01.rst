@@ -100,12 +100,20 @@ folder)::
    PASS  electrical   28 of 28 items passed
    PASS  corners      15 of 15 items passed
    PASS  slack        69 of 69 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          31 of 31 items passed
 
 The crossings check then failed on the scan data ports in memory BIST, now on the scan
 clock, on the partitions' reset pins, which the top's reset reaches directly, and on the
 last flop of the fourth top chain. Each is listed with its reason in the top's
-configuration, and the check passes (15 of 15 items). The clocks, sdc, constrained and
-exceptions checks of that run are given below if they ended before this landing.
+configuration, and the check passes (15 of 15 items). ``signoff run --early`` passes on
+the final DEF of both levels.
+
+Every check of the top has now passed in one run or another on this layout except DRC,
+whose run had not ended, and LVS, which stopped for the reason above. A single full run
+of the top after the partition's is still to be made.
 
 The own checks on the top's final files: static drop at 1.25 times the sign-off power
 10.66 mV (0.889%) on VDD and 8.37 mV (0.697%) on VSS against the top's share of 1.35%;
