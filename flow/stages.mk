@@ -14,7 +14,7 @@ build/$(1)/4_route.odb build/$(1)/4_route.def &: $$(STAMPS)/$(1)-route.sha
 
 $$(STAMPS)/$(1)-final.sha: build/$(1)/4_eco.odb flow/final.tcl $$($(2)_SETUP)
 
-build/$(1)/5_final.odb build/$(1)/5_final.def &: $$(STAMPS)/$(1)-final.sha
+build/$(1)/5_final.odb build/$(1)/5_final.def build/$(1)/5_final.spef build/$(1)/5_final.v &: $$(STAMPS)/$(1)-final.sha
 	$$($(2)_RUN) flow/final.tcl 2>&1 | tee build/$(1)/reports/5_final.log
 
 # floorplan and scan targets on the placed database
