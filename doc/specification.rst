@@ -466,4 +466,12 @@ The RTL was frozen at commit 504aca8, after the first full pass through layout a
 sign-off at both levels. It changed the write path to one far copy beside each far memory
 and let the BIST ports compare the walk stages' read registers, with no change to any
 behaviour given here. A later RTL change needs a reason from a report, a review finding or
-a failing test, and is recorded in the review table.
+a failing test, and is recorded here.
+
+Changes since the freeze:
+
+- The node stages of levels 1 to 3 and the leaf stage of level 4 shared about 100 lines (a
+  report of repeated code). They are one stage, ``lpm_walk_stage``, with the level as its
+  parameter and the leaf's result index built in a branch of its own. Synthesis writes
+  netlists byte for byte equal to those of the frozen RTL at both levels, so the layout did
+  not change.

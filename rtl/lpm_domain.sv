@@ -399,7 +399,7 @@ module lpm_domain #(
 
   assign error_copy[0] = walk_copy[1];
 
-  lpm_node_stage #(
+  lpm_walk_stage #(
     .LEVEL(1)
   ) u_level1_stage (
     .clk              (clk),
@@ -440,7 +440,7 @@ module lpm_domain #(
 
   assign error_copy[1] = walk_copy[2];
 
-  lpm_node_stage #(
+  lpm_walk_stage #(
     .LEVEL(2)
   ) u_level2_stage (
     .clk              (clk),
@@ -481,7 +481,7 @@ module lpm_domain #(
 
   assign error_copy[2] = walk_copy[3];
 
-  lpm_node_stage #(
+  lpm_walk_stage #(
     .LEVEL(3)
   ) u_level3_stage (
     .clk              (clk),
@@ -522,7 +522,9 @@ module lpm_domain #(
 
   assign error_copy[3] = walk_copy[4];
 
-  lpm_leaf_stage u_level4_stage (
+  lpm_walk_stage #(
+    .LEVEL(4)
+  ) u_level4_stage (
     .clk              (clk),
     .rst_n            (reset_n),
     .in_valid         (walk_valid[4]),
@@ -546,8 +548,11 @@ module lpm_domain #(
     .out_write        (walk_write[5]),
     .out_copy         (walk_copy[5]),
     .out_live         (walk_live[5]),
+    .out_descend      (),
     .out_uncorrectable(walk_uncorrectable[5]),
-    .out_index        (walk_best[5]),
+    .out_best         (walk_best[5]),
+    .out_node         (),
+    .out_key          (),
     .single_error     (single_error[4]),
     .double_error     (double_error[4]),
     .error_address    (error_address[4]),

@@ -15,11 +15,9 @@ rtl/lpm_cross_pclk.sv
 rtl/lpm_error_log.sv
 rtl/lpm_issue.sv
 rtl/lpm_key_fifo.sv
-rtl/lpm_leaf_stage.sv
 rtl/lpm_mbist.sv
 rtl/lpm_mbist_port.sv
 rtl/lpm_meta_line.sv
-rtl/lpm_node_stage.sv
 rtl/lpm_prefix_match.sv
 rtl/lpm_reset_sync.sv
 rtl/lpm_respond.sv
@@ -34,6 +32,7 @@ rtl/lpm_test_interface.sv
 rtl/lpm_update_channel.sv
 rtl/lpm_update_engine.sv
 rtl/lpm_update_sender.sv
+rtl/lpm_walk_stage.sv
 rtl/lpm_domain.sv
 rtl/lpm_top.sv
 tb/lpm_model_pkg.sv

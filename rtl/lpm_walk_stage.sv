@@ -1,4 +1,10 @@
-module lpm_leaf_stage (
+// One stage of the walk below the root. Levels 1 to 3 read a node and pass the walk on to the
+// child that the key's nibble names; level 4 reads a leaf and gives the result index on out_best.
+module lpm_walk_stage #(
+  parameter int LEVEL = 1,
+  localparam int KEY_BITS = 20 - 4 * LEVEL,
+  localparam int NEXT_KEY_BITS = (LEVEL < 4) ? KEY_BITS - 4 : 1
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                in_valid,
@@ -9,7 +15,7 @@ module lpm_leaf_stage (
   input  logic                in_uncorrectable,
   input  logic [7:0]          in_best,
   input  logic [6:0]          in_node,
-  input  logic [3:0]          in_key,
+  input  logic [KEY_BITS-1:0] in_key,
   input  logic                clearing,
   input  logic [7:0]          forced_address,
   input  logic                write_here,
@@ -22,8 +28,11 @@ module lpm_leaf_stage (
   output logic                out_write,
   output logic                out_copy,
   output logic                out_live,
+  output logic                out_descend,
   output logic                out_uncorrectable,
-  output logic [7:0]          out_index,
+  output logic [7:0]          out_best,     // at level 4: the result index
+  output logic [6:0]          out_node,
+  output logic [NEXT_KEY_BITS-1:0] out_key,
   output logic                single_error,
   output logic                double_error,
   output logic [7:0]          error_address,
@@ -38,7 +47,7 @@ module lpm_leaf_stage (
   logic                descend_a;
   logic                uncorrectable_a;
   logic [7:0]          best_a;
-  logic [3:0]          key_a;
+  logic [KEY_BITS-1:0] key_a;
   logic                valid_b;
   logic                write_b;
   logic                copy_b;
@@ -47,7 +56,7 @@ module lpm_leaf_stage (
   logic                uncorrectable_b;
   logic [7:0]          best_b;
   logic [6:0]          node_b;
-  logic [3:0]          key_b;
+  logic [KEY_BITS-1:0] key_b;
   logic                valid_c;
   logic                write_c;
   logic                copy_c;
@@ -56,21 +65,21 @@ module lpm_leaf_stage (
   logic                uncorrectable_c;
   logic [7:0]          best_c;
   logic [6:0]          node_c;
-  logic [3:0]          key_c;
+  logic [KEY_BITS-1:0] key_c;
   logic [63:0]         captured;
   logic                corrected;
   logic                uncorrectable;
   logic [3:0]          nibble;
   logic [15:0]         children;
   logic [14:0]         internal;
+  logic [6:0]          child_base;
   logic [7:0]          result_base;
   logic [14:0]         below_nibble;
   logic [3:0]          rank;
   logic                found;
   logic [3:0]          offset;
-  logic [3:0]          total;
 
-  // bits 56:46 of a node are zero, and level 4 has no child base
+  // bits 56:46 of a node are zero and are not looked at, and a leaf has no child base
   /* verilator lint_off UNUSEDSIGNAL */
   logic [56:0]         node;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -162,9 +171,10 @@ module lpm_leaf_stage (
     .uncorrectable(uncorrectable)
   );
 
-  assign nibble = key_c;
+  assign nibble = key_c[KEY_BITS-1 -: 4];
   assign children = node[15:0];
   assign internal = node[30:16];
+  assign child_base = node[37:31];
   assign result_base = node[45:38];
 
   lpm_prefix_match u_prefix (
@@ -181,34 +191,48 @@ module lpm_leaf_stage (
 
   lpm_count_ones #(
     .WIDTH(15)
-  ) u_total (
-    .bits (internal),
-    .count(total)
-  );
-
-  lpm_count_ones #(
-    .WIDTH(15)
   ) u_rank (
     .bits (children[14:0] & below_nibble),
     .count(rank)
   );
 
-  // a /32 route wins over the internal prefixes
   assign out_valid = valid_c;
   assign out_write = write_c;
   assign out_copy = copy_c;
   assign out_live = live_c && !double_error;
   assign out_uncorrectable = uncorrectable_c || double_error;
 
-  always_comb begin
-    if (!descend_c)
-      out_index = best_c;
-    else if (children[nibble])
-      out_index = result_base + 8'(total) + 8'(rank);
-    else if (found)
-      out_index = result_base + 8'(offset);
-    else
-      out_index = best_c;
+  if (LEVEL < 4) begin : g_node
+    // next node
+    assign out_descend = descend_c && !uncorrectable && children[nibble];
+    assign out_best = (descend_c && found) ? result_base + 8'(offset) : best_c;
+    assign out_node = child_base + 7'(rank);
+    assign out_key = key_c[KEY_BITS-5:0];
+  end else begin : g_leaf
+    logic [3:0] total;
+
+    lpm_count_ones #(
+      .WIDTH(15)
+    ) u_total (
+      .bits (internal),
+      .count(total)
+    );
+
+    // a /32 route wins over the internal prefixes, and the walk ends here
+    assign out_descend = 1'b0;
+    assign out_node = '0;
+    assign out_key = '0;
+
+    always_comb begin
+      if (!descend_c)
+        out_best = best_c;
+      else if (children[nibble])
+        out_best = result_base + 8'(total) + 8'(rank);
+      else if (found)
+        out_best = result_base + 8'(offset);
+      else
+        out_best = best_c;
+    end
   end
 
   assign single_error = descend_c && corrected;
