@@ -166,6 +166,9 @@ checks-faults:
 	$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_good
 	$(call check_fault,current_over,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_over,2 of 5 net)
 	$(call check_fault,current_hole,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_hole,no wire on Metal5)
+	$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def --ir-dir $(CHECK_SAMPLES)/current_via
+	$(call check_fault,current_stray,$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def \
+	  --ir-dir $(CHECK_SAMPLES)/current_stray,no TopVia1 via)
 	$(KLAYOUT_PYTHON) flow/checks/tm2_sample.py $(KIT_LAYER_MAP) $(CHECKS_DIR)/faults/tm2_sample.gds
 	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
 	  --map $(KIT_LAYER_MAP),2 places under 5 um)

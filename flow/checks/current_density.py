@@ -169,6 +169,14 @@ def main():
                 # needs only one end on the via's metal.
                 found = via_index[net].containing(layer, [start]) + via_index[net].containing(layer, [end])
                 if not found:
+                    # It may also join the nearest nodes of the wires on both sides, so that
+                    # neither end lies on the via: the piece then spans the via's place.
+                    found = [shape for shape in via_index[net].touching(layer, start, end)
+                             if min(start[0], end[0]) - EPSILON_UM <= (shape[1] + shape[3]) / 2
+                             <= max(start[0], end[0]) + EPSILON_UM
+                             and min(start[1], end[1]) - EPSILON_UM <= (shape[2] + shape[4]) / 2
+                             <= max(start[1], end[1]) + EPSILON_UM]
+                if not found:
                     raise InputError(f"{net}: no {layer} via in {arguments.def_file} holds the piece "
                                      f"({start[0]:.3f}, {start[1]:.3f}) to ({end[0]:.3f}, {end[1]:.3f})")
                 middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
