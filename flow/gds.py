@@ -369,6 +369,8 @@ def merge(arguments, scale, libraries):
     unchecked = f"{arguments.out}.unchecked"
     write_options = db.SaveLayoutOptions()
     write_options.format = "GDS2"
+    # no dates in the file, so that the same layout gives the same bytes
+    write_options.gds2_write_timestamps = False
     layout.write(unchecked, write_options)
     merge_seconds = time.time() - start
     print(f"gds: wrote {unchecked}, {os.path.getsize(unchecked)} bytes, "
