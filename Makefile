@@ -92,7 +92,7 @@ model:
 # levels check reads it
 .PHONY: signoff $(LEVELS:%=signoff-%)
 signoff: $(LEVELS:%=signoff-%)
-	$(MAKE) checks
+	$(MAKE) checks tests
 
 signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml
