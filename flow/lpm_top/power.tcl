@@ -124,6 +124,13 @@ foreach {gap_west gap_east} $header_gaps {
   set x $gap_east
 }
 strap VDD $tm2 $x $vdd_header_bottom $die_width $vdd_header_top
+
+# TopMetal1 joins the VDD header across each opening, so that each tap feeds the header both
+# ways; fed from one end only, every section ran 1,100 um to its tap
+foreach {gap_west gap_east} $header_gaps {
+  strap VDD $tm1 [expr {$gap_west - $header_bridge_overlap}] $vdd_header_bottom \
+    [expr {$gap_east + $header_bridge_overlap}] $vdd_header_top
+}
 strap VSS $tm2 0 $vss_header_bottom $vss_rail_east $vss_header_top
 
 # taps on the east edge, VDD to the south of VSS; the VSS stubs cross the VDD rail

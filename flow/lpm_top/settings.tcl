@@ -39,7 +39,8 @@ set port_buffer sg13g2_buf_2
 
 # power
 set overlay_width 20.0
-set header_width 20.0
+set header_width 30.0
+set header_bridge_overlap 20.0
 set tap_width 20.0
 set east_rail_width 10.0
 set wide_spacing 5.0
