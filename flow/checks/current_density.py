@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 from collections import defaultdict
@@ -110,10 +111,13 @@ def main():
     parser.add_argument("--macro-lefs", nargs="*", default=[])
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--fraction", type=float, default=0.7)
+    parser.add_argument("--via-tolerance", type=float, default=3.0,
+                        help="um between a solver's via piece and the via that takes it")
     arguments = parser.parse_args()
 
     worst = {}
     counts = defaultdict(int)
+    stray = defaultdict(int)
 
     def judge(net, layer, density, unit, place):
         if limits[layer]["dc_limit_ma"] is None:
@@ -169,13 +173,20 @@ def main():
                 # needs only one end on the via's metal.
                 found = via_index[net].containing(layer, [start]) + via_index[net].containing(layer, [end])
                 if not found:
-                    # It may also join the nearest nodes of the wires on both sides, so that
-                    # neither end lies on the via: the piece then spans the via's place.
-                    found = [shape for shape in via_index[net].touching(layer, start, end)
-                             if min(start[0], end[0]) - EPSILON_UM <= (shape[1] + shape[3]) / 2
-                             <= max(start[0], end[0]) + EPSILON_UM
-                             and min(start[1], end[1]) - EPSILON_UM <= (shape[2] + shape[4]) / 2
-                             <= max(start[1], end[1]) + EPSILON_UM]
+                    # It may also join the via to the nearest nodes of the wires on both sides,
+                    # which can lie outside the via's metal: the nearest via within the
+                    # tolerance then takes the piece.
+                    low = (min(start[0], end[0]), min(start[1], end[1]))
+                    high = (max(start[0], end[0]), max(start[1], end[1]))
+                    reach = arguments.via_tolerance
+                    near = [(math.hypot(max(0.0, shape[1] - high[0], low[0] - shape[3]),
+                                        max(0.0, shape[2] - high[1], low[1] - shape[4])), shape)
+                            for shape in via_index[net].touching(layer, (low[0] - reach, low[1] - reach),
+                                                                 (high[0] + reach, high[1] + reach))]
+                    near = [item for item in near if item[0] <= reach]
+                    if near:
+                        found = [min(near, key=lambda item: item[0])[1]]
+                        stray[(net, layer)] += 1
                 if not found:
                     raise InputError(f"{net}: no {layer} via in {arguments.def_file} holds the piece "
                                      f"({start[0]:.3f}, {start[1]:.3f}) to ({end[0]:.3f}, {end[1]:.3f})")
@@ -203,6 +214,9 @@ def main():
         failed += verdict == "FAIL"
         print(f"{net:5} {layer:10} {counts[(net, layer)]:7d} {density:9.4f} {limit:7.3f} {unit:7} "
               f"{100 * ratio:7.1f}  ({start[0]:.2f}, {start[1]:.2f})  {verdict}")
+    for (net, layer), count in sorted(stray.items()):
+        print(f"note: {count} {net} {layer} pieces lie beside their via, within "
+              f"{arguments.via_tolerance:g} um")
     print(f"{'FAIL' if failed else 'pass'} current {arguments.level}: {failed} of {len(worst)} "
           f"net and layer pairs over the limit")
     return 1 if failed else 0
