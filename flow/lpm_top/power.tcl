@@ -212,3 +212,40 @@ define_pdn_grid -name overlay -existing
 add_pdn_connect -grid overlay -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# The rows run under the east rails, where pdngen stacks vias down to every Metal1 rail. Each
+# full-width row then drew the supply of 100 um of cells from its end over Metal1, so there
+# the stacks and their pads are taken out and the row is fed by the straps above it. The
+# short rows beside the partitions keep theirs, since nothing else reaches them.
+set stacks 0
+foreach net {VDD VSS} {
+  set long_rails {}
+  foreach swire [$supply($net) getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1" && [microns [$box xMin]] < $vss_rail_west / 2.0} {
+        lappend long_rails [list [microns [$box yMin]] [microns [$box yMax]]]
+      }
+    }
+  }
+  foreach swire [$supply($net) getSWires] {
+    foreach box [$swire getWires] {
+      if {[microns [$box xMin]] < $vss_rail_west} { continue }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} { continue }
+      } elseif {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        continue
+      }
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set on_long_rail 0
+      foreach rail $long_rails {
+        if {$y >= [lindex $rail 0] && $y <= [lindex $rail 1]} { set on_long_rail 1; break }
+      }
+      if {!$on_long_rail} { continue }
+      odb::dbSBox_destroy $box
+      incr stacks
+    }
+  }
+}
+puts "power: $stacks vias and pads under the east rails taken out"
