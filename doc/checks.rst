@@ -70,6 +70,9 @@ samples must pass, and each bad one must fail with its message.
    * - ``current_hole``
      - a Metal5 piece beside the DEF's stripe
      - ``no wire on Metal5``
+   * - ``current_stray``
+     - a TopVia1 piece 47 um from the only TopVia1 via of ``current_via``
+     - ``no TopVia1 via``
    * - ``tm2_sample.gds``
      - 6 um lines 4 um apart over 100 um, and a 10 um line 4.9 um from a
        2 um line over 60 um
@@ -164,15 +167,21 @@ top) are read as rectangles. Wires that abut or overlap along a piece are
 joined, and the narrowest stretch counts. A piece that runs diagonally inside a
 wide wire takes that wire's width. A solver may split one via into several
 pieces and join it to the nearest node of a wire beside it, so the pieces that
-have an end on a via's metal are summed over that via.
+have an end on a via's metal are summed over that via. It may also join a via
+to nodes on both sides that lie just outside its metal (at the ends of the
+top's long TopVia2 arrays, and at some Via1 cuts in cell pins). Such a piece
+goes to the nearest via of its layer within 3 um, and the report counts these
+pieces for each net and layer.
 
-A piece that no metal of the DEF holds, or a via piece with no via at its end,
-fails the check, since either means that the DEF and the solution disagree.
+A piece that no metal of the DEF holds, or a via piece with no via within
+3 um, fails the check, since either means that the DEF and the solution
+disagree.
 
 The check does not cover AC (RMS and peak) limits of signal wires, the metal
 inside the SRAMs and standard cells beyond their pins, or temperatures other
 than the one for which the LEF's values hold. Current is taken as evenly shared
-among the cuts of a via.
+among the cuts of a via, which understates the load of the end cuts of a long
+via array.
 
 TopMetal2 wide spacing
 ----------------------

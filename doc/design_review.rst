@@ -116,7 +116,8 @@ finding, and says where that coverage is still open.
      - The top lays TopMetal2 straps directly on the partitions' TopMetal1
        supply pins, joined to the taps by headers in the north band and east
        margin.
-     - IR and current-density runs at both levels (open, first full pass)
+     - runs lpm_top-03 and signoff-02: sign-off drop and the own IR and
+       current-density checks at both levels
    * - R12
      - A clock pin on the partition's north edge gives 2.5 to 3.4 ns of
        insertion at the south port registers, against 3.77 ns of output

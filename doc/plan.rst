@@ -130,6 +130,13 @@ two on the east edge at 1/3 and 2/3 of the height, VDD and VSS taps side by
 side. Wide TopMetal2 lines keep 5 um between them wherever they run side by
 side for more than 50 um (TM2.bR).
 
+The headers are 30 um wide. The VDD header lies north of the VSS header and
+opens where each VSS tap passes through it, and TopMetal1 joins it across
+each opening, so that every tap feeds it in both directions. The full-width
+rows take no supply from the east rails. The via stacks there are removed,
+because each row otherwise carried the current of up to 100 um of cells over
+Metal1 from its east end (run lpm_top-03).
+
 Port budgets
 ------------
 

@@ -109,3 +109,12 @@ route after placement. The DRC count is what the detailed router left.
      - 10
      - 0
      - 6,895,000
+   * - `lpm_top-03 <lpm_top-03.rst>`_ headers bridged, rows off the east rails
+     - 2026-12-24
+     - GDS, sign-off
+     - +0.357 (final, slow)
+     - 0
+     - +0.168 (slow), +0.060 (fast)
+     - 1
+     - 0
+     - 6,895,000
