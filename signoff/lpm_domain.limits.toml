@@ -1,7 +1,8 @@
 # lookup partition, hardened once and placed four times
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000
+# planned size: 16,191 cells at synthesis with KEY_FIFO_DEPTH = 6, ceiling twice that
+cells = 32400
 
 [limits]
 ir_drop_pct = 0.48
@@ -33,3 +34,8 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 864.72 x 1,595.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 1379400

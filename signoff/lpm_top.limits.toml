@@ -63,3 +63,8 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 3,507.84 x 1,965.60 um, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6895100
