@@ -23,7 +23,9 @@ set_input_delay {*}$core -min 0.0 [get_ports {upd_valid upd_flip upd_mem* upd_co
 set_output_delay {*}$core -max 3.4 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 set_output_delay {*}$core -min 0.0 [get_ports {upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 
-# rst_n is asserted at any time and released through the partition's own synchronizer,
-# so its path is bounded and has no hold check.
-set_max_delay -ignore_clock_latency 3.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is asserted at any time and released through the partition's own synchronizer. Its
+# release is timed into the synchronizer against clk like the other north-edge inputs, so
+# that the timing views carry a recovery and removal check which the top times from its
+# reset port.
+set_input_delay {*}$core -max 3.4 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]

@@ -38,9 +38,10 @@ set_output_delay {*}$test -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
-# The partitions' reset pins are named as well, since a partition without its timing view
-# shows no path from rst_core_n.
-set_max_delay -ignore_clock_latency 6.0 -to [get_pins u_domain*/rst_n]
+# The partitions' views check rst_n for recovery against clk, which needs a clocked start. The
+# core reset is clocked at the clock's source, with no latency, so the bound above stays its
+# whole requirement.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 
 # The APB crossing is a request and acknowledge handshake through two-flop synchronizers, with
 # command and response words held still while they are read. The command, which the core reads

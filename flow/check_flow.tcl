@@ -39,9 +39,34 @@ set block [ord::get_db_block]
 set setup_report $::env(REPORT_DIR)/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set file [open $setup_report]
-set gaps [regexp -all -inline -line {^Warning: .*} [read $file]]
+set lines [split [read $file] \n]
 close $file
-finding constraints [expr {[llength $gaps] == 0}] "[llength $gaps] warnings in $setup_report [lrange $gaps 0 1]"
+
+# An input port that no pin reads starts no path, so it is no unconstrained path: the
+# interface ignores the APB address bits below the word. Any other listed endpoint fails.
+set gaps {}
+set unread {}
+set listing ""
+foreach line $lines {
+  if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.} $line]} {
+    set listing endpoints
+  } elseif {[regexp {^Warning: } $line]} {
+    set listing ""
+    lappend gaps $line
+  } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" \
+        || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unread $name
+    } else {
+      lappend gaps "unconstrained endpoint $name"
+    }
+  } elseif {[string trim $line] ne ""} {
+    lappend gaps "unread line: $line"
+  }
+}
+finding constraints [expr {[llength $gaps] == 0}] \
+  "[llength $gaps] gaps in $setup_report [lrange $gaps 0 1], unread inputs without loads: [llength $unread] $unread"
 
 # macros placed, fixed, inside the core and apart
 set core [$block getCoreArea]
