@@ -105,7 +105,7 @@ signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.
 # and taps on each final layout, the floorplan targets, the routed layouts against the open list,
 # the own checks on bad inputs, the netlist tests and flat timing
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan $(LEVELS:%=early-%)
-ci: ci-function ci-flow ci-early ci-floorplan check-flow checks-faults tests flat-timing
+ci: ci-function ci-flow ci-early ci-floorplan check-flow check-flow-faults checks-faults tests flat-timing
 
 ci-function:
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,coverage,mutants
@@ -140,6 +140,28 @@ $(LEVELS:%=check-flow-%): check-flow-%: build/%/5_final.odb flow/check_flow.tcl 
 	DESIGN=build/$*/5_final.odb SPEF=build/$*/5_final.spef DRC_REPORT=build/$*/reports/4_eco_drc.rpt \
 	  PENDING=signoff/pending REPORT_DIR=build/$*/reports $(LEVEL_RUN_$*) flow/check_flow.tcl 2>&1 \
 	  | tee build/$*/reports/check_flow.log
+
+# The flow's check must fail where the APB outputs lose their output delays: each becomes an
+# unconstrained endpoint that the rule for unread inputs must not pass.
+FLOW_FAULTS = build/checks/flow_faults
+
+.PHONY: check-flow-faults
+check-flow-faults: build/lpm_top/5_final.odb flow/check_flow.tcl
+	mkdir -p $(FLOW_FAULTS)
+	sed '/set_output_delay.*apb_prdata/d' constraints/lpm_top_service.sdc > $(FLOW_FAULTS)/lpm_top_service.sdc
+	sed 's|constraints/lpm_top_service.sdc|$(FLOW_FAULTS)/lpm_top_service.sdc|' constraints/lpm_top_func.sdc \
+	  > $(FLOW_FAULTS)/lpm_top_func.sdc
+	@if DESIGN=build/lpm_top/5_final.odb SPEF=build/lpm_top/5_final.spef DRC_REPORT=build/lpm_top/reports/4_eco_drc.rpt \
+	    PENDING=/dev/null REPORT_DIR=$(FLOW_FAULTS) \
+	    $(subst SDC_FILE=$(LPM_TOP_SDC),SDC_FILE=$(FLOW_FAULTS)/lpm_top_func.sdc,$(LPM_TOP_RUN)) flow/check_flow.tcl \
+	    > $(FLOW_FAULTS)/check_flow.log 2>&1; then \
+	  echo "FAIL flow faults: the check passes without the APB output delays"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL constraints: .*unconstrained endpoint apb_pr" $(FLOW_FAULTS)/check_flow.log; then \
+	  grep "^FAIL\|^pass\|rror" $(FLOW_FAULTS)/check_flow.log; echo "FAIL flow faults: no constraints finding"; exit 1; \
+	fi; \
+	grep "^FAIL constraints" $(FLOW_FAULTS)/check_flow.log | cut -c1-200; \
+	echo "pass flow faults: the APB outputs without output delays fail the constraints finding"
 
 # the top's early check reads the partition's view at every corner, the typical one too
 ifdef LPM_TOP_ABSTRACT
