@@ -12,6 +12,10 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source flow/boundary_diodes.tcl
+boundary_diodes $boundary_diode $boundary_partitions $boundary_diode_reach $build/reports/4_route_diodes.rpt
+global_connect
+
 # A level whose global route still overflows goes on to detailed routing only where its
 # settings say so, and its router violations are then listed as open.
 set congestion_option [expr {$route_allow_congestion ? "-allow_congestion" : ""}]

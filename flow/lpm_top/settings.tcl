@@ -65,4 +65,5 @@ set setup_margin 0.05
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
+set boundary_partitions $partition_pattern
 set route_allow_congestion 0
