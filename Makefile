@@ -34,6 +34,7 @@ include flow/gds.mk
 include tests/tests.mk
 include tools/equiv.mk
 include flow/checks.mk
+include flow/antenna.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
@@ -92,7 +93,7 @@ model:
 # levels check reads it
 .PHONY: signoff $(LEVELS:%=signoff-%)
 signoff: $(LEVELS:%=signoff-%)
-	$(MAKE) checks tests
+	$(MAKE) checks check-antenna tests
 
 signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml
