@@ -36,14 +36,14 @@ script does not know, or a line that cannot be parsed is a failure too.
 ``make checks`` runs all of them. Results go to ``build/checks/``
 (``CHECKS_DIR``).
 
-``make checks-faults`` runs the IR, current and TopMetal2 checks on the samples
-in ``flow/checks/samples/`` and on a GDS that ``tm2_sample.py`` draws. The good
-samples must pass, and each bad one must fail with its message.
+``make checks-faults`` runs the IR, current and TopMetal2 checks on the cases
+in ``tests/cases/`` and on a GDS that ``tm2_sample.py`` draws. The good
+cases must pass, and each bad one must fail with its message.
 
 .. list-table::
    :header-rows: 1
 
-   * - sample
+   * - case
      - fault
      - message
    * - ``ir_over``

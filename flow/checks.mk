@@ -135,9 +135,9 @@ flat-views-placed:
 	$(call placed_views,lpm_domain)
 	$(call placed_views,lpm_top)
 
-# Each check is seen to pass on a good sample and to fail with the expected message on a bad
+# Each check is seen to pass on a good case and to fail with the expected message on a bad
 # one: $(call check_fault,NAME,COMMAND,MESSAGE)
-CHECK_SAMPLES = flow/checks/samples
+CHECK_CASES = tests/cases
 
 define check_fault
 	@log=$(CHECKS_DIR)/faults/$(1).log; \
@@ -150,25 +150,25 @@ define check_fault
 	fi
 endef
 
-SAMPLE_IR = $(IR_RUN) --level lpm_domain --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain)
-SAMPLE_CURRENT = $(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_hole/grid.def
+CASE_IR = $(IR_RUN) --level lpm_domain --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain)
+CASE_CURRENT = $(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_hole/grid.def
 
 checks-faults:
 	@mkdir -p $(CHECKS_DIR)/faults
-	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good
-	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_corner
-	$(call check_fault,ir_over,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_over,1 of 2 rails over)
-	$(call check_fault,ir_line,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_line,is no number)
-	$(call check_fault,ir_column,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_column,unknown column)
-	$(call check_fault,ir_missing,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_missing,No such file)
-	$(call check_fault,ir_supply,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_supply,beyond the rail)
-	$(call check_fault,ir_share,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good --share 1.0,is not the share)
-	$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_good
-	$(call check_fault,current_over,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_over,2 of 5 net)
-	$(call check_fault,current_hole,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_hole,no wire on Metal5)
-	$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def --ir-dir $(CHECK_SAMPLES)/current_via
-	$(call check_fault,current_stray,$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def \
-	  --ir-dir $(CHECK_SAMPLES)/current_stray,no TopVia1 via)
+	$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_good
+	$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_corner
+	$(call check_fault,ir_over,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_over,1 of 2 rails over)
+	$(call check_fault,ir_line,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_line,is no number)
+	$(call check_fault,ir_column,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_column,unknown column)
+	$(call check_fault,ir_missing,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_missing,No such file)
+	$(call check_fault,ir_supply,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_supply,beyond the rail)
+	$(call check_fault,ir_share,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_good --share 1.0,is not the share)
+	$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_good
+	$(call check_fault,current_over,$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_over,2 of 5 net)
+	$(call check_fault,current_hole,$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_hole,no wire on Metal5)
+	$(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_via/grid.def --ir-dir $(CHECK_CASES)/current_via
+	$(call check_fault,current_stray,$(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_via/grid.def \
+	  --ir-dir $(CHECK_CASES)/current_stray,no TopVia1 via)
 	$(KLAYOUT_PYTHON) flow/checks/tm2_sample.py $(KIT_LAYER_MAP) $(CHECKS_DIR)/faults/tm2_sample.gds
 	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
 	  --map $(KIT_LAYER_MAP),2 places under 5 um)
