@@ -36,18 +36,66 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a column about 865 um wide. Its width is that of the
-256 x 64 macro (784.48 um) with its halos, plus a corridor on the east side.
-The six macros are stacked from south to north in walk order, so the walk
-climbs the column and only the final 9-bit result index comes back down:
-result, root, level 1, level 2, level 3, level 4. The result macro is R0 with
-its pins facing south into the port region. Above it the strips stand in
-pairs back to back: root (MX) and level 1 (R0) face each other across one
-channel, level 2 (MX) and level 3 (R0) across the next, and level 4 (MX)
-faces the north band. Each channel is 90.72 um high and holds the address,
-capture and correction stages of both memories that face it, so the walk
-passes from root to level 1 and from level 2 to level 3 without crossing a
-strip. The root macro (416.64 um) sits at the west end of its row.
+The partition is a column 864.72 um wide, as wide as the 256x64 macro (784.48 um) with
+its keep-outs and a 60-um corridor on the east side (section Size). The six macros stand
+on its west side and are stacked from south to north as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - macro
+     - orientation
+     - pins face
+     - space above
+   * - root
+     - 256x32 (416.64 um)
+     - R0
+     - south, the port region
+     - channel, 45.36 um
+   * - result
+     - 256x64
+     - R0
+     - south, the channel above the root
+     - keep-outs only
+   * - level 1
+     - 256x64
+     - MX
+     - north
+     - channel, 90.72 um
+   * - level 2
+     - 256x64
+     - R0
+     - south
+     - keep-outs only
+   * - level 3
+     - 256x64
+     - MX
+     - north
+     - channel, 90.72 um
+   * - level 4
+     - 256x64
+     - R0
+     - south
+     - north band, 41.58 um
+
+The root stands lowest and faces the port region, so the issue register drives its
+address without crossing a strip. It is narrow and sits at the west end of its row, so the
+channel above it, which the result macro faces, opens into the port region east of it.
+Above the root the strips stand back to back in pairs (result and level 1, level 2 and
+level 3), so that two memories share each of the two upper channels on their pin sides:
+level 1 and level 2 across the first, level 3 and level 4 across the second. Each of these
+channels holds the address, capture and correction stages of both memories that face it,
+so the walk passes from level 1 to level 2 and from level 3 to level 4 without crossing a
+strip, and only the final 9-bit result index comes back down the corridor to the result
+strip. Each keep-out is 4.8 um at the west and east ends of a macro, 7.56 um on its pin
+side and 3.78 um on the other.
+
+The order follows run lpm_domain-07. With the result strip lowest, the issue logic, the
+heads of the key FIFOs and the root address all crossed the strip above the port region,
+250 to 350 nets against about 190 tracks. That floorplan overflowed its trial global route
+by 9,083 tracks and was left with 3,432 router violations, where the order above overflowed
+by 3,115 and routed with none.
 
 The flops that capture a macro's read data and those that hold its write data
 are placed in rows at the macro's pins before placement and stay there. The
@@ -61,7 +109,7 @@ the result index and the control and test wires across each strip.
 
 The port region lies at the south. Its 944 pins are on the south edge in port
 and bit order, port l's pins, input registers and FIFO in the l-th eighth of
-the width. The result strip sits directly above it. The update bus, status,
+the width. The root strip sits directly above it. The update bus, status,
 BIST, test and reset pins are on the north edge, and so is the clock pin, at
 the middle of the edge next to the top's clock tree in the north band. The
 partition's own tree carries the clock down the corridor to the port
