@@ -262,15 +262,21 @@ every flop directly and keep a looser bound. Every minimum delay at a port is 0.
 Size
 ----
 
-The partition is as wide as the 256x64 macro with its keep-outs of 4.8 um on either side
-and the 60 um corridor: 849.60 um of core on the 0.48 um site grid, 864.72 um with its
-7.56 um margins. Its height follows from its area at a utilization of 63%, counted as the
-standard-cell area after the scan swap over the core less the macros and their keep-outs
-(572,091 um2 for the six macros). The top places the four partitions at a pitch of
-869.76 um with a 33.6 um east margin, 3,507.84 um in all. Its height follows from the
-partitions and the four route stores with their keep-outs and from the top's own cells at
-64%. The top's own logic is 24,262 cells (397,884 um2), which grows by 63,584 um2 in the
-scan swap and by 35,417 um2 for the 3,904 port buffers.
+The partition's core holds the west keep-out of the 256x64 macro (4.80 um), the macro
+(784.48 um) and the 60-um corridor, which starts at the macro's east edge and so contains
+its east keep-out. These 849.28 um round up to 1,770 sites of 0.48 um, 849.60 um, and the
+7.56-um margins make the partition 864.72 um wide. Its height follows from its area at a
+utilization of 63%, counted as the standard-cell area after the scan swap over the core
+less the macros and their keep-outs (572,091 um2 for the six macros).
+
+The top places the four partitions abreast at a pitch of 869.76 um, the partition's width
+and the top's 4.8-um gap rounded up to the site grid, so each channel between two
+partitions is 5.04 um wide. The east margin of 33.6 um carries the east supply rails. The
+die is therefore 3 x 869.76 + 864.72 + 33.60 = 3,507.60 um, rounded up to 7,308 sites,
+3,507.84 um wide. Its height follows from the partitions and the four route stores with
+their keep-outs and from the top's own cells at 64%. The top's own logic is 24,262 cells
+(397,884 um2), which grows by 63,584 um2 in the scan swap and by 35,417 um2 for the 3,904
+port buffers.
 
 ``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives:
 
@@ -339,6 +345,29 @@ deepest FIFO that keeps the die within 7 mm2 is 6 entries, with 16,087 cells per
 partition and a die of 3,507.84 x 1,958.04 um (6.868 mm2, aspect ratio 1.79). Its margin
 of 0.132 mm2 is used up by a growth of about 20,000 um2 (4%) in the partition's cells,
 since each partition grows in height and the four stand abreast. A depth of 5 leaves
-0.330 mm2. At this width the aspect ratio cannot come nearer 1.6 within 7 mm2, since
-that would need a height of 2,192 um and 7.69 mm2. Clock tree synthesis and repair add
-cells after the outline is set and raise the utilization, not the outline.
+0.330 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
+the utilization, not the outline.
+
+Aspect ratio
+~~~~~~~~~~~~
+
+The die's width does not depend on the cells, so it alone sets the lowest aspect ratio
+that the die can reach within 7 mm2. At 3,507.84 um that area allows a height of
+7,000,000 / 3,507.84 = 1,995.53 um. The die is a whole number of 3.78-um rows high, since
+its core starts one row above the south edge, so the tallest die within the limit has 527
+rows, 1,992.06 um. It covers 6.988 mm2 at an aspect ratio of 3,507.84 / 1,992.06 = 1.76.
+The frozen die is 520 rows (1,965.60 um) high, 6.895 mm2 at 1.78. A ratio of 1.6 at this
+width needs a height of 2,192.40 um and 7.69 mm2, and even four partitions abutted without
+the east margin (3,458.88 um) reach only 1.71 within 7 mm2.
+
+Within 7 mm2 a ratio of 1.6 needs a die at most (7,000,000 x 1.6)^0.5 = 3,346.64 um wide.
+With the same channels and margin each partition could then be at most 824.48 um wide,
+which leaves 20 um for the corridor. The corridor cannot shrink that far. At 60 um it and
+the 12-um margin west of the strips give about 190 tracks across each strip, while up to
+231 nets cross a strip after placement (run lpm_domain-07). In that run's corridor trials
+the overflow of the trial global route fell as the corridor widened, to 7,972 tracks at
+80 um and 5,579 at 100 um, and rose to 10,252 when the 60 um were split into 30 um on
+either side. The floorplan that was kept still overflows its global route by 4,438 tracks,
+which the detailed router clears only with the congestion allowed. A 20-um corridor would
+leave less than half of the tracks. The ratio of 1.6 is therefore missed with this stack
+of strips, and the miss is listed as an open item of the floorplan check.
