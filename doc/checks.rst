@@ -36,8 +36,8 @@ script does not know, or a line that cannot be parsed is a failure too.
 ``make checks`` runs all of them. Results go to ``build/checks/``
 (``CHECKS_DIR``).
 
-``make checks-faults`` runs the IR, current and TopMetal2 checks on the cases
-in ``tests/cases/`` and on a GDS that ``tm2_sample.py`` draws. The good
+``make checks-faults`` runs the IR, current, TopMetal2 and floorplan checks on the
+cases in ``tests/cases/`` and on a GDS that ``tm2_sample.py`` draws. The good
 cases must pass, and each bad one must fail with its message.
 
 .. list-table::
@@ -77,6 +77,15 @@ cases must pass, and each bad one must fail with its message.
      - 6 um lines 4 um apart over 100 um, and a 10 um line 4.9 um from a
        2 um line over 60 um
      - ``2 places under 5 um``
+   * - ``floorplan/wide.def`` with ``wide.tcl``
+     - a die of 960 x 500 um (1.92:1), frozen at that size
+     - ``FAIL aspect_ratio``
+   * - ``floorplan/channel.def``
+     - 60 um between the third and fourth partitions
+     - ``FAIL partition_channel``
+   * - ``floorplan/outline.def``
+     - a die one database unit (0.001 um) taller than frozen
+     - ``FAIL outline``
 
 The other four pairs of the drawing keep the rule (a common run of 40 um, two
 4 um lines, two lines of exactly 5 um, and a space of exactly 5 um), so the
@@ -248,3 +257,52 @@ a flat session, because a hierarchical pin ends no path. The reset paths stay
 bounded by the constraint from the reset ports. The check covers setup, hold,
 recovery and removal. Pulse width, slew, capacitance and fanout limits, the
 typical corner and crosstalk are left to sign-off.
+
+Floorplan outline
+-----------------
+
+The floorplan check of each level (``make check-lpm_domain``, ``make check-lpm_top``),
+which CI runs on the placed database, also measures the outline. Each of these items fails
+unless signoff/pending lists it under the key ``LEVEL_ITEM`` (``lpm_top_aspect_ratio``).
+A listed item is printed as ``open`` and does not fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - level
+     - measure
+     - limit
+   * - ``outline``
+     - both
+     - width and height of the die
+     - equal to the frozen outline in database units, 864.72 x 1,595.16 um (partition)
+       and 3,507.84 x 1,965.60 um (top)
+   * - ``aspect_ratio``
+     - top
+     - width of the die over its height
+     - 1.6 within 0.05, so 1.55 to 1.65
+   * - ``partition_channel``
+     - top
+     - widest space between neighbouring partitions, from west to east
+     - 40 um
+
+The requirements ask for an outline about 1.6 times as wide as tall and give the ratio to
+one decimal, so the check allows half a unit of that decimal either way. A tighter bound
+would judge a precision that the requirement does not state. One row of 3.78 um moves the
+top's ratio by about 0.003.
+
+The frozen outline and the limits are settings of each level. Every level must give
+``frozen_outline``, and a level whose settings name a ``partition_pattern``, the top, must
+also give ``aspect_ratio``, ``aspect_tolerance`` and ``partition_channel_max``. A missing
+setting fails the check. Channels are measured between the placed boxes of the instances that
+match the pattern, and fewer than two such instances fail the item. At the top the
+channels are 4.92 um, not the 5.04 um between two partition outlines, because the
+partition's die starts 0.12 um east of its origin and its abstract reaches back to the
+origin, 864.84 um wide.
+
+The floorplan cases are a die of 960 x 600 um with four partitions of 200 x 100 um
+(``partition.lef``) 10 um apart, one scan flop and its pins (``good.def``). It passes every
+item of the check, and each bad case fails only its own item. ``wide.def`` is also run with
+the case folder's pending list, which lists its ratio as ``floorplan_case_aspect_ratio``,
+and must then pass with the ratio open.

@@ -1,15 +1,20 @@
 source $::env(SETTINGS)
 
-# settings that every level gives
+# settings that every level gives, and those of a level with partitions
 set missing_settings {}
-foreach name {utilization utilization_max macro_halo pin_sides signal_layers
+foreach name {utilization utilization_max macro_halo pin_sides signal_layers frozen_outline
               scan_chains scan_first_bit scan_in scan_out scan_enable sync_first_stage} {
   if {![info exists $name]} { lappend missing_settings $name }
 }
 if {![info exists macro_stack] && ![info exists macro_orientation]} { lappend missing_settings "macro_stack or macro_orientation" }
+if {[info exists partition_pattern]} {
+  foreach name {aspect_ratio aspect_tolerance partition_channel_max} {
+    if {![info exists $name]} { lappend missing_settings $name }
+  }
+}
 if {[llength $missing_settings] > 0} {
   puts "FAIL settings: $::env(SETTINGS) lacks $missing_settings"
-  puts "0 passed, 1 failed"
+  puts "0 passed, 0 open, 1 failed"
   exit 1
 }
 
@@ -24,13 +29,27 @@ if {[file extension $design] eq ".def"} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# A failed item is open, not failed, where signoff/pending lists its key, LEVEL_NAME.
+set level $::env(LEVEL)
+set pending {}
+set file [open $::env(PENDING)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
+}
+close $file
 set passed 0
+set listed 0
 set failed 0
 
 proc result {name ok detail} {
+  set key "$::level\_$name"
   if {$ok} {
     incr ::passed
     puts "pass $name: $detail"
+  } elseif {$key in $::pending} {
+    incr ::listed
+    puts "open $name: $detail (listed as $key)"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -58,6 +77,43 @@ foreach inst [$block getInsts] {
   } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
     lappend cells $inst
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+# outline as frozen, to the database unit
+set die [$block getDieArea]
+lassign $frozen_outline frozen_width frozen_height
+result outline [expr {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)}] \
+  [format "%.3f x %.3f um, frozen at %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $frozen_width $frozen_height]
+
+# the die's aspect ratio, and the channels between neighbouring partitions
+if {[info exists partition_pattern]} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result aspect_ratio [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance}] \
+    [format "%.3f, against %s within %s" $ratio $aspect_ratio $aspect_tolerance]
+
+  set spans {}
+  foreach inst $macros {
+    if {[string match $partition_pattern [$inst getName]]} {
+      lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set channels {}
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    set width [expr {[lindex $east 0] - [lindex $west 1]}]
+    if {[llength $channels] == 0 || $width > $widest} {
+      set widest $width
+      set widest_pair "[lindex $west 2] to [lindex $east 2]"
+    }
+    lappend channels [format %.2f [microns $width]]
+  }
+  if {[llength $channels] == 0} {
+    result partition_channel 0 "[llength $spans] partitions match $partition_pattern, so there is no channel to measure"
+  } else {
+    result partition_channel [expr {[microns $widest] <= $partition_channel_max}] \
+      [format "widest %.2f um (%s), at most %s um; west to east: %s" \
+        [microns $widest] $widest_pair $partition_channel_max [join $channels {, }]]
   }
 }
 
@@ -148,7 +204,6 @@ foreach keep_out $keep_outs {
 result keep_out_blockages [expr {[llength $uncovered] == 0}] "macros without a blockage over their keep-out: $uncovered"
 
 # pin sides
-set die [$block getDieArea]
 set wrong {}
 set counted 0
 foreach {side patterns} $pin_sides {
@@ -334,5 +389,5 @@ foreach inst $cells {
 }
 result scan_enable [expr {[llength $astray] == 0}] "enables not on $scan_enable: [llength $astray] [lrange $astray 0 4]"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $listed open, $failed failed"
 if {$failed > 0} { exit 1 }

@@ -172,3 +172,28 @@ checks-faults:
 	$(KLAYOUT_PYTHON) flow/checks/tm2_sample.py $(KIT_LAYER_MAP) $(CHECKS_DIR)/faults/tm2_sample.gds
 	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
 	  --map $(KIT_LAYER_MAP),2 places under 5 um)
+
+# The floorplan check on a top of four small partitions. The good case passes every item, each
+# bad case fails the one measure that it breaks, and a listed failure is open and passes:
+# $(call floorplan_case,SETTINGS,DEF,PENDING)
+CASE_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(CHECK_CASES)/floorplan/partition.lef
+
+floorplan_case = LEVEL=floorplan_case SETTINGS=$(CHECK_CASES)/floorplan/$(1) DESIGN=$(CHECK_CASES)/floorplan/$(2) \
+	PENDING=$(3) LIMITS=signoff/lpm_top.limits.toml LEF_FILES="$(CASE_FLOORPLAN_LEFS)" $(PNR) flow/check_floorplan.tcl
+
+checks-faults: checks-faults-floorplan
+
+.PHONY: checks-faults-floorplan
+checks-faults-floorplan:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(call floorplan_case,settings.tcl,good.def,/dev/null)
+	$(call check_fault,floorplan_wide,$(call floorplan_case,wide.tcl,wide.def,/dev/null),FAIL aspect_ratio)
+	$(call check_fault,floorplan_channel,$(call floorplan_case,settings.tcl,channel.def,/dev/null),FAIL partition_channel)
+	$(call check_fault,floorplan_outline,$(call floorplan_case,settings.tcl,outline.def,/dev/null),FAIL outline)
+	@log=$(CHECKS_DIR)/faults/floorplan_listed.log; \
+	if $(call floorplan_case,wide.tcl,wide.def,$(CHECK_CASES)/floorplan/pending) > $$log 2>&1 \
+	  && grep "^open aspect_ratio" $$log; then \
+	  echo "pass faults/floorplan_listed is open, as listed"; \
+	else \
+	  cat $$log; echo "FAIL faults/floorplan_listed: not open"; exit 1; \
+	fi

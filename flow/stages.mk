@@ -17,10 +17,10 @@ $$(STAMPS)/$(1)-final.sha: build/$(1)/4_eco.odb flow/final.tcl $$($(2)_SETUP)
 build/$(1)/5_final.odb build/$(1)/5_final.def build/$(1)/5_final.spef build/$(1)/5_final.v &: $$(STAMPS)/$(1)-final.sha
 	$$($(2)_RUN) flow/final.tcl 2>&1 | tee build/$(1)/reports/5_final.log
 
-# floorplan and scan targets on the placed database
+# floorplan and scan targets on the placed database, each failing unless signoff/pending lists it
 check-$(1): build/$(1)/2_place.odb
-	SETTINGS=flow/$(1)/settings.tcl DESIGN=build/$(1)/2_place.odb \
-	LIMITS=signoff/$(1).limits.toml $$(PNR) flow/check_floorplan.tcl
+	LEVEL=$(1) SETTINGS=flow/$(1)/settings.tcl DESIGN=build/$(1)/2_place.odb \
+	LIMITS=signoff/$(1).limits.toml PENDING=signoff/pending $$(PNR) flow/check_floorplan.tcl
 
 picture-$(1): build/$(1)/5_final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$$($(2)_LEFS)" DEF_FILE=$$< \

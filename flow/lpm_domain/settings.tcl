@@ -8,6 +8,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # floorplan
 set utilization 63
 set utilization_max 75
+set frozen_outline {864.72 1595.16}
 # die to core: bottom top left right
 set core_margin {7.56 7.56 7.56 7.56}
 set corridor_width 60.0
