@@ -56,7 +56,8 @@ finding, and says where that coverage is still open.
      - All six memories (both copies) and the default register are cleared
        after reset, and error checking acts only on reads that the walk uses.
      - ``lpm_domain_tb +test=reset``, ``lpm_top_tb +test=reset_core``;
-       four-state simulation after reset (open, first full pass)
+       the netlist test of the outputs after a reset from X on the final
+       netlists of both levels (``make tests``), run signoff-02
    * - R5
      - A /12 add rewrites 16 root entries. The flip took effect two cycles
        after its accept while the last write waited for its slot, so lookups
@@ -135,8 +136,11 @@ finding, and says where that coverage is still open.
      - The 1.82 aspect ratio came from wide channels, not from the macros.
      - medium
      - Partitions abutted or at most 10 um apart, and the depth chosen with
-       the outline so that the aspect ratio comes near 1.6.
-     - floorplan record in runs/
+       the outline. The ratio comes to 1.78, and four partitions abreast allow
+       no less than 1.76 within 7 mm2 (plan, section Aspect ratio), so the
+       miss of 1.6 is listed as open (``lpm_top_aspect_ratio``).
+     - run lpm_top-03 (die 3,507.84 x 1,965.60 um) and the top's floorplan
+       check (channels of 4.92 um, aspect ratio open)
    * - S1
      - ``presetn`` alone, asserted just before a ``clk_core`` edge, cleared
        the core-side crossing flops asynchronously while the engine sampled
@@ -173,7 +177,9 @@ finding, and says where that coverage is still open.
      - medium
      - The shift-mode constraints leave ``test_scan_en`` free, so capture
        paths on ``scan_clk`` are timed too.
-     - shift-mode timing at sign-off (open, first full pass)
+     - sign-off slack check in shift mode at both levels, every corner,
+       run signoff-02 (worst hold +0.025 ns in the partition and +0.065 ns
+       at the top, fast corner)
    * - S5
      - A refresh by /16 could not repair a result shared by many /16s, or
        entry 0, and software could not tell which /16 a node error belonged
