@@ -273,11 +273,11 @@ The top places the four partitions abreast at a pitch of 869.76 um, the width of
 partition's abstract and the top's 4.8-um gap rounded up to the site grid. The abstract is
 864.84 um wide, because the partition's die starts 0.12 um east of its origin and the
 abstract reaches back to the origin, so each channel between two partitions is 4.92 um
-wide. The east margin of 33.6 um carries the east supply rails. The die is therefore
-3 x 869.76 + 864.84 + 33.60 = 3,507.72 um, rounded up to 7,308 sites, 3,507.84 um wide. Its height follows from the partitions and the four route stores with
-their keep-outs and from the top's own cells at 64%. The top's own logic is 24,262 cells
-(397,884 um2), which grows by 63,584 um2 in the scan swap and by 35,417 um2 for the 3,904
-port buffers.
+wide. The east margin of 33.6 um carries the east supply rails. The die is therefore 3 x
+869.76 + 864.84 + 33.60 = 3,507.72 um, rounded up to 7,308 sites, 3,507.84 um wide. Its
+height follows from the partitions and the four route stores with their keep-outs and from
+the top's own cells at 64%. The top's own logic is 24,262 cells (397,884 um2), which grows
+by 63,584 um2 in the scan swap and by 35,417 um2 for the 3,904 port buffers.
 
 ``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives:
 
@@ -361,14 +361,15 @@ The frozen die is 520 rows (1,965.60 um) high, 6.895 mm2 at 1.78. A ratio of 1.6
 width needs a height of 2,192.40 um and 7.69 mm2, and even four partitions abutted without
 the east margin (4 x 864.72 = 3,458.88 um) reach only 1.71 within 7 mm2.
 
-Within 7 mm2 a ratio of 1.6 needs a die at most (7,000,000 x 1.6)^0.5 = 3,346.64 um wide.
-With the same channels and margin each partition could then be at most about 824 um wide,
-which leaves about 20 um for the corridor. The corridor cannot shrink that far. At 60 um it and
-the 12-um margin west of the strips give about 190 tracks across each strip, while up to
-231 nets cross a strip after placement (run lpm_domain-07). In that run's corridor trials
-the overflow of the trial global route fell as the corridor widened, to 7,972 tracks at
-80 um and 5,579 at 100 um, and rose to 10,252 when the 60 um were split into 30 um on
-either side. The floorplan that was kept still overflows its global route by 4,438 tracks,
-which the detailed router clears only with the congestion allowed. A 20-um corridor would
-leave less than half of the tracks. The ratio of 1.6 is therefore missed with this stack
-of strips, and the miss is listed as an open item of the floorplan check.
+Within 7 mm2 a ratio of 1.6 allows a die at most 3,346.64 um wide, the square root of
+7,000,000 x 1.6 um2. With the same channels and margin each partition could then be at
+most about 824 um wide, which leaves about 20 um for the corridor. The corridor cannot
+shrink that far. At 60 um it and the 12-um margin west of the strips give about 190 tracks
+across each strip, while up to 231 nets cross a strip after placement (run lpm_domain-07).
+In that run's corridor trials the overflow of the trial global route fell as the corridor
+widened, to 7,972 tracks at 80 um and 5,579 at 100 um, and rose to 10,252 when the 60 um
+were split into 30 um on either side. The floorplan that was kept still overflows its
+global route by 4,438 tracks, which the detailed router clears only with the congestion
+allowed. A 20-um corridor would leave less than half of the tracks. The ratio of 1.6 is
+therefore missed with this stack of strips, and the miss is listed as an open item of the
+floorplan check.
