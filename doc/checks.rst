@@ -262,9 +262,10 @@ Floorplan outline
 -----------------
 
 The floorplan check of each level (``make check-lpm_domain``, ``make check-lpm_top``),
-which CI runs on the placed database, also measures the outline. Each of these items fails
-unless signoff/pending lists it under the key ``LEVEL_ITEM`` (``lpm_top_aspect_ratio``).
-A listed item is printed as ``open`` and does not fail the check.
+which CI runs on the placed database, also measures the outline. Every item of the check
+fails unless signoff/pending lists it under the key ``LEVEL_ITEM``
+(``lpm_top_aspect_ratio``). A listed item is printed as ``open`` and does not fail the
+check.
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +296,14 @@ top's ratio by about 0.003.
 The frozen outline and the limits are settings of each level. Every level must give
 ``frozen_outline``, and a level whose settings name a ``partition_pattern``, the top, must
 also give ``aspect_ratio``, ``aspect_tolerance`` and ``partition_channel_max``. A missing
-setting fails the check. Channels are measured between the placed boxes of the instances that
-match the pattern, and fewer than two such instances fail the item. At the top the
+setting fails the check. Channels are measured between the placed boxes of the instances
+that match the pattern, and fewer than two such instances fail the item. At the top the
 channels are 4.92 um, not the 5.04 um between two partition outlines, because the
 partition's die starts 0.12 um east of its origin and its abstract reaches back to the
 origin, 864.84 um wide.
 
-The floorplan cases are a die of 960 x 600 um with four partitions of 200 x 100 um
-(``partition.lef``) 10 um apart, one scan flop and its pins (``good.def``). It passes every
+The good floorplan case (``good.def``) is a die of 960 x 600 um with four partitions of
+200 x 100 um (``partition.lef``) 10 um apart, one scan flop and its pins. It passes every
 item of the check, and each bad case fails only its own item. ``wide.def`` is also run with
 the case folder's pending list, which lists its ratio as ``floorplan_case_aspect_ratio``,
 and must then pass with the ratio open.
