@@ -135,9 +135,9 @@ flat-views-placed:
 	$(call placed_views,lpm_domain)
 	$(call placed_views,lpm_top)
 
-# Each check is seen to pass on a good sample and to fail with the expected message on a bad
+# Each check is seen to pass on a good case and to fail with the expected message on a bad
 # one: $(call check_fault,NAME,COMMAND,MESSAGE)
-CHECK_SAMPLES = flow/checks/samples
+CHECK_CASES = tests/cases
 
 define check_fault
 	@log=$(CHECKS_DIR)/faults/$(1).log; \
@@ -150,25 +150,50 @@ define check_fault
 	fi
 endef
 
-SAMPLE_IR = $(IR_RUN) --level lpm_domain --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain)
-SAMPLE_CURRENT = $(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_hole/grid.def
+CASE_IR = $(IR_RUN) --level lpm_domain --limits signoff/lpm_domain.limits.toml --share $(IR_SHARE_lpm_domain)
+CASE_CURRENT = $(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_hole/grid.def
 
 checks-faults:
 	@mkdir -p $(CHECKS_DIR)/faults
-	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good
-	$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_corner
-	$(call check_fault,ir_over,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_over,1 of 2 rails over)
-	$(call check_fault,ir_line,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_line,is no number)
-	$(call check_fault,ir_column,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_column,unknown column)
-	$(call check_fault,ir_missing,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_missing,No such file)
-	$(call check_fault,ir_supply,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_supply,beyond the rail)
-	$(call check_fault,ir_share,$(SAMPLE_IR) --ir-dir $(CHECK_SAMPLES)/ir_good --share 1.0,is not the share)
-	$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_good
-	$(call check_fault,current_over,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_over,2 of 5 net)
-	$(call check_fault,current_hole,$(SAMPLE_CURRENT) --ir-dir $(CHECK_SAMPLES)/current_hole,no wire on Metal5)
-	$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def --ir-dir $(CHECK_SAMPLES)/current_via
-	$(call check_fault,current_stray,$(CURRENT_RUN) --level sample --def $(CHECK_SAMPLES)/current_via/grid.def \
-	  --ir-dir $(CHECK_SAMPLES)/current_stray,no TopVia1 via)
+	$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_good
+	$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_corner
+	$(call check_fault,ir_over,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_over,1 of 2 rails over)
+	$(call check_fault,ir_line,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_line,is no number)
+	$(call check_fault,ir_column,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_column,unknown column)
+	$(call check_fault,ir_missing,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_missing,No such file)
+	$(call check_fault,ir_supply,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_supply,beyond the rail)
+	$(call check_fault,ir_share,$(CASE_IR) --ir-dir $(CHECK_CASES)/ir_good --share 1.0,is not the share)
+	$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_good
+	$(call check_fault,current_over,$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_over,2 of 5 net)
+	$(call check_fault,current_hole,$(CASE_CURRENT) --ir-dir $(CHECK_CASES)/current_hole,no wire on Metal5)
+	$(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_via/grid.def --ir-dir $(CHECK_CASES)/current_via
+	$(call check_fault,current_stray,$(CURRENT_RUN) --level sample --def $(CHECK_CASES)/current_via/grid.def \
+	  --ir-dir $(CHECK_CASES)/current_stray,no TopVia1 via)
 	$(KLAYOUT_PYTHON) flow/checks/tm2_sample.py $(KIT_LAYER_MAP) $(CHECKS_DIR)/faults/tm2_sample.gds
 	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
 	  --map $(KIT_LAYER_MAP),2 places under 5 um)
+
+# The floorplan check on a top of four small partitions. The good case passes every item, each
+# bad case fails the one measure that it breaks, and a listed failure is open and passes:
+# $(call floorplan_case,SETTINGS,DEF,PENDING)
+CASE_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(CHECK_CASES)/floorplan/partition.lef
+
+floorplan_case = LEVEL=floorplan_case SETTINGS=$(CHECK_CASES)/floorplan/$(1) DESIGN=$(CHECK_CASES)/floorplan/$(2) \
+	PENDING=$(3) LIMITS=signoff/lpm_top.limits.toml LEF_FILES="$(CASE_FLOORPLAN_LEFS)" $(PNR) flow/check_floorplan.tcl
+
+checks-faults: checks-faults-floorplan
+
+.PHONY: checks-faults-floorplan
+checks-faults-floorplan:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(call floorplan_case,settings.tcl,good.def,/dev/null)
+	$(call check_fault,floorplan_wide,$(call floorplan_case,wide.tcl,wide.def,/dev/null),FAIL aspect_ratio)
+	$(call check_fault,floorplan_channel,$(call floorplan_case,settings.tcl,channel.def,/dev/null),FAIL partition_channel)
+	$(call check_fault,floorplan_outline,$(call floorplan_case,settings.tcl,outline.def,/dev/null),FAIL outline)
+	@log=$(CHECKS_DIR)/faults/floorplan_listed.log; \
+	if $(call floorplan_case,wide.tcl,wide.def,$(CHECK_CASES)/floorplan/pending) > $$log 2>&1 \
+	  && grep "^open aspect_ratio" $$log; then \
+	  echo "pass faults/floorplan_listed is open, as listed"; \
+	else \
+	  cat $$log; echo "FAIL faults/floorplan_listed: not open"; exit 1; \
+	fi
