@@ -76,6 +76,7 @@ module lpm_update_channel (
     PASS_START,
     SHORT_KEY,
     SHORT_KEY_WAIT,
+    SHORT_RESULT_READ,
     SHORT_RESULT_WAIT,
     SHORT_PUSH,
     ALLOCATE,
@@ -120,16 +121,16 @@ module lpm_update_channel (
   logic        read_decode;
   logic        write_issue;
   logic        write_raw;
-  logic        write_key;
+  logic        write_back;
   logic [7:0]  store_address;
   logic [7:0]  write_address;
   logic        request_decode;
   logic        access_valid;
   logic        access_decode;
-  logic [6:0]  access_slot;
+  logic [7:0]  access_address;
   logic        capture_valid;
   logic        capture_decode;
-  logic [6:0]  capture_slot;
+  logic [7:0]  capture_address;
   logic [63:0] capture_word;
   // bits 56:29 of a route store word are always 0
   /* verilator lint_off UNUSEDSIGNAL */
@@ -138,12 +139,15 @@ module lpm_update_channel (
   logic        word_corrected;
   logic        word_uncorrectable;
   logic        decoded_valid;
+  logic [7:0]  decoded_address;
   logic [6:0]  decoded_slot;
   logic [28:0] decoded_data;
   logic        decoded_corrected;
   logic        decoded_uncorrectable;
+  logic        corrected_read;
   logic        scan_error;
   logic        search_match;
+  logic [56:0] store_data;
   logic [63:0] store_code;
   logic        store_inject;
 
@@ -307,7 +311,7 @@ module lpm_update_channel (
     read_decode = 1'b0;
     write_issue = 1'b0;
     write_raw = 1'b0;
-    write_key = 1'b0;
+    write_back = 1'b0;
     store_address = {scan_slot[6:0], 1'b0};
     push = 1'b0;
     push_flip = 1'b0;
@@ -336,10 +340,14 @@ module lpm_update_channel (
             state_next = SCAN;
         end
 
+        // The store has one port, so the scan holds its next read for one
+        // cycle while a corrected word is written back.
         SCAN: begin
           if (scan_error) begin
             lose = 1'b1;
             state_next = LOST_READ;
+          end else if (corrected_read) begin
+            write_back = 1'b1;
           end else if (scan_slot != count) begin
             read_issue = 1'b1;
             read_decode = 1'b1;
@@ -367,7 +375,6 @@ module lpm_update_channel (
 
         STORE_KEY: begin
           write_issue = 1'b1;
-          write_key = 1'b1;
           store_address = write_address;
           state_next = STORE_RESULT;
         end
@@ -387,6 +394,7 @@ module lpm_update_channel (
         end
 
         LOST_WAIT: begin
+          write_back = corrected_read;
           if (decoded_valid)
             state_next = REMOVE;
         end
@@ -442,23 +450,37 @@ module lpm_update_channel (
           end
         end
 
+        // the result read of a corrected short route waits a cycle for the write-back
         SHORT_KEY_WAIT: begin
+          write_back = corrected_read;
           if (decoded_valid) begin
             if (decoded_uncorrectable) begin
               lose = 1'b1;
               state_next = LOST_READ;
             end else if (decoded_data[28:27] == 2'd0) begin
-              read_issue = 1'b1;
-              read_decode = 1'b1;
-              store_address = {scan_slot[6:0], 1'b1};
-              state_next = SHORT_RESULT_WAIT;
+              if (decoded_corrected) begin
+                state_next = SHORT_RESULT_READ;
+              end else begin
+                read_issue = 1'b1;
+                read_decode = 1'b1;
+                store_address = {scan_slot[6:0], 1'b1};
+                state_next = SHORT_RESULT_WAIT;
+              end
             end else begin
               state_next = SHORT_KEY;
             end
           end
         end
 
+        SHORT_RESULT_READ: begin
+          read_issue = 1'b1;
+          read_decode = 1'b1;
+          store_address = {scan_slot[6:0], 1'b1};
+          state_next = SHORT_RESULT_WAIT;
+        end
+
         SHORT_RESULT_WAIT: begin
+          write_back = corrected_read;
           if (decoded_valid) begin
             if (decoded_uncorrectable) begin
               lose = 1'b1;
@@ -520,6 +542,7 @@ module lpm_update_channel (
         end
 
         RESULT_WAIT: begin
+          write_back = corrected_read;
           if (decoded_valid) begin
             if (decoded_uncorrectable) begin
               lose = 1'b1;
@@ -582,6 +605,11 @@ module lpm_update_channel (
             state_next = IDLE;
         end
       endcase
+
+      if (write_back) begin
+        write_issue = 1'b1;
+        store_address = write_address;
+      end
     end
   end
 
@@ -719,12 +747,26 @@ module lpm_update_channel (
       write_address = {count[6:0], 1'b0};
     else if (state == STORE_RESULT)
       write_address = {found ? target_slot : count[6:0], 1'b1};
-    else
+    else if (state == MOVE_WAIT)
       write_address = {target_slot, move_word};
+    else
+      write_address = decoded_address;
+  end
+
+  // A corrected word is written back encoded afresh from its data bits,
+  // which gives the same code word as flipping the bit that was in error.
+  // The choice follows the state alone, to keep the sequencer off this path.
+  always_comb begin
+    if (state == STORE_KEY)
+      store_data = {28'd0, command_key};
+    else if (state == STORE_RESULT)
+      store_data = {31'd0, command_result};
+    else
+      store_data = {28'd0, decoded_data};
   end
 
   lpm_secded_enc #(.M(6)) u_store_enc (
-    .data(write_key ? {28'd0, command_key} : {31'd0, command_result}),
+    .data(store_data),
     .code(store_code)
   );
 
@@ -750,6 +792,7 @@ module lpm_update_channel (
       store_wdata <= (write_raw ? capture_word : store_code) ^ (store_inject ? inject_mask : 64'd0);
   end
 
+  assign corrected_read = decoded_valid && decoded_corrected;
   assign scan_error = state == SCAN && decoded_valid && decoded_uncorrectable;
   assign search_match = state == SCAN && searching && decoded_valid && decoded_data == command_key;
 
@@ -772,16 +815,18 @@ module lpm_update_channel (
   // The macro's read data arrives late in the cycle, so it goes into the
   // capture flops alone and is decoded in the next cycle.
   always_ff @(posedge clk) begin
-    access_slot <= store_addr[7:1];
-    capture_slot <= access_slot;
+    access_address <= store_addr;
+    capture_address <= access_address;
     capture_word <= store_rdata;
     if (capture_valid) begin
-      decoded_slot <= capture_slot;
+      decoded_address <= capture_address;
       decoded_data <= word_data[28:0];
       decoded_corrected <= word_corrected;
       decoded_uncorrectable <= word_uncorrectable;
     end
   end
+
+  assign decoded_slot = decoded_address[7:1];
 
   lpm_secded_dec #(.M(6)) u_store_dec (
     .code         (capture_word),
@@ -791,10 +836,12 @@ module lpm_update_channel (
   );
 
   // error counters
+  // A corrected word counts once, with its write-back. A read still in flight
+  // when BIST ends the command is neither written back nor counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       corrected_count <= 8'd0;
-    else if (decoded_valid && decoded_corrected && corrected_count != 8'hff)
+    else if (write_back && corrected_count != 8'hff)
       corrected_count <= corrected_count + 8'd1;
   end
 
