@@ -315,9 +315,22 @@ dropped by an update.
 Route-store errors
 ~~~~~~~~~~~~~~~~~~
 
-A corrected route-store read is counted on every read, so the count
-depends on how often the rebuild scans the word, and the word is not
-rewritten. A second upset in the same word loses the route. An uncorrectable route-store read,
+The engine decodes every route-store read of a command's search and of each
+rebuild pass. A read with a single error is corrected, and the channel writes
+the corrected code word back to the same store word. The write-back takes the
+store's port in the cycle in which the read is decoded, and the channel's
+next store access waits one cycle for it. Each write-back adds one to the
+corrected count in ``DOM_STORE``, which stops at 255. An upset is therefore
+counted exactly once, by the first read that finds it, however often the
+rebuild scans the word, and a second upset in the same word is again a single
+error.
+
+The move of a delete copies the last route's code words as they stand, and
+an error in them is corrected and counted where the rebuild reads them in
+their new slot. A read still in flight when BIST ends a command is neither
+written back nor counted.
+
+An uncorrectable route-store read,
 in any command or pass, makes the engine remove that route slot as in a
 delete, record it in ``LOST_*`` (as far as its key word can still be read),
 count it, and start the command's rebuild again from the first pass. The
@@ -335,7 +348,8 @@ engine write to the named domain, memory, copy and address has the first bit
 of its code word inverted, and the second too when double is set. The write
 then disarms the register. A bit number beyond the code word's length
 inverts nothing. For the route store, copy is ignored and the address is the
-store word. A word that no pass allocates is not written, so an injection
+store word, and the write-back of a corrected word is an engine write that
+takes a fault armed for that word. A word that no pass allocates is not written, so an injection
 aimed at it stays armed.
 
 A fault meant for lookups names the shadow copy of the next command: the
@@ -475,3 +489,11 @@ Changes since the freeze:
   parameter and the leaf's result index built in a branch of its own. Synthesis writes
   netlists byte for byte equal to those of the frozen RTL at both levels, so the layout did
   not change.
+- A route-store word with a corrected error was counted on every read and never written
+  back. The corrected count grew with every scan of the word, and a second upset in it lost
+  the route (Design review, row V7). The update channel now writes the corrected code word
+  back to the same store word, in the cycle in which the read is decoded, and counts the
+  write-back instead of the read (see Route-store errors). Without errors the channel's
+  store accesses and update entries keep their cycles. The partition is unchanged. The
+  top's netlist grows from 24,679 to 24,978 cells (12 more flops), so its layout and
+  sign-off are to be run again.
