@@ -235,9 +235,12 @@ finding, and says where that coverage is still open.
      - A corrected route-store word is counted on every scan read and never
        rewritten, so the count floods and a second upset loses the route.
      - medium
-     - None yet. The count is stated as per read, and software re-adds a
-       lost route. Listed as open.
-     - open
+     - Fixed after the RTL freeze. The channel writes each corrected
+       route-store word back to the same word in the cycle in which the read
+       is decoded, ahead of its next store access, and counts the write-back.
+       An upset is counted once, and a second one in the word is again a
+       single error.
+     - ``lpm_top_tb +test=ecc`` (repeated upset in one route word)
    * - V8
      - An injection aimed at an unallocated word, or at the active copy,
        fired at a later, unrelated write.
