@@ -214,6 +214,7 @@ module lpm_domain_tb;
   int       upd_ready_due = NONE;
   int       update_accepted_edge = NONE;
   int       updates_accepted = 0;
+  int       writes_accepted = 0;
 
   bit       phase_known = 1'b0;
   int       write_phase = 0;
@@ -251,7 +252,7 @@ module lpm_domain_tb;
   int       window_start = NONE;
   int       window_end = NONE;
   int       window_results = 0;
-  int       window_updates = 0;
+  int       window_writes = 0;
 
   // requests
 
@@ -405,8 +406,10 @@ module lpm_domain_tb;
       update_planned = 1'b0;
       update_accepted_edge = edge_index;
       updates_accepted++;
-      if (edge_index >= window_start && edge_index < window_end)
-        window_updates++;
+      if (!planned_update.flip)
+        writes_accepted++;
+      if (edge_index >= window_start && edge_index < window_end && !planned_update.flip)
+        window_writes++;
       if (buffer_valid)
         fail("update accepted while the update buffer is full");
       if (!phase_known && !planned_update.flip) begin
@@ -1415,23 +1418,33 @@ module lpm_domain_tb;
     void'(write_tables(model, 1 - active_copy));
     while (update_queue.size() > window / 8 + 16)
       void'(update_queue.pop_back());
+    if (update_queue.size() < window / 8 + 16)
+      fail($sformatf("bench: %0d replay writes for %0d write slots", update_queue.size(), window / 8));
     start_streams();
     cycles(64);
     window_start = edge_count + 2;
     window_end = window_start + window;
-    cycles(window + 8);
-    if (window_updates != window / 8)
-      fail($sformatf("%0d update entries taken in %0d write slots", window_updates, window / 8));
+    $display("FIGURE peak_from_ns %0d", longint'($realtime));
+    cycles(window);
+    $display("FIGURE peak_to_ns %0d", longint'($realtime));
+    cycles(8);
+    if (window_writes != window / 8)
+      fail($sformatf("%0d table writes taken in %0d write slots", window_writes, window / 8));
     stop_streams();
     update_queue.delete();
     wait_lookups();
     wait_updates();
 
     $display("FIGURE issue_permille %0d", window_results * 1000 / window);
+    $display("FIGURE peak_write_slots_permille %0d", window_writes * 1000 / (window / 8));
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     if (timed_count != 64 + 96)
       fail($sformatf("%0d timed lookups answered", timed_count));
+
+    // counts of the whole run, for a power figure taken over all of it
+    $display("workload: %0d results and %0d table writes in %0d cycles from reset", results_seen,
+             writes_accepted, edge_count);
   endtask
 
   // main
