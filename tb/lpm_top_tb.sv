@@ -1780,6 +1780,46 @@ module lpm_top_tb;
     ecc_fault(domain, OP_REFRESH, 5, 1, 8, 27, 1'b1, probes, "the /8 result, uncorrectable");
   endtask
 
+  // A scan that corrects a route-store word writes it back, so every upset is counted once and a
+  // second upset in the same word is corrected in turn. The second one reaches the word through a
+  // delete, which moves the last route's words into the freed slot as they were read.
+  task automatic ecc_store_rewrite(int domain);
+    logic [31:0] freed = 32'h0a30_0000;
+    logic [31:0] moved = 32'h0a63_0100;
+    logic [31:0] probes [$];
+    logic [31:0] first_reading;
+    logic [31:0] last_reading;
+    route_t      last;
+    probes = '{moved, 32'h0a63_01ff, 32'h0a63_0200, 32'h0a63_0000, 32'h0a62_0100, freed, 32'h0a30_ffff};
+
+    // an empty store, so that no other word moves the counter
+    while (model[domain].routes.size() > 0) begin
+      last = model[domain].routes[model[domain].routes.size() - 1];
+      command(domain, OP_DELETE, {8'd10, last.prefix}, int'(last.length), .expect_code(0));
+    end
+    reg_read(dom_store(domain), first_reading);
+    if (first_reading[7:0] > 8'd252)
+      fail($sformatf("DOM_STORE%0d reads %h, too near saturation to count two upsets", domain, first_reading));
+
+    // key word of slot 1, corrected by the refresh
+    command(domain, OP_LOAD, freed, 16, entry(16'h3030, 8'h30, 1), 0);
+    command(domain, OP_LOAD, moved, 24, entry(16'h6301, 8'h63, 2), 0, .inject_on(1'b1),
+            .inject(inject_word(domain, 6, 0, 2, 13, 0, 1'b0)));
+    command(domain, OP_REFRESH, .expect_code(0));
+
+    // the same key word, moved to slot 0 with another bit inverted
+    command(domain, OP_DELETE, freed, 16, .expect_code(0), .inject_on(1'b1),
+            .inject(inject_word(domain, 6, 0, 0, 22, 0, 1'b0)));
+    command(domain, OP_REFRESH, .expect_code(0));
+
+    reg_read(dom_store(domain), last_reading);
+    if (int'(last_reading[7:0]) != int'(first_reading[7:0]) + 2 || last_reading[15:8] != first_reading[15:8])
+      fail($sformatf("DOM_STORE%0d moves from %h to %h over two upsets of one word, expected 2 corrected",
+                     domain, first_reading, last_reading));
+    probe(domain, probes);
+    check_domain_status(domain, "after two upsets of one route-store word");
+  endtask
+
   task automatic test_ecc();
     for (int d = 0; d < 4; d++)
       use_image[d] = 1'b1;
@@ -1787,7 +1827,10 @@ module lpm_top_tb;
       ecc_levels(0, 1'b0);
       ecc_levels(1, 1'b1);
       ecc_store(2);
-      ecc_single_route(3);
+      begin
+        ecc_single_route(3);
+        ecc_store_rewrite(3);
+      end
     join
   endtask
 
