@@ -137,6 +137,83 @@ rows take no supply from the east rails. The via stacks there are removed,
 because each row otherwise carried the current of up to 100 um of cells over
 Metal1 from its east end (run lpm_top-03).
 
+Write load at peak (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the peak workload every write slot carries a table write, 18.75 million a second in each
+partition. The partition's workload run offers a write for every slot of its window while
+all ports run at the full rate, and counts the update handshakes at its pins:
+``peak_write_slots_permille`` is 1000 (``lpm_domain_tb +test=workload``).
+
+At the top the update engine decides how often a write is ready. Before it writes a root
+entry or a node it reads every stored route, one a cycle, and the last read is decoded and
+judged four cycles later. A root entry costs r + 6 cycles with r routes stored (two cycles
+with none), so the engine keeps pace with the 8-cycle slot only up to two routes. With more
+routes about 8/(r + 6) of the slots of a pass carry a write, 615‰ with seven. The top's
+workload therefore rebuilds two routes in each domain (10.1.136.201/32 and 10.99.1.0/24). A
+refresh writes 532 words. The second refresh of each domain took 4,352 to 4,367 cycles from
+the command write to the done status, against 4,256 cycles of write slots, so at most 14
+slots of a command pass without a write, counting the flip and the delay of the status poll.
+The window opens inside the second refresh of every domain and holds one flip, so at least
+950‰ of its slots carry a write. From one refresh to the next, with the gap between
+commands, the domains reach 930 to 956‰ (``lpm_top_tb +test=workload``). The workload of run
+signoff-02 rebuilt the seven routes of the base set, 546 words in about 7,700 cycles (565‰).
+
+A write costs the macro its clock energy at the typical corner, 63.4 pJ for the 256x64 and
+33.4 pJ for the 256x32, and up to 10.7 pJ more when all 64 data pins toggle. The estimate
+takes 74.3 pJ for every write, enable pins included, which is 1.39 mW for a partition at
+1000‰.
+
+Sign-off's power is the average over the whole workload run, as no window is set. The
+partition's run (about 9,600 cycles) has 1,094 table writes, 912‰ of its write slots, so a
+write in every slot adds 0.12 mW to a partition. The same run has only 724 lookups, 8.6% of
+the full issue rate, because most of it is spent writing the tables. Each lookup reads all
+six macros, 274 pJ in all, so lookups at the full rate would add 32.9 mW of SRAM reads to
+each partition. The top's own part, 44.21 mW, is taken as measured. The table scales the
+drops and current densities of run signoff-02 with the power of each level. The drops are at
+1.25 times that power, summed over both levels, and the current densities are in percent of
+the 70% budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - partition
+     - top
+     - drop, VDD
+     - drop, VSS
+     - current, partition
+     - current, top
+   * - measured (signoff-02)
+     - 19.22 mW
+     - 121.09 mW
+     - 1.12%
+     - 1.19%
+     - 38.0%
+     - 65.1%
+   * - a write in every slot
+     - 19.34 mW
+     - 121.58 mW
+     - 1.13%
+     - 1.19%
+     - 38.2%
+     - 65.4%
+   * - a write in every slot and lookups at the full rate, SRAM reads only
+     - 52.2 mW
+     - 253.1 mW
+     - 2.44%
+     - 2.58%
+     - 103%
+     - 136%
+
+The writes alone leave both margins nearly as they were. The measured powers are not peak
+power, however. The SRAM reads of full-rate lookups alone bring the top close to the first
+estimate of 255 mW, put the top's VSS drop at 2.17% against its share of 1.35% and the top's
+worst current density at 136% of the budget, before any rise in logic power. The partition's
+worst current density is on Metal1, which the macros' read current does not pass, so its
+103% overstates that piece. Whether the margins hold at peak needs sign-off's power over the
+workload windows, whose bounds both benches print as ``peak_from_ns`` and ``peak_to_ns``.
+
 Port budgets
 ------------
 
