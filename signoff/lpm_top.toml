@@ -12,6 +12,11 @@ gds = "build/lpm_top/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# power at peak: the workload run's window of full issue rate with table writes, not its set-up
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_top_func.sdc"]
