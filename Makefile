@@ -34,6 +34,7 @@ include flow/gds.mk
 include tests/tests.mk
 include tools/equiv.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
