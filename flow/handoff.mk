@@ -1,4 +1,4 @@
-# Hand-off views of both levels in HANDOFF, with the supply reports under reports/.
+# Hand-off views of both levels in HANDOFF, with the reports of their checks under reports/.
 # Sessions, logs and sign-off's runs stay in HANDOFF_WORK.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff-work
@@ -9,9 +9,10 @@ HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(l
 	$(HANDOFF)/$(level).v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)_%.lib) \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/$(level)_%.sdc))
 HANDOFF_REPORTS = $(foreach level,$(LEVELS),$(HANDOFF)/reports/ir_$(level).txt \
-	$(HANDOFF)/reports/current_$(level).txt)
+	$(HANDOFF)/reports/current_$(level).txt $(HANDOFF)/reports/lef_$(level).txt \
+	$(HANDOFF)/reports/netlist_$(level).txt) $(HANDOFF_CORNERS:%=$(HANDOFF)/reports/views_lpm_top_%.txt)
 
-.PHONY: handoff
+.PHONY: handoff handoff-faults
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) reports
 
@@ -136,3 +137,89 @@ $(HANDOFF)/reports/current_%.txt: $(HANDOFF_SIGNOFF)/%/report.json build/%/5_fin
 	$(CURRENT_RUN) --level $* --ir-dir $(HANDOFF_SIGNOFF)/$*/ir --def build/$*/5_final.def \
 	  --macro-lefs $(MACRO_LEFS_$*) | tee $@.part
 	mv $@.part $@
+
+# pin sides and supply layers of each abstract
+LEF_SIDES_lpm_domain = south north
+LEF_SIDES_lpm_top = south west
+LEF_SUPPLY_LAYER_lpm_domain = TopMetal1
+LEF_SUPPLY_LAYER_lpm_top = TopMetal2
+LEF_CHECK = $(CHECKS_PYTHON) flow/checks/lef_pins.py --supplies $(SUPPLY_NETS)
+
+$(HANDOFF)/reports/lef_%.txt: $(HANDOFF)/%.lef flow/checks/lef_pins.py
+	@mkdir -p $(@D)
+	$(LEF_CHECK) --lef $< --macro $* --signal-sides $(LEF_SIDES_$*) --supply-layer $(LEF_SUPPLY_LAYER_$*) | tee $@.part
+	mv $@.part $@
+
+# every module and cell of each netlist found, in the file itself or in the kit
+NETLIST_CHECK = yosys -q -p "$(foreach lib,$(call HANDOFF_LIBERTY_lpm_domain,typ),read_liberty -lib $(lib);) \
+	read_verilog $(1); hierarchy -check -top $(2); tee -o $(3) ls"
+
+$(HANDOFF)/reports/netlist_%.txt: $(HANDOFF)/%.v
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call NETLIST_CHECK,$<,$*,$(HANDOFF_WORK)/netlist_$*.txt) > $(HANDOFF_WORK)/netlist_$*.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/netlist_$*.log; echo "FAIL netlist $*"; exit 1; }
+	echo "pass netlist $*: $$(xargs < $(HANDOFF_WORK)/netlist_$*.txt)" | tee $@
+
+# The top's timing view against its final database at each corner: clock to output, setup
+# and hold at every port, each timed once on the layout and once on the view in a shell.
+VIEW_PERCENT = 2
+VIEW_FLOOR_PS = 10
+
+$(HANDOFF_WORK)/views/layout_%.csv: build/lpm_top/5_final.odb build/lpm_top/5_final.spef \
+	$(LPM_TOP_ABSTRACT)/lpm_domain_%.lib $(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl
+	@mkdir -p $(@D)
+	VIEW=layout LIBERTY="$(call HANDOFF_LIBERTY_lpm_top,$*)" DESIGN=build/lpm_top/5_final.odb \
+	  SPEF=build/lpm_top/5_final.spef SDC_FILE=$(HANDOFF_VIEWS_SDC) OUTPUT=$@ \
+	  $(PNR) flow/checks/view_timing.tcl > $(@D)/layout_$*.log 2>&1
+
+$(HANDOFF_WORK)/views/lpm_top_%_shell.v: $(HANDOFF)/lpm_top_%.lib flow/checks/view_shell.py
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) flow/checks/view_shell.py $< --cell lpm_top --output $@
+
+view_session = VIEW=liberty LIBERTY=$(strip $(1)) SHELL_NETLIST=$(strip $(2)) SHELL_TOP=lpm_top_shell \
+	SDC_FILE=$(HANDOFF_VIEWS_SDC) OUTPUT=$(strip $(3)) $(PNR) flow/checks/view_timing.tcl \
+	> $(patsubst %.csv,%.log,$(strip $(3))) 2>&1
+
+$(HANDOFF_WORK)/views/view_%.csv: $(HANDOFF)/lpm_top_%.lib $(HANDOFF_WORK)/views/lpm_top_%_shell.v \
+	$(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl
+	$(call view_session,$<,$(word 2,$^),$@)
+
+# the sessions' files stay for handoff-faults
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/layout_$(corner).csv \
+	$(HANDOFF_WORK)/views/view_$(corner).csv $(HANDOFF_WORK)/views/lpm_top_$(corner)_shell.v)
+
+VIEW_COMPARE = $(CHECKS_PYTHON) flow/checks/view_timing.py --percent $(VIEW_PERCENT) --floor-ps $(VIEW_FLOOR_PS)
+
+$(HANDOFF)/reports/views_lpm_top_%.txt: $(HANDOFF_WORK)/views/layout_%.csv $(HANDOFF_WORK)/views/view_%.csv \
+	flow/checks/view_timing.py
+	@mkdir -p $(@D)
+	$(VIEW_COMPARE) --layout $< --view $(word 2,$^) --name "lpm_top $*" | tee $@.part
+	mv $@.part $@
+
+# Each check fails on a bad input: an abstract with a pin on the north edge and a ground shape
+# on Metal1, the top's view at the slow corner with one arc scaled, and the top's netlist
+# without the partition's module.
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+SCALE_ARC = $(CHECKS_PYTHON) tests/cases/scale_arc.py $(HANDOFF)/lpm_top_slow.lib
+
+handoff-faults: $(HANDOFF)/lpm_top_slow.lib $(HANDOFF_WORK)/views/lpm_top_slow_shell.v \
+	$(HANDOFF_WORK)/views/layout_slow.csv build/lpm_top/5_final.v
+	@mkdir -p $(CHECKS_DIR)/faults $(HANDOFF_FAULTS)
+	$(call check_fault,lef_side,$(LEF_CHECK) --lef tests/cases/lpm_top_pins.lef --macro lpm_top \
+	  --signal-sides south west --supply-layer TopMetal2,clk_core lies off the south and west edges)
+	$(call check_fault,lef_supply,$(LEF_CHECK) --lef tests/cases/lpm_top_pins.lef --macro lpm_top \
+	  --signal-sides south west --supply-layer TopMetal2,VSS has shapes on Metal1)
+	$(SCALE_ARC) --pin rsp0_valid --related clk_core --type rising_edge --factor 1.05 \
+	  --output $(HANDOFF_FAULTS)/clock_to_output.lib
+	$(call view_session,$(HANDOFF_FAULTS)/clock_to_output.lib,$(HANDOFF_WORK)/views/lpm_top_slow_shell.v,\
+	  $(HANDOFF_FAULTS)/clock_to_output.csv)
+	$(call check_fault,views_clock_to_output,$(VIEW_COMPARE) --layout $(HANDOFF_WORK)/views/layout_slow.csv \
+	  --view $(HANDOFF_FAULTS)/clock_to_output.csv --name "lpm_top slow",clock_to_output rsp0_valid clk_core rise)
+	$(SCALE_ARC) --pin 'req5_data[17]' --related clk_core --type setup_rising --factor 1.2 \
+	  --output $(HANDOFF_FAULTS)/setup.lib
+	$(call view_session,$(HANDOFF_FAULTS)/setup.lib,$(HANDOFF_WORK)/views/lpm_top_slow_shell.v,\
+	  $(HANDOFF_FAULTS)/setup.csv)
+	$(call check_fault,views_setup,$(VIEW_COMPARE) --layout $(HANDOFF_WORK)/views/layout_slow.csv \
+	  --view $(HANDOFF_FAULTS)/setup.csv --name "lpm_top slow",setup req5_data\[17\] clk_core)
+	$(call check_fault,netlist_whole,$(call NETLIST_CHECK,build/lpm_top/5_final.v,lpm_top,\
+	  $(HANDOFF_FAULTS)/netlist.txt),is not part of the design)
