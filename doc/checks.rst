@@ -248,3 +248,83 @@ a flat session, because a hierarchical pin ends no path. The reset paths stay
 bounded by the constraint from the reset ports. The check covers setup, hold,
 recovery and removal. Pulse width, slew, capacitance and fanout limits, the
 typical corner and crosstalk are left to sign-off.
+
+Hand-off views
+--------------
+
+Three checks read the views that ``make handoff`` writes into
+``build/handoff/`` and are run by that target, each with its report under
+``build/handoff/reports/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - reads
+     - passes when
+   * - ``lef_LEVEL.txt``
+     - ``LEVEL.lef``
+     - every shape of every signal pin touches one of the level's pin edges
+       (south and west at the top, south and north in the partition), and
+       ``VDD`` and ``VSS`` are the only supply pins, with shapes on the supply
+       layer alone (TopMetal2 at the top, TopMetal1 in the partition)
+   * - ``netlist_LEVEL.txt``
+     - ``LEVEL.v``, the kit's cell and SRAM Liberty
+     - every module and cell that the netlist instantiates is found in the file
+       or in the kit
+   * - ``views_lpm_top_CORNER.txt``
+     - ``lpm_top_CORNER.lib``, the top's final database and the flow's
+       extraction, the partition's view of the corner
+     - every figure of the view is within 2% or 10 ps of the layout's
+
+The timing check times the top twice at each corner, with the same constraints
+as the view writer and propagated clocks: once on the final database with the
+flow's extraction and the partition's view, and once on the view alone as the
+one instance of a shell whose ports take the view's pins. For every output and
+every clock that launches it, each session takes the late and early arrival at
+the port for a rising and a falling output. For every input and edge, it takes
+the worst setup and hold path to the input's own clock and turns it into the
+port's requirement: the period less the arrival at the port and the slack for
+setup, the arrival less the slack for hold. Both sessions count the clock's
+uncertainty into these requirements, so it cancels in the comparison, and the
+second applies the constraints' derates to the view's arcs as a chip's timer
+would. Ports without a clocked path of their own (the clocks, the two resets,
+the test pins held by case analysis and the two unread address bits) are listed
+but not compared. A figure that one session has and the other lacks fails the
+check, as does a file that cannot be read.
+
+The tolerance is 2% of the layout's figure, or 10 ps where that is more. The
+view should give the layout's figures, apart from the interpolation of its
+tables (the output load of 10 fF lies between their index points) and its
+rounding to 10 fs. The check found at most 0.35% or 11 ps at the three corners.
+2% is six times as much, and keeps the longest clock-to-output (6.25 ns at the
+slow corner) within 125 ps, under the setup uncertainty of 0.2 ns, while the
+typical view against the slow layout is 35% off. Setup and hold requirements
+pass through zero at some ports, where a share of the figure means nothing, so
+the bound never falls below 10 ps, a fifth of the hold uncertainty.
+
+``make handoff-faults`` runs each check on a bad input, which must fail with its
+message. The two views are copies of the top's slow view that
+``tests/cases/scale_arc.py`` writes with the tables of one arc scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - fault
+     - message
+   * - ``tests/cases/lpm_top_pins.lef``
+     - ``clk_core`` on the north edge
+     - ``clk_core lies off the south and west edges``
+   * - ``tests/cases/lpm_top_pins.lef``
+     - a ``VSS`` shape on Metal1 beside its TopMetal2 tap
+     - ``VSS has shapes on Metal1``
+   * - the slow view, clock to ``rsp0_valid`` times 1.05
+     - a clock-to-output arc 5% long
+     - ``clock_to_output rsp0_valid clk_core rise``
+   * - the slow view, setup of ``req5_data[17]`` times 1.2
+     - a setup arc 20% off
+     - ``setup req5_data[17] clk_core``
+   * - the top's final netlist alone
+     - no ``lpm_domain`` module
+     - ``is not part of the design``

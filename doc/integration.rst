@@ -9,30 +9,149 @@ and the test controller.
 Hand-off views
 --------------
 
-``make views`` builds every view into ``build/views/``.
+``make handoff`` builds the views of both levels into ``build/handoff/`` from a
+clean checkout, checks them, and collects the reports of those checks and of the
+supply checks in ``build/handoff/reports/``. No view is committed. Every view
+comes from the final database of its level, the one that sign-off passed, and
+``LEVEL`` below stands for ``lpm_top`` or ``lpm_domain``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - source
+     - corners or modes
+     - make target
    * - layout
-     - ``lpm_top.gds``, ``lpm_domain.gds``
+     - ``LEVEL.gds``
+     - final DEF merged with the cells' and SRAMs' GDS, the top's with the
+       partition's GDS
+     - none
+     - ``lpm_domain-gds``, ``lpm_top-gds``
    * - abstract
-     - ``lpm_top.lef``, ``lpm_domain.lef``
+     - ``lpm_top.lef``
+     - final database of the top
+     - none
+     - ``build/handoff/lpm_top.lef``
+   * -
+     - ``lpm_domain.lef``
+     - final database of the partition, the abstract that the top was laid out
+       with
+     - none
+     - ``lpm_top-abstract``
    * - timing
-     - ``lpm_top_<corner>.lib``, ``lpm_domain_<corner>.lib`` for the slow,
-       typical and fast corners
+     - ``lpm_top_CORNER.lib``
+     - final database with the flow's extraction, service constraints, one
+       session per corner
+     - slow, typ, fast
+     - ``build/handoff/lpm_top_CORNER.lib``
+   * -
+     - ``lpm_domain_CORNER.lib``
+     - the same for the partition, the views that the top was timed with
+     - slow, typ, fast
+     - ``lpm_top-abstract``
    * - netlist
-     - ``lpm_top.v``, ``lpm_domain.v`` (after routing, with scan)
+     - ``lpm_top.v``
+     - final netlists of the top and of the partition in one file
+     - none
+     - ``lpm_top-final``, ``lpm_domain-final``
+   * -
+     - ``lpm_domain.v``
+     - final netlist of the partition
+     - none
+     - ``lpm_domain-final``
    * - parasitics
-     - ``lpm_top_<corner>.spef``, ``lpm_domain_<corner>.spef``
+     - ``LEVEL_CORNER.spef``
+     - sign-off's extraction of the final DEF
+     - slow, typ, fast
+     - ``build/handoff-work/signoff/LEVEL/report.json``
    * - constraints
-     - ``lpm_top_<mode>.sdc`` for the modes func, shift and mbist
+     - ``LEVEL_MODE.sdc``
+     - each mode's constraints as read on the final database
+     - func, shift, mbist
+     - ``build/handoff/LEVEL_MODE.sdc``
+   * - supply reports
+     - ``reports/ir_LEVEL.txt``, ``reports/current_LEVEL.txt``
+     - static IR and current density at 1.25 times peak power, from the IR
+       files of the same sign-off run as the parasitics
+     - typ
+     - ``handoff``
+   * - check reports
+     - ``reports/lef_LEVEL.txt``, ``reports/netlist_LEVEL.txt``,
+       ``reports/views_lpm_top_CORNER.txt``
+     - the checks of the views (Layout checks, section Hand-off views)
+     - slow, typ, fast
+     - ``handoff``
 
-The partition's views are needed only for flat timing across the hierarchy.
-Figures in the reports rest on the kit's SRAM Liberty models, which are
-characterized by the kit.
+The corners are those of the kit's Liberty. Sign-off's extraction scales one
+RC model in capacitance, and the timing views read the flow's own extraction at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - parasitics in the timing views
+     - parasitics in the SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - the flow's extraction
+     - capacitance times 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - the flow's extraction
+     - capacitance as extracted
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - the flow's extraction
+     - capacitance times 0.88
+
+``lpm_top.lef`` gives the top as one block of 3,507.84 x 1,965.60 um. Its
+signal pins lie on the south and west edges, and its supply pins ``VDD`` and
+``VSS`` are the five TopMetal2 taps of each rail, three on the north edge and
+two on the east edge. The rails of the rows end on the east edge in Metal1,
+where the layout marks them as supply pins too, and the abstract leaves them
+out, because the chip must not connect there. Every layer from Metal1 to
+TopMetal2 is blocked over the whole block.
+
+The timing views describe the service mode (func) with propagated clocks, so
+that the insertion delay of the block's clock trees is part of them. They are
+written from the constraints without the driving cells of the inputs, so that no
+arc holds the delay of a driver outside the block. The clock-to-output arcs
+leave out the block's derates (0.95 early and 1.05 late on cells and wires) and
+the timer applies them to the arcs again, while the setup and hold arcs include
+them. Timed that way, the top's views agree with its layout at every port with a
+clocked path (Layout checks, section Hand-off views). The view writer keeps no
+exception that is given with ``-through`` or ``-to``. The reset inputs have no
+input delay in the block's constraints, which bound their paths by a maximum
+delay of 6 ns from the port instead. The views do not carry that bound, and
+their arcs of the resets are not checked against the layout.
+
+The flow extracts one corner, with the kit's only RC model, for its own timing
+and for the timing views. Sign-off's extraction is the only source of slow and
+fast parasitics: it reads the same model with the kit's via resistances, and
+scales capacitance to 1.12 at the slow corner and to 0.88 at the fast one. All
+three SPEF files come from that extraction, so that they differ in that scale
+alone. For them the hand-off runs sign-off's parasitics and IR checks on their
+own, one level after the other.
+
+``lpm_top.v`` holds the modules ``lpm_top`` and ``lpm_domain``, so that the block
+can be simulated and proved whole from that file and the kit's cell and SRAM
+models. The netlists carry the scan chains and the fill cells. Each SDC is
+written by the layout tool after it has read the mode's constraints on the
+final database. The reference pins of the port budgets, which the constraints
+find from the mean clock arrival at the slow and fast corners, are written
+out, so the file sources nothing.
+
+The chip needs the top's views only. The partition's views serve flat timing
+across the hierarchy. Figures in the reports rest on the kit's SRAM Liberty
+models, which are characterized by the kit.
 
 Clocks and resets
 -----------------
