@@ -1,5 +1,4 @@
-# Either the top's final database with its own parasitics, or its timing view alone as the one
-# instance of a shell. Both read the same constraints and the liberty of one corner.
+# the final database with its parasitics, or the view alone in a shell
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
