@@ -35,6 +35,7 @@ include tests/tests.mk
 include tools/equiv.mk
 include flow/checks.mk
 include flow/antenna.mk
+include flow/handoff.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top
