@@ -1,10 +1,497 @@
 Integration notes
 =================
 
-``lpm_top`` is delivered as a hard block for the switch's top level. It
-contains the four lookup partitions and all 28 SRAMs, and needs nothing from
-the chip but its clocks, resets, supplies, the neighbor port interfaces, APB
-and the test controller.
+``lpm_top`` is delivered as a hard block for the switch's top level. It contains the four
+lookup partitions (``lpm_domain``, hardened once and placed four times), the update engine
+with the four route stores, the APB register block, the memory BIST sequencer and the clock
+muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
+interfaces, APB and the test controller, and nothing else. Layout figures below are those of
+the signed-off layouts of run signoff-02 unless another run is named.
+
+Outline
+-------
+
+The die is 3,507.84 x 1,965.60 um (6.895 mm2, run lpm_top-03). Its origin is the south-west
+corner, x runs east and y north, and the abstract places the block's outline at its origin
+with no offset. The outline was frozen with the RTL. The floorplan check fails on a change of
+one database unit (Layout checks, section Floorplan outline), and sign-off holds the die area
+to 6,895,100 um2, so the chip can plan on it.
+
+The four partitions stand abreast along the south edge, domain 0 at the west, at a pitch of
+869.76 um. Partition d is placed R0 at x = 869.76 d um and y = 27.30 um, and its die is
+864.72 x 1,595.16 um (run lpm_domain-07). Below them a strip of six rows holds the port
+buffers, one for each south pin. The core begins one row (3.78 um) above the south edge. A north
+band holds the route stores, route store d above partition d, with the update engine, the
+APB block, the BIST sequencer and the clock muxes between them and the partitions. An east
+margin of 33.6 um carries supply rails only. Floorplan and sizes are derived in the plan
+(Plan, sections Floorplan and Size).
+
+Pins
+----
+
+Signal pins lie on the south and west edges only. The north and east edges carry the supply
+taps (section Supply).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layers
+     - order
+   * - south
+     - ``req{p}_*`` and ``rsp{p}_*`` of ports 0 to 31
+     - 3,776
+     - Metal2, Metal4
+     - port order from west to east, each pin directly under the partition pin that it
+       feeds or reads
+   * - west
+     - APB, test, clocks and resets
+     - 131
+     - Metal3
+     - set by the router's pin placer within the north 30% of the edge
+
+South edge
+~~~~~~~~~~
+
+The south edge follows the ingress block's port and bit order. Port p = 8d + l lies in the
+l-th eighth (108.09 um) of partition d, so the ports follow one another from port 0 at the
+west end to port 31 near the east margin. Within a port the pins follow the table below.
+They take Metal2 and Metal4 in turn, starting with Metal2, and the pins of each layer are
+spread evenly over that layer's free tracks in the port's eighth. Pins 2k and 2k + 1 of a
+port therefore stand one above the other at the same x. No pin lies within 1 um of a
+TopMetal1 supply strap of the partition, which leaves short gaps in the row of pins. Every
+pin is 0.2 um wide and 0.72 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins of port p, from west to east
+     - count
+     - layer of the first pin
+   * - ``req{p}_valid``
+     - 1
+     - Metal2
+   * - ``req{p}_data[0]`` to ``req{p}_data[63]``
+     - 64
+     - Metal4
+   * - ``req{p}_ready``
+     - 1
+     - Metal4
+   * - ``rsp{p}_valid``
+     - 1
+     - Metal2
+   * - ``rsp{p}_data[0]`` to ``rsp{p}_data[50]``
+     - 51
+     - Metal4
+
+The first and last pins of port 0 are at x = 0.60 and 104.28 um, those of port 31 at
+3,366.84 and 3,473.40 um (pin centres).
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - count
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 81
+   * - test
+     - ``test_mode``, ``test_scan_en``, ``test_scan_in[19:0]``, ``test_scan_out[19:0]``,
+       ``test_mbist_start``, ``test_mbist_done``, ``test_mbist_fail``
+     - 45
+   * - clocks
+     - ``clk_core``, ``pclk``, ``scan_clk``
+     - 3
+   * - resets
+     - ``rst_core_n``, ``presetn``
+     - 2
+
+The layout confines these pins to the edge above y = 1,375.92 um (the north 30%) and lets
+the router's pin placer order them so as to shorten the wires to the cells that they serve. In the layout of run
+signoff-02 their centres lie between y = 1,623.30 and 1,963.50 um. The order follows the
+placement, so it is not fixed and changes with each layout. The chip must take the west pin
+positions from the abstract of the signed-off layout (section Hand-off views).
+
+Supply
+------
+
+The block's grid ends on TopMetal2, which carries power only. Over each partition the top
+lays a TopMetal2 strap on every TopMetal1 supply strap of the partition, from the south edge
+to two headers in the north band, each 30 um wide, and two 10-um rails run down the east
+margin. Supply enters at five taps per rail, which are the only supply pins of the abstract.
+The taps stand in pairs, VDD and VSS side by side and 5 um apart. Three pairs lie on the
+north edge at 1/6, 1/2 and 5/6 of the width, VDD to the west, and two on the east edge at 1/3
+and 2/3 of the height, VDD to the south. The east VDD taps are as wide as the VDD rail that forms the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - x (um)
+     - y (um)
+     - size (um)
+   * - VDD
+     - north
+     - 562.14 to 582.14
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VSS
+     - north
+     - 587.14 to 607.14
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VDD
+     - north
+     - 1,731.42 to 1,751.42
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VSS
+     - north
+     - 1,756.42 to 1,776.42
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VDD
+     - north
+     - 2,900.70 to 2,920.70
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VSS
+     - north
+     - 2,925.70 to 2,945.70
+     - 1,945.60 to 1,965.60
+     - 20 x 20
+   * - VDD
+     - east
+     - 3,497.84 to 3,507.84
+     - 632.70 to 652.70
+     - 10 x 20
+   * - VSS
+     - east
+     - 3,487.84 to 3,507.84
+     - 657.70 to 677.70
+     - 20 x 20
+   * - VDD
+     - east
+     - 3,497.84 to 3,507.84
+     - 1,287.90 to 1,307.90
+     - 10 x 20
+   * - VSS
+     - east
+     - 3,487.84 to 3,507.84
+     - 1,312.90 to 1,332.90
+     - 20 x 20
+
+The chip's TopMetal2 core ring must meet every one of the ten taps in TopMetal2, each with
+metal of its own net. Sign-off solves the block's grid with the five taps of each rail held
+at the supply, so its drop leaves out the ring and the package.
+
+The block's TopMetal2 reaches its outline on every edge, and all of it is 10 um wide or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - block TopMetal2 at the outline
+   * - south
+     - the ends of 88 straps 20 um wide and of both east rails
+   * - west
+     - the ends of the VSS header (y = 1,889.64 to 1,919.64 um) and the VDD header
+       (y = 1,924.64 to 1,954.64 um). The westmost strap (VSS) runs 21.38 um inside.
+   * - north
+     - the six tap stubs. The VDD header runs 10.96 um inside.
+   * - east
+     - the VDD rail along the whole edge up to y = 1,954.64 um, open only where the two VSS
+       taps cross it, and the VSS rail 15 um inside
+
+TM2.bR asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and
+they run side by side for more than 50 um. Every TopMetal2 line of the chip that runs along
+an edge of the block for more than 50 um must therefore keep 5 um from the outline. Chip
+metal may touch the outline only at the taps. A feed to a tap pair must keep the 5 um
+between the VDD and the VSS side as far as the two run side by side. The block's own
+TopMetal2 keeps the rule (own check, 0 places under 5 um, run signoff-02), and the spacing
+between the block's and the chip's TopMetal2 can only be checked on the chip.
+
+The abstract blocks every layer over the whole outline, so the chip routes nothing across
+the block, and it leaves out the ends of the Metal1 rails at the edges, where the chip must
+not connect (section Hand-off views).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The block takes each clock at its pin and
+has its own trees. The insertion delay is the mean arrival of the clock at the top's
+registers after the pin, from sign-off's timing of the final layout (run signoff-02). The
+range gives the earliest and latest register at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+     - insertion slow (ns)
+     - insertion typ (ns)
+     - insertion fast (ns)
+     - range slow (ns)
+   * - ``clk_core``
+     - 6.667 ns (150 MHz)
+     - lookups, update engine, BIST
+     - 3.31
+     - 2.13
+     - 1.45
+     - 3.19 to 3.39
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - APB block
+     - 1.10
+     - 0.73
+     - 0.51
+     - 1.07 to 1.12
+   * - ``scan_clk``, ``test_mode`` at 0
+     - 40 ns (25 MHz)
+     - test interface only
+     - 3.05
+     - 1.91
+     - 1.31
+     - 3.04 to 3.05
+   * - ``scan_clk``, ``test_mode`` at 1
+     - 40 ns (25 MHz)
+     - every flop
+     - 3.41
+     - 2.18
+     - 1.49
+     - 2.99 to 3.49
+
+The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast
+1.32 V and -40 C). The partition's own tree takes 1.72, 1.10 and 0.75 ns from its clock pin
+to its registers (run signoff-02, partition). The top's tree reaches each partition's clock
+pin earlier by that amount, so the registers inside the partitions share the mean arrival of
+the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
+0.05 ns of hold uncertainty on every clock and derates of 0.95 and 1.05 on cells and wires.
+
+Two clock muxes at the top (``u_core_clock_mux`` and ``u_apb_clock_mux``, each a kit
+``sg13g2_mux2_2``) select the trees' source with ``test_mode``. At 0 the core tree, which
+includes the four partitions, takes ``clk_core`` and the APB tree takes ``pclk``. At 1 both
+take ``scan_clk``. The test interface is clocked by ``scan_clk`` in either case. The muxes
+are plain gates without glitch protection, so ``test_mode`` should change only while the
+clocks that it switches are stopped. It is timed as a constant, 0 in service and memory BIST
+and 1 in scan test. ``scan_clk`` may be stopped in service.
+
+Resets
+------
+
+Both resets are low active and asserted asynchronously. Each is released inside the block
+through two-flop synchronizers of the domains that it resets, so the chip may release it at
+any time. Either reset may be applied alone, and the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - clears
+     - released through
+   * - ``rst_core_n``
+     - 80 ns (12 cycles of ``clk_core``)
+     - the ``clk_core`` logic of the top and of the four partitions, the APB crossing and
+       the test interface. The partitions then clear all six memories, both
+       copies, in 256 cycles, and their ports stay not ready until the clear is done. The
+       route stores are marked empty, every default result is 0 and copy 0 is active.
+       ``STATUS`` bit 0 rises once the block takes commands.
+     - a synchronizer on the core tree at the top, one in each partition, and one on
+       ``scan_clk`` for the test interface
+   * - ``presetn``
+     - 80 ns (4 cycles of ``pclk``)
+     - the APB block and the APB crossing. A command running in the core goes on.
+     - a synchronizer on the APB tree
+
+Either reset clears both halves of the APB crossing. The half in the domain that is not
+being reset sees the reset through a synchronizer on its own clock and clears itself
+synchronously, and the minimum length gives it time to do so. ``clk_core`` and ``pclk`` must
+therefore run while either reset is low (Specification, section Reset). With ``scan_clk``
+stopped the test interface stays in reset and holds the BIST start request at 0. With
+``test_mode`` at 1 the synchronizers are bypassed and both resets act on the flops directly.
+
+Inside the block every path from a reset pin is bounded to 6 ns (10 ns in scan test), and
+none has a hold requirement. The chip drives the resets as asynchronous signals.
+
+Port budgets
+------------
+
+Each budget is the time left outside the block for a path to or from a port, counted from
+the mean clock arrival at the block's registers, that is the insertion delay of the clock
+table after the clock pin, not from the pin itself. The flops of the chip that meet a port
+must see their clock at that time, and the timing views carry the insertion delay for the
+chip's own timing (section Hand-off views). Every minimum delay is 0. The block assumes that
+each input is driven by a ``sg13g2_buf_4`` and each output loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - modes
+     - outside, in and out
+   * - ``req{p}_valid``, ``req{p}_data``, ``req{p}_ready``, ``rsp{p}_valid``, ``rsp{p}_data``
+     - ``clk_core``
+     - service, memory BIST
+     - 2.7 ns
+   * - ``apb_*``
+     - ``pclk``
+     - service, memory BIST
+     - 9.0 ns
+   * - ``test_mbist_start``, ``test_mbist_done``, ``test_mbist_fail``
+     - ``scan_clk``
+     - service, memory BIST
+     - 20 ns
+   * - ``test_scan_in``, ``test_scan_out``
+     - ``clk_core``
+     - service
+     - 2.7 ns
+   * - ``test_scan_in``, ``test_scan_out``
+     - ``scan_clk``
+     - memory BIST
+     - 20 ns
+   * - every port but the clocks, the resets and ``test_mode``
+     - ``scan_clk``
+     - scan test
+     - 20 ns
+   * - ``rst_core_n``, ``presetn``
+     - none
+     - all
+     - see Resets
+   * - ``test_mode``, and ``test_scan_en`` outside scan test
+     - none
+     - all
+     - held constant
+
+The neighbor budget of 2.7 ns assumes that the ingress and egress blocks sit against the
+south edge, with their flops close to the port pins. Inside, each port pin passes one buffer
+of the port strip to the partition pin directly above it. The scan data ports carry nothing
+in service but meet scan flops on ``clk_core``, so they are timed there with the neighbor
+budget. The test pins have half the scan period in every test mode.
+
+APB
+---
+
+The APB slave has a 12-bit byte address, of which bits 1:0 are ignored, and 32-bit registers
+at word offsets 0x000 to 0x074. The map, the fields and the command codes are given in the
+interface manual (Interface, section APB registers). An access to an unlisted address ends
+with ``apb_pslverr``, and so does every access but one to ``ID`` or ``STATUS`` while the core
+is in reset. ``apb_pready`` comes from a flop that is low in reset.
+
+After reset, software waits for ``STATUS`` bit 0, then loads each domain's routes with load
+commands, sets the default result and ends with a refresh. Later changes are made one
+command at a time per domain, polling ``DOM_STATUS`` for done. A route lost to a route-store
+error is reported in ``LOST_PREFIX`` and ``LOST_INFO`` and must be added again by software.
+
+Scan
+----
+
+Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
+in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
+16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
+run signoff-02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - flops per chain
+     - lockup latches
+   * - 4d, 4d + 1, 4d + 2 (d = 0 to 3)
+     - partition d, chains 0 to 2
+     - 1,506
+     - 0
+   * - 4d + 3 (d = 0 to 3)
+     - partition d, chain 3
+     - 1,507
+     - 0
+   * - 16, 17, 18
+     - top, chains 0 to 2
+     - 1,095
+     - 0
+   * - 19
+     - top, chain 3
+     - 1,095
+     - 2
+
+The block holds 28,480 scan flops, and a full load takes 1,507 shift cycles. The layout
+stitches each level's chains after placement. It orders the flops by clock tree, then along
+a serpentine of 30.24-um bands, and cuts them into chains of equal count. A lockup latch
+(``sg13g2_dllrq_1``) joins two flops on different trees, and a synchronizer's first stage
+never ends a chain. The members and order of the chains therefore change with each layout,
+and test patterns must be made from the final netlist of the signed-off layout.
+
+In scan test ``test_mode`` is 1 throughout and ``scan_clk`` clocks every flop, ``clk_core``
+and ``pclk`` being unused. ``test_scan_en`` is 1 to shift and 0 to capture, and it is also
+the test enable of every clock gate. Both resets must stay high while the chains shift,
+because they act on the flops directly. In service ``test_mode`` and ``test_scan_en`` are
+held at 0.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test on every SRAM at ``clk_core``, the six of each partition one after
+another and the four route stores, with ``test_mode`` and ``test_scan_en`` at 0. It can be
+started in two ways:
+
+* Through APB, by a write to ``BIST_CTRL``. ``BIST_STATUS`` shows running, done and fail,
+  with a fail bit for each domain and one for the route stores (Interface, section APB
+  registers).
+* Through the test controller, by a rising edge of ``test_mbist_start``, which is sampled on
+  ``scan_clk``, so ``scan_clk`` must run. ``test_mbist_done`` rises when BIST has ended, and
+  ``test_mbist_fail`` is valid while done is high. A start held high through a core reset,
+  with ``scan_clk`` running, starts BIST once the reset ends.
+
+A start while BIST runs is ignored. The engine ends its current command with code 5, and each
+partition drops ready and serves every request that it has accepted before its memories are
+tested. A run takes about 15,600 ``clk_core`` cycles, about 104 us at 150 MHz (Netlist tests,
+section Memory BIST). Afterwards the tables are cleared as after reset, the route stores are
+empty and the default results are 0, while the active copy of each partition is kept.
+Software must load the routes again.
+
+Power
+-----
+
+Sign-off measures power at the typical corner (1.20 V, 25 C) with the typical extraction of
+the final layout. It simulates the level's workload test on the final netlist and counts the
+switching of every net between the times that the bench prints as ``peak_from_ns`` and
+``peak_to_ns``. In the partition's window, 512 cycles long, all eight ports issue at the
+full rate and every write slot carries a table write. In the top's window, 2,400 cycles
+long, all ports run at the full rate while every domain rebuilds its tables, and at least
+950 of every 1,000 write slots carry a write (Plan, section Write load at peak (estimate)).
+The top's run counts each partition at the power of the partition's own run, so its figure
+is that of the whole block. Glitch power is left out, as the simulation has no cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at peak
+     - run
+   * - ``lpm_domain``, each partition
+     - 61.13 mW
+     - signoff-03
+   * - ``lpm_top``, the whole block with its four partitions
+     - not yet measured
+     - signoff-03
+
+Earlier runs averaged power over the whole workload run, most of which builds the tables
+with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
+that way, which is not the peak.
+
+The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
+partition and 1.35% at the top (Plan, section Power).
 
 Hand-off views
 --------------
@@ -115,9 +602,9 @@ every corner.
 ``lpm_top.lef`` gives the top as one block of 3,507.84 x 1,965.60 um. Its
 signal pins lie on the south and west edges, and its supply pins ``VDD`` and
 ``VSS`` are the five TopMetal2 taps of each rail, three on the north edge and
-two on the east edge. The rails of the rows end on the east edge in Metal1,
-where the layout marks them as supply pins too, and the abstract leaves them
-out, because the chip must not connect there. Every layer from Metal1 to
+two on the east edge. The rails of the rows end on the west and east edges in
+Metal1, where the layout marks them as supply pins too, and the abstract leaves
+them out, because the chip must not connect there. Every layer from Metal1 to
 TopMetal2 is blocked over the whole block.
 
 The timing views describe the service mode (func) with propagated clocks, so
@@ -153,43 +640,65 @@ The chip needs the top's views only. The partition's views serve flat timing
 across the hierarchy. Figures in the reports rest on the kit's SRAM Liberty
 models, which are characterized by the kit.
 
-Clocks and resets
------------------
-
-``clk_core``, ``pclk`` and ``scan_clk`` are independent. The block times
-``clk_core`` at 150 MHz, ``pclk`` at 50 MHz and ``scan_clk`` at 25 MHz, with
-0.2 ns of setup and 0.05 ns of hold uncertainty. ``scan_clk`` may be stopped
-in service. ``test_mode`` must be held at 0 in service and is taken as static.
-
-Both resets are asynchronous and are held low for at least 80 ns. After
-``rst_core_n`` rises, the ports stay not ready for about 260 ``clk_core``
-cycles while the tables are cleared, and ``STATUS`` bit 0 rises when the
-block takes commands. Either reset may be applied alone at any time, and the
-other domain keeps running.
-
-Port timing
+Not checked
 -----------
 
-Each port of the neighbor interfaces is budgeted at 2.7 ns of outside delay
-in and out, APB at 9 ns and the test pins at half the scan period. The port
-pins of the 32 neighbor interfaces lie on the south edge in port and bit
-order, port 0 at the west. APB and test pins and ``clk_core`` lie at the north
-end of the west edge.
+These items were not checked, or stay open.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's grid ends on TopMetal2, which carries power only. The chip's
-TopMetal2 core ring must meet it at the five taps per rail given in the plan,
-three on the north edge and two on the east edge. The static drop limit of 2%
-per rail at 1.25 times peak power is shared out between the block's levels as
-the plan states.
-
-Software start-up
------------------
-
-After reset, software waits for ``STATUS`` bit 0, then loads each domain's
-routes with load commands, sets the default result, and ends with a refresh.
-Later changes are made one command at a time per domain, polling
-``DOM_STATUS`` for done. A route lost to a route-store error is reported in
-``LOST_PREFIX`` and ``LOST_INFO`` and must be added again by software.
+   * - item
+     - reason
+   * - Aspect ratio of the die, 1.78:1 against about 1.6:1
+     - Open. Four partitions abreast make the die 3,507.84 um wide, and within 7 mm2 it can
+       reach no less than 1.76:1 (Plan, section Aspect ratio). The floorplan check lists the
+       ratio as open (``lpm_top_aspect_ratio``).
+   * - Sign-off of the current layouts
+     - Three changes came after run signoff-02: the update channel writes a corrected
+       route-store word back (12 more flops at the top, Specification, section RTL freeze),
+       antenna diodes stand beside every partition pin at both levels, and the partition's
+       ``rst_n`` is timed into its synchronizer. Their sign-off is run signoff-03. The
+       insertion delays, chain lengths and west pin positions given here are those of the
+       signoff-02 layouts and will change with them.
+   * - Power of the whole block at peak
+     - The top's part of run signoff-03 has not been run yet.
+   * - Static drop and current density at 1.25 times peak power
+     - Run signoff-02 measured them at the power averaged over the whole workload run, not at
+       peak: 1.12% on VDD and 1.19% on VSS over both levels against 2%, and at most 65.1% of
+       the current budget (top, VSS TopVia1). The plan's estimate with lookups at the full
+       rate puts the top over its share of the drop and over the current budget (Plan,
+       section Write load at peak (estimate)), so both margins stay open until run
+       signoff-03 has measured them at peak.
+   * - Dynamic drop, and drop in the chip's ring and package
+     - Only the static drop inside the block is computed, with the taps held at the supply
+       (Layout checks, section Static IR drop).
+   * - AC current limits of signal wires, metal inside the cells and SRAMs, temperatures
+       other than that of the LEF's limits
+     - The current-density check reads only the DC supply currents of the grid (Layout
+       checks, section Current density).
+   * - Crosstalk
+     - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
+       sign-off's checks in run signoff-02 analyses it.
+   * - Glitch power
+     - The activity comes from a simulation without cell delays.
+   * - TopMetal2 spacing between the block and the chip
+     - The block's checks see only the block's own shapes.
+   * - Scan test patterns and fault coverage
+     - No patterns were generated. The netlist test shifts a stream through every chain of
+       the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
+       leave out the scan outputs (run signoff-02).
+   * - Some registers of the proof against the RTL
+     - 152 of 20,099 compare points in the partition and 132 of 18,432 at the top rest on
+       64 random runs of 20,000 cycles instead of a proof (run signoff-02).
+   * - BIST against faulty memories in the testbenches
+     - The kit's memory models have no faults, so a BIST that never fails passes the benches
+       (mutant survivors 92 of the partition, 19 and 22 of the top, run signoff-02). The
+       netlist test forces a stuck read bit in a partition memory and in a route store and
+       sees the failure. No bench checks the exact length of the march (survivor 101).
+   * - Three mutants of the top
+     - Survivors 8, 96 and 106 of run signoff-02 were not analysed and stand as weaknesses of
+       the top's bench.
+   * - Reset arcs of the timing views
+     - The views do not carry the bound on the reset paths, and their reset arcs are not
+       compared with the layout (section Hand-off views).
