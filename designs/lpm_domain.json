@@ -35,6 +35,7 @@
   "bench": {
     "top": "lpm_domain_tb",
     "files": [
+      "tb/lpm_macro_pkg.sv",
       "tb/lpm_model_pkg.sv",
       "tb/lpm_domain_tb.sv"
     ],

@@ -66,6 +66,7 @@
   "bench": {
     "top": "lpm_top_tb",
     "files": [
+      "tb/lpm_macro_pkg.sv",
       "tb/lpm_model_pkg.sv",
       "tb/lpm_top_tb.sv"
     ],

@@ -58,9 +58,11 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/lpm_sram_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/lpm_sram_model.sv"
 
 [[inserted]]
 hold = { test_scan_en = 0 }

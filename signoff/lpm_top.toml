@@ -35,9 +35,11 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/lpm_sram_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/lpm_sram_model.sv"
 
 [[macro]]
 name = "lpm_domain"
