@@ -397,6 +397,15 @@ ended by BIST, before or after its flip, ends with code 5.
 result once every engine has finished. Every request accepted before BIST gets
 its result.
 
+An up element runs through the addresses from 0 to 255 and a down element from
+255 to 0. A partition tests its macros in the order of their memory numbers
+(root, levels 1 to 4, result), 2,563 cycles each: ten operations on each of
+256 words and three cycles in which the last compare lands. ``bist_fail`` rises
+at the first compare that fails, so the time at which it rises names the
+failing macro. The result of the previous run stays in ``BIST_STATUS`` and on
+``test_mbist_fail`` until the new run ends, and each domain's route count in
+``DOM_STATUS`` keeps its value until then too.
+
 Scan
 ----
 
