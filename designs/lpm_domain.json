@@ -47,6 +47,7 @@
       "+test=flip",
       "+test=ecc",
       "+test=bist",
+      "+test=bist_fault",
       "+test=reset",
       "+test=workload"
     ]

@@ -2,6 +2,7 @@
 
 module lpm_domain_tb;
   import lpm_model_pkg::*;
+  import lpm_macro_pkg::*;
 
   typedef struct packed {
     logic [63:0] data;
@@ -43,6 +44,7 @@ module lpm_domain_tb;
   typedef enum int {RESET, CLEAR, RUN, BIST} phase_t;
 
   localparam int MARCH_CYCLES = 6 * 10 * 256;
+  localparam int MACRO_CYCLES = 10 * 256 + 3;
   localparam int CLEAR_CYCLES = 256;
   localparam int NONE = -1000000;
 
@@ -232,6 +234,11 @@ module lpm_domain_tb;
   int       run_start = NONE;
   int       bist_edge = NONE;
   bit       bist_ran = 1'b0;
+  int       bist_end_edge = NONE;
+  int       fault_macro = -1;
+  bit       bist_failed = 1'b0;
+  bit       fail_shown = 1'b0;
+  int       fail_edge = NONE;
 
   int          expect_single = 0;
   int          expect_double = 0;
@@ -580,8 +587,8 @@ module lpm_domain_tb;
           end
           if (bist_done != bist_ran)
             fail($sformatf("bist_done %0d, expected %0d", bist_done, bist_ran));
-          if (bist_done && bist_fail)
-            fail("bist_fail with good memories");
+          if (bist_done && bist_fail != bist_failed)
+            fail($sformatf("bist_fail %0d after BIST, expected %0d", bist_fail, bist_failed));
         end
         if (edge_index >= drained_low_from && edge_index <= drained_low_until && sts_drained)
           fail("sts_drained high while a lookup of the old copy is in flight");
@@ -596,8 +603,16 @@ module lpm_domain_tb;
           fail("sts_ready high in BIST");
         if (edge_index >= bist_edge + 3 && edge_index <= bist_edge + MARCH_CYCLES && bist_done)
           fail("bist_done high before the march can have ended");
-        if (bist_done && bist_fail)
-          fail("bist_fail with good memories");
+        // bist_done shows the last run until this one starts, and this one once it ends
+        if (bist_done && edge_index <= bist_edge + MARCH_CYCLES && bist_fail != bist_failed)
+          fail($sformatf("bist_fail %0d after BIST, expected %0d", bist_fail, bist_failed));
+        if (bist_done && edge_index > bist_edge + MARCH_CYCLES && bist_fail != (fault_macro >= 0))
+          fail($sformatf("bist_fail %0d after BIST, expected %0d", bist_fail, fault_macro >= 0));
+        if (bist_fail && !fail_shown) begin
+          fail_edge = edge_index;
+          if (fault_macro < 0)
+            fail("bist_fail rises with good memories");
+        end
         if (edge_index > bist_edge + MARCH_CYCLES && (sts_ready || any_ready)) begin
           leave_bist(edge_index);
         end else if (edge_index > bist_edge + MARCH_CYCLES + 4000) begin
@@ -619,6 +634,7 @@ module lpm_domain_tb;
     end
     if (state == RUN || state == BIST)
       check_error_outputs(edge_index);
+    fail_shown = bist_fail;
 
     if (phase_known && state == RUN) begin
       if (buffer_valid && edge_index >= buffer_accepted && edge_index < buffer_issue && upd_ready)
@@ -654,6 +670,8 @@ module lpm_domain_tb;
     state = RUN;
     run_start = edge_index;
     bist_ran = 1'b1;
+    bist_end_edge = edge_index;
+    bist_failed = fault_macro >= 0;
     image.clear();
     pointer_known = 1'b0;
     drained_low_from = NONE;
@@ -752,6 +770,7 @@ module lpm_domain_tb;
     record_valid = 1'b0;
     seen_valid = 1'b0;
     bist_ran = 1'b0;
+    bist_failed = 1'b0;
     state = RESET;
   endfunction
 
@@ -1355,6 +1374,69 @@ module lpm_domain_tb;
     lone_lookup(0, pool_address());
   endtask
 
+  // BIST with a fault in one macro
+
+  localparam string MACROS [6] = '{"u_root.g_narrow.u_macro", "u_level1.g_wide.u_macro", "u_level2.g_wide.u_macro",
+                                   "u_level3.g_wide.u_macro", "u_level4.g_wide.u_macro", "u_result.g_wide.u_macro"};
+
+  // The macros are marched in the order of their memory numbers, MACRO_CYCLES each, and a failed
+  // compare raises bist_fail at once. The last compare lands CLEAR_CYCLES + 1 cycles before
+  // bist_done rises.
+  function automatic int failing_macro();
+    int before_end = bist_end_edge - (CLEAR_CYCLES + 1) - fail_edge;
+    if (before_end < 0 || before_end >= 6 * MACRO_CYCLES)
+      return -1;
+    return 5 - before_end / MACRO_CYCLES;
+  endfunction
+
+  task automatic bist_with_fault(int macro, string fault);
+    fault_macro = macro;
+    @(posedge clk);
+    bist_request = 1'b1;
+    cycles(3);
+    while (state == BIST)
+      @(posedge clk);
+    if (fault_takers != macro_faults.size())
+      fail($sformatf("%0d of %0d faults taken by a macro (%s)", fault_takers, macro_faults.size(), fault));
+    if (macro >= 0) begin
+      if (fail_edge < bist_edge)
+        fail($sformatf("bist_fail does not rise with %s", fault));
+      else if (failing_macro() != macro)
+        fail($sformatf("bist_fail rises %0d cycles before bist_done, in the march of macro %0d, with %s",
+                       bist_end_edge - fail_edge, failing_macro(), fault));
+    end
+    clear_macro_faults();
+    cycles(4);
+  endtask
+
+  task automatic run_bist_fault();
+    longint writes;
+    int     clears = 5;
+
+    stick_data_bit(MACROS[3], 128, 17, 1'b1);
+    bist_with_fault(3, "level-3 bit 17 of word 128 stuck at 1");
+    alias_address_bit(MACROS[0], 7, 1'b0);
+    bist_with_fault(0, "root address bit 7 stuck at 0");
+    stick_data_bit(MACROS[5], -1, 40, 1'b0);
+    bist_with_fault(5, "result bit 40 stuck at 0");
+    bist_with_fault(-1, "no fault");
+
+    // the reset and each of the four runs clear every word, and BIST writes are not counted
+    foreach (MACROS[i]) begin
+      writes = writes_of(MACROS[i]);
+      if (writes != clears * CLEAR_CYCLES)
+        fail($sformatf("%s: %0d functional writes counted, not %0d", MACROS[i], writes, clears * CLEAR_CYCLES));
+    end
+
+    lone_lookup(1, 32'h0a00_0000);
+    moderate_routes(model);
+    fill_pool(model);
+    rebuild(model);
+    start_streams();
+    cycles(100);
+    stop_streams();
+  endtask
+
   task automatic run_reset();
     lpm_domain_model next;
     logic [31:0]     address;
@@ -1471,6 +1553,7 @@ module lpm_domain_tb;
       "flip":     run_flip();
       "ecc":      run_ecc();
       "bist":     run_bist();
+      "bist_fault": run_bist_fault();
       "reset":    run_reset();
       "workload": run_workload();
       default:    fail($sformatf("unknown test %s", test));
