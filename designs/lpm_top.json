@@ -80,6 +80,7 @@
       "+test=full",
       "+test=ecc",
       "+test=bist",
+      "+test=bist_fault",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=latency",

@@ -2,6 +2,7 @@
 
 module lpm_top_tb;
   import lpm_model_pkg::*;
+  import lpm_macro_pkg::*;
 
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_STATUS      = 12'h004;
@@ -1221,6 +1222,7 @@ module lpm_top_tb;
     if (data[25])
       fail($sformatf("INJECT armed after reset: %h", data));
     reg_expect(REG_BIST_STATUS, '0, "BIST_STATUS after reset");
+    bist_status_last = '0;
     if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)
       fail("test_mbist_done or test_mbist_fail high after reset");
   endtask
@@ -1797,31 +1799,88 @@ module lpm_top_tb;
   localparam int MARCH_CYCLES = 10 * 256 * 6;
   longint bist_start_cycle = 0;
 
-  task automatic wait_bist_done(string how);
+  // BIST_STATUS at the end of the last run, and the route counts that DOM_STATUS must show while
+  // a run is in progress (-1 where the count is not known)
+  logic [31:0] bist_status_last = '0;
+  int          kept_routes [4] = '{-1, -1, -1, -1};
+
+  function automatic logic [31:0] bist_result(logic [3:0] domains, bit stores);
+    return {23'd0, stores, domains, 1'b0, domains != 4'd0 || stores, 1'b1, 1'b0};
+  endfunction
+
+  // The result of the last run stays in BIST_STATUS and on test_mbist_fail until done rises.
+  // Each may change one sample ahead of done, because fail is loaded a cycle before done and the
+  // two pins pass synchronizers of their own.
+  task automatic wait_bist_done(string how, logic [31:0] expected = 32'h2);
     logic [31:0] status;
+    logic [31:0] routes [4];
     int          polls = 0;
-    forever begin
-      reg_read(REG_BIST_STATUS, status);
-      if (status[1])
-        break;
-      if (!status[0])
-        fail($sformatf("BIST_STATUS reads %h while BIST should run (%s)", status, how));
-      for (int p = 0; p < 32; p++)
-        if (req_ready[p] === 1'b1 && cycle - bist_start_cycle < MARCH_CYCLES)
-          fail($sformatf("req%0d_ready high %0d cycles into BIST", p, cycle - bist_start_cycle));
-      polls++;
-      if (polls > 5000) begin
-        fail($sformatf("BIST never ends (%s)", how));
-        break;
+    bit          status_moved = 1'b0;
+    bit          polling = 1'b1;
+    fork
+      begin
+        forever begin
+          for (int d = 0; d < 4; d++)
+            if (kept_routes[d] >= 0)
+              reg_read(dom_status(d), routes[d]);
+          reg_read(REG_BIST_STATUS, status);
+          if (status[1])
+            break;
+          if (!status[0])
+            fail($sformatf("BIST_STATUS reads %h while BIST should run (%s)", status, how));
+          if (status_moved)
+            fail($sformatf("BIST_STATUS reads %h while BIST still runs (%s)", status, how));
+          status_moved = status[8:2] !== bist_status_last[8:2];
+          for (int d = 0; d < 4; d++)
+            if (kept_routes[d] >= 0 && int'(routes[d][15:8]) != kept_routes[d])
+              fail($sformatf("DOM_STATUS%0d reads %h during BIST, not its %0d routes (%s)", d, routes[d],
+                             kept_routes[d], how));
+          for (int p = 0; p < 32; p++)
+            if (req_ready[p] === 1'b1 && cycle - bist_start_cycle < MARCH_CYCLES)
+              fail($sformatf("req%0d_ready high %0d cycles into BIST", p, cycle - bist_start_cycle));
+          polls++;
+          if (polls > 5000) begin
+            fail($sformatf("BIST never ends (%s)", how));
+            break;
+          end
+          repeat (20) @(negedge pclk);
+        end
+        polling = 1'b0;
       end
-      repeat (20) @(negedge pclk);
-    end
-    if (status !== 32'h2)
-      fail($sformatf("BIST_STATUS reads %h after BIST (%s)", status, how));
+      begin
+        bit done_fell = 1'b0;
+        bit pin_moved = 1'b0;
+        int late = 0;
+        forever begin
+          @(negedge scan_clk);
+          if (test_mbist_done === 1'b1) begin
+            if (done_fell)
+              break;
+          end else begin
+            done_fell = 1'b1;
+            if (pin_moved)
+              fail($sformatf("test_mbist_fail changes while BIST still runs (%s)", how));
+            pin_moved = test_mbist_fail !== bist_status_last[2];
+          end
+          if (!polling) begin
+            late++;
+            if (late > 4) begin
+              fail($sformatf("test_mbist_done %s (%s)", done_fell ? "stays low after BIST_STATUS shows done" :
+                             "does not fall during BIST", how));
+              break;
+            end
+          end
+        end
+      end
+    join
+    if (status !== expected)
+      fail($sformatf("BIST_STATUS reads %h after BIST, expected %h (%s)", status, expected, how));
+    bist_status_last = status;
+    kept_routes = '{-1, -1, -1, -1};
     repeat (4) @(negedge scan_clk);
-    if (test_mbist_done !== 1'b1 || test_mbist_fail !== 1'b0)
-      fail($sformatf("test_mbist_done %b test_mbist_fail %b after BIST (%s)", test_mbist_done, test_mbist_fail,
-                     how));
+    if (test_mbist_done !== 1'b1 || test_mbist_fail !== expected[2])
+      fail($sformatf("test_mbist_done %b test_mbist_fail %b after BIST, expected 1 %b (%s)", test_mbist_done,
+                     test_mbist_fail, expected[2], how));
   endtask
 
   // once every port has dropped ready and every accepted request is answered, the tables count as empty
@@ -1921,6 +1980,81 @@ module lpm_top_tb;
     repeat (10) @(negedge scan_clk);
     reg_expect(REG_BIST_STATUS, '0, "BIST_STATUS once scan_clk runs again");
     reg_expect(REG_STATUS, 32'h3, "STATUS once scan_clk runs again");
+    drain();
+  endtask
+
+  // BIST with faulty macros
+
+  localparam string DOMAIN_MACROS [6] = '{"u_root.g_narrow.u_macro", "u_level1.g_wide.u_macro",
+                                          "u_level2.g_wide.u_macro", "u_level3.g_wide.u_macro",
+                                          "u_level4.g_wide.u_macro", "u_result.g_wide.u_macro"};
+
+  function automatic string store_macro(int domain);
+    return $sformatf("u_store%0d.g_wide.u_macro", domain);
+  endfunction
+
+  function automatic string domain_macro(int domain, int memory);
+    return $sformatf("u_domain%0d.%s", domain, DOMAIN_MACROS[memory]);
+  endfunction
+
+  task automatic check_fault_takers(string how);
+    if (fault_takers != macro_faults.size())
+      fail($sformatf("%0d of %0d faults taken by a macro (%s)", fault_takers, macro_faults.size(), how));
+  endtask
+
+  task automatic test_bist_fault();
+    longint writes;
+
+    // the table clear after reset is the only functional write so far
+    for (int d = 0; d < 4; d++) begin
+      foreach (DOMAIN_MACROS[m]) begin
+        writes = writes_of(domain_macro(d, m));
+        if (writes != CLEAR_CYCLES)
+          fail($sformatf("%s: %0d functional writes counted after reset, not %0d", domain_macro(d, m), writes,
+                         CLEAR_CYCLES));
+      end
+      writes = writes_of(store_macro(d));
+      if (writes != 0)
+        fail($sformatf("%s: %0d functional writes counted after reset, not 0", store_macro(d), writes));
+    end
+
+    // A stuck bit in the second macro of partition 2, through BIST_CTRL. Its march ends before the
+    // route stores' does, and the route counts must hold until the run ends.
+    base_routes_all();
+    stick_data_bit(domain_macro(2, 1), 200, 33, 1'b0);
+    for (int d = 0; d < 4; d++)
+      kept_routes[d] = model[d].routes.size();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    bist_entered();
+    wait_bist_done("partition 2 level-1 bit 33 stuck at 0", bist_result(4'b0100, 1'b0));
+    check_fault_takers("partition 2");
+    clear_macro_faults();
+    after_bist("partition 2 fault");
+
+    // Two coupling faults on bit 9 of word 4 of route store 3, from words 3 and 5. March C- in
+    // its up order sees the first before the victim's read and the second after it; in any order
+    // that meets both aggressors first, the second masks the first.
+    couple_cells(store_macro(3), 3, 4, 9, 1'b1);
+    couple_cells(store_macro(3), 5, 4, 9, 1'b0);
+    @(negedge scan_clk);
+    test_mbist_start = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    test_mbist_start = 1'b0;
+    bist_entered();
+    wait_bist_done("route store 3 coupled cells", bist_result(4'b0000, 1'b1));
+    check_fault_takers("route store 3");
+    clear_macro_faults();
+    after_bist("route store 3 fault");
+
+    // with every fault removed the result is clean again
+    reg_write(REG_BIST_CTRL, 32'h1);
+    bist_entered();
+    wait_bist_done("no fault");
+    after_bist("no fault");
+
+    base_routes_all();
+    set_all_traffic(60);
+    repeat (300) @(negedge clk_core);
     drain();
   endtask
 
@@ -2298,6 +2432,7 @@ module lpm_top_tb;
       "full":       test_full();
       "ecc":        test_ecc();
       "bist":       test_bist();
+      "bist_fault": test_bist_fault();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "latency":    test_latency();
