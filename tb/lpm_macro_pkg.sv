@@ -100,12 +100,11 @@ package lpm_macro_pkg;
     return macro_names.size() - 1;
   endfunction
 
-  // a fault's macro must end the name at a dot
+  // The end of the name is matched with no boundary, because a flattened netlist may prefix the
+  // instance name itself (u_u_store3.g_wide.u_macro).
   function automatic bit names_macro(string name, string macro);
     int start = name.len() - macro.len();
     if (macro.len() == 0 || start < 0)
-      return 1'b0;
-    if (start > 0 && name[start - 1] != ".")
       return 1'b0;
     return name.substr(start, name.len() - 1) == macro;
   endfunction
