@@ -66,6 +66,7 @@
   "bench": {
     "top": "lpm_top_tb",
     "files": [
+      "tb/lpm_macro_pkg.sv",
       "tb/lpm_model_pkg.sv",
       "tb/lpm_top_tb.sv"
     ],
@@ -79,6 +80,7 @@
       "+test=full",
       "+test=ecc",
       "+test=bist",
+      "+test=bist_fault",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=latency",
