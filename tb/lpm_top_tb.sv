@@ -2422,12 +2422,32 @@ module lpm_top_tb;
     end
   endtask
 
+  // the macros of one partition, by the name that the memory models record
+  function automatic bit in_domain(string name, int domain);
+    string key = $sformatf("u_domain%0d", domain);
+    for (int i = 0; i + key.len() < name.len(); i++)
+      if (name.substr(i, i + key.len() - 1) == key && (name[i + key.len()] < "0" || name[i + key.len()] > "9"))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint domain_writes(int domain);
+    longint sum = 0;
+    foreach (macro_names[i])
+      if (in_domain(macro_names[i], domain))
+        sum += macro_writes[i];
+    return sum;
+  endfunction
+
   task automatic test_workload();
     int     window = 2400;
     int     lowest = 1000;
+    int     lowest_writes = 1000;
     int     permille;
     int     begun [4];
     int     words;
+    int     write_slots [4];
+    longint written [4];
     longint from_ns;
     workload_routes();
     refreshing = 1'b1;
@@ -2452,8 +2472,20 @@ module lpm_top_tb;
     window_first = cycle + 1;
     window_end = window_first + window;
     window_open = 1'b1;
-    while (cycle < window_end)
+
+    // a write slot counts once however many macros of the partition it writes
+    for (int d = 0; d < 4; d++) begin
+      written[d] = domain_writes(d);
+      write_slots[d] = 0;
+    end
+    while (cycle < window_end) begin
       @(negedge clk_core);
+      for (int d = 0; d < 4; d++) begin
+        if (domain_writes(d) != written[d])
+          write_slots[d]++;
+        written[d] = domain_writes(d);
+      end
+    end
     window_open = 1'b0;
     $display("FIGURE peak_from_ns %0d", from_ns);
     $display("FIGURE peak_to_ns %0d", longint'($realtime));
@@ -2471,8 +2503,15 @@ module lpm_top_tb;
         fail($sformatf("domain %0d issues %0d lookups in %0d saturated cycles", d, window_count[d], window));
       if (permille < lowest)
         lowest = permille;
+      permille = write_slots[d] * 1000 / (window / 8);
+      $display("FIGURE peak_write_slots_permille_domain%0d %0d", d, permille);
+      if (permille > 1000 || permille < 950)
+        fail($sformatf("domain %0d writes its tables in %0d of %0d write slots", d, write_slots[d], window / 8));
+      if (permille < lowest_writes)
+        lowest_writes = permille;
     end
     $display("FIGURE issue_permille %0d", lowest);
+    $display("FIGURE peak_write_slots_permille %0d", lowest_writes);
     print_latency();
     $display("workload: %0d lookups checked in %0d cycles from reset", lookups_checked, cycle);
   endtask
