@@ -85,14 +85,20 @@ foreach pin $pins centre $centres half $halves {
   strap $net $tm2 [expr {$centre - $half}] 0 [expr {$centre + $half}] $top
 
   # TopMetal1 under the strap feeds the rows of the strip, and in the store band it reaches
-  # the headers, VDD passing under the VSS header
+  # the headers, VDD passing under the VSS header. North of the partition it is wider than the
+  # pin, since the partition's whole current enters the pin's end there.
+  set tm1_x0 [expr {$centre - $strap_tm1_width / 2.0}]
+  set tm1_x1 [expr {$centre + $strap_tm1_width / 2.0}]
   strap $net $tm1 $x0 0 $x1 $y0
-  strap $net $tm1 $x0 $band_bottom $x1 [expr {$net eq "VSS" ? $vss_header_top : $vdd_header_top}]
+  strap $net $tm1 $tm1_x0 $band_bottom $tm1_x1 [expr {$net eq "VSS" ? $vss_header_top : $vdd_header_top}]
 }
 
 # The rows between the partitions and the stores are fed by Metal2 straps, joined to TopMetal1
-# in the first row and in the stores' keep-out, because stacks of vias down to every rail took
-# horizontal tracks and their columns were the crowded spots of global routing.
+# over the first rows of the band and in the stores' keep-out, because stacks of vias down to
+# every rail took horizontal tracks and their columns were the crowded spots of global routing.
+# The south joint spans a few rows, for the cuts that the feed's current needs. The north joint
+# stays short: a longer one under the centre tap drew current along the last row's Metal1 rails
+# from the neighbouring feeds (run lpm_top-04).
 set m2 [$tech findLayer Metal2]
 foreach inst $partitions {
   set box [$inst getBBox]
@@ -101,7 +107,9 @@ foreach inst $partitions {
     lassign $pin net x0 x1 y0 y1
     if {$x0 < [microns [$box xMin]] || $x1 > [microns [$box xMax]]} { continue }
     strap $net $m2 [expr {$centre - $feed_width / 2.0}] $feed_bottom [expr {$centre + $feed_width / 2.0}] [expr {$band_bottom + 2.0}]
-    strap $net $tm1 $x0 $y1 $x1 [expr {$feed_bottom + $row_height}]
+    strap $net $tm1 $x0 $y1 $x1 $feed_bottom
+    strap $net $tm1 [expr {$centre - $strap_tm1_width / 2.0}] $feed_bottom [expr {$centre + $strap_tm1_width / 2.0}] \
+      [expr {$feed_bottom + $joint_rows * $row_height}]
   }
 }
 
@@ -109,14 +117,22 @@ foreach inst $partitions {
 # opens for each VSS tap, whose pieces join through the TopMetal1 straps below
 set header_gaps {}
 foreach {part whole} {1 6 1 2 5 6} {
-  set centre [expr {$die_width * $part / $whole}]
-  set vdd_tap [list [expr {$centre - $wide_spacing / 2.0 - $tap_width}] [expr {$centre - $wide_spacing / 2.0}]]
-  set vss_tap [list [expr {$centre + $wide_spacing / 2.0}] [expr {$centre + $wide_spacing / 2.0 + $tap_width}]]
+  # Each VSS tap is centred on the nearest VSS strap, so that the tap, the header and the strap
+  # meet on one line of the drop analysis' nodes; partly overlapping, they were joined weakly.
+  set nominal [expr {$die_width * $part / $whole + ($wide_spacing + $tap_width) / 2.0}]
+  set vss_centre ""
+  foreach pin $pins centre $centres {
+    if {[lindex $pin 0] ne "VSS"} { continue }
+    if {$vss_centre eq "" || abs($centre - $nominal) < abs($vss_centre - $nominal)} { set vss_centre $centre }
+  }
+  set vss_tap [list [expr {$vss_centre - $tap_width / 2.0}] [expr {$vss_centre + $tap_width / 2.0}]]
+  set vdd_tap [list [expr {[lindex $vss_tap 0] - $wide_spacing - $tap_width}] [expr {[lindex $vss_tap 0] - $wide_spacing}]]
   strap VDD $tm2 [lindex $vdd_tap 0] $vdd_header_bottom [lindex $vdd_tap 1] $die_height
   strap VSS $tm2 [lindex $vss_tap 0] $vss_header_bottom [lindex $vss_tap 1] $die_height
   lappend taps [list VDD {*}$vdd_tap [expr {$die_height - $tap_width}] $die_height]
   lappend taps [list VSS {*}$vss_tap [expr {$die_height - $tap_width}] $die_height]
   lappend header_gaps [expr {[lindex $vss_tap 0] - $wide_spacing}] [expr {[lindex $vss_tap 1] + $wide_spacing}]
+  puts [format "power: north taps VDD %.2f to %.2f, VSS %.2f to %.2f um" {*}$vdd_tap {*}$vss_tap]
 }
 set x 0.0
 foreach {gap_west gap_east} $header_gaps {
@@ -142,7 +158,7 @@ foreach {part whole} {1 3 2 3} {
   set vss_tap [list [expr {$centre + $wide_spacing / 2.0}] [expr {$centre + $wide_spacing / 2.0 + $tap_width}]]
   strap VSS $tm2 $vss_rail_west [lindex $vss_tap 0] $die_width [lindex $vss_tap 1]
   lappend taps [list VDD $vdd_rail_west $die_width {*}$vdd_tap]
-  lappend taps [list VSS [expr {$die_width - $tap_width}] $die_width {*}$vss_tap]
+  lappend taps [list VSS [expr {$die_width - $east_rail_width}] $die_width {*}$vss_tap]
   lappend rail_gaps [expr {[lindex $vss_tap 0] - $wide_spacing}] [expr {[lindex $vss_tap 1] + $wide_spacing}]
 }
 set y 0.0

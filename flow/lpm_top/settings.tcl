@@ -42,13 +42,15 @@ set west_pin_band 0.3
 set port_buffer sg13g2_buf_2
 
 # power
-set overlay_width 20.0
-set header_width 30.0
+set overlay_width 30.0
+set header_width 50.0
 set header_bridge_overlap 20.0
-set tap_width 20.0
+set tap_width 60.0
 set east_rail_width 10.0
 set wide_spacing 5.0
 set feed_width 1.0
+set strap_tm1_width 10.0
+set joint_rows 3
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
