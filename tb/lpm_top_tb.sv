@@ -2503,6 +2503,10 @@ module lpm_top_tb;
         fail($sformatf("domain %0d issues %0d lookups in %0d saturated cycles", d, window_count[d], window));
       if (permille < lowest)
         lowest = permille;
+      // Sign-off's power run takes the kit's memory models, which record no writes, so there the
+      // figure is left out and said so; the bench and netlist runs take it.
+      if (macro_names.size() == 0)
+        continue;
       permille = write_slots[d] * 1000 / (window / 8);
       $display("FIGURE peak_write_slots_permille_domain%0d %0d", d, permille);
       if (permille > 1000 || permille < 950)
@@ -2511,7 +2515,10 @@ module lpm_top_tb;
         lowest_writes = permille;
     end
     $display("FIGURE issue_permille %0d", lowest);
-    $display("FIGURE peak_write_slots_permille %0d", lowest_writes);
+    if (macro_names.size() == 0)
+      $display("workload: the memory models record no writes, so write slots are not counted");
+    else
+      $display("FIGURE peak_write_slots_permille %0d", lowest_writes);
     print_latency();
     $display("workload: %0d lookups checked in %0d cycles from reset", lookups_checked, cycle);
   endtask
