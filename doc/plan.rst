@@ -178,89 +178,49 @@ two on the east edge at 1/3 and 2/3 of the height, VDD and VSS taps side by
 side. Wide TopMetal2 lines keep 5 um between them wherever they run side by
 side for more than 50 um (TM2.bR).
 
-The headers are 30 um wide. The VDD header lies north of the VSS header and
-opens where each VSS tap passes through it, and TopMetal1 joins it across
-each opening, so that every tap feeds it in both directions. The full-width
-rows take no supply from the east rails. The via stacks there are removed,
-because each row otherwise carried the current of up to 100 um of cells over
-Metal1 from its east end (run lpm_top-03).
+The headers are 50 um wide over the route stores. The VDD header lies north of the VSS header
+and opens where each VSS tap passes through it, and TopMetal1 joins it across each opening, so
+that every tap feeds it in both directions. Each north tap is 60 um wide, and each VSS tap is
+centred on the nearest VSS strap of the partitions, so that the tap, the header and the strap
+meet on one line. The TopMetal2 straps over the partitions are 30 um wide. Under them the top's
+TopMetal1 is 10 um wide where it leaves the partition's pin and where it crosses the store band,
+since a partition's whole current enters its pins at their north ends. VDD passes under the VSS
+header on that TopMetal1. The rows of the north band are fed by 1-um Metal2 straps, joined to
+TopMetal1 over the band's first three rows and in the stores' keep-out. The full-width rows take
+no supply from the east rails. The via stacks there are removed, because each row otherwise
+carried the current of up to 100 um of cells over Metal1 from its east end (run lpm_top-03).
 
-Write load at peak (estimate)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power at peak
+~~~~~~~~~~~~~
 
-At the peak workload every write slot carries a table write, 18.75 million a second in each
-partition. The partition's workload run offers a write for every slot of its window while
-all ports run at the full rate, and counts the update handshakes at its pins:
-``peak_write_slots_permille`` is 1000 (``lpm_domain_tb +test=workload``).
+At the peak workload every port issues at the full rate and every write slot carries a table
+write, 18.75 million a second in each partition. Sign-off measures power over the workload
+run's window of that load, whose bounds both benches print as ``peak_from_ns`` and
+``peak_to_ns``. The partition's window is 512 cycles in which the bench offers a write for
+every slot, and ``peak_write_slots_permille`` is 1000 (``lpm_domain_tb +test=workload``).
 
-At the top the update engine decides how often a write is ready. Before it writes a root
-entry or a node it reads every stored route, one a cycle, and the last read is decoded and
-judged four cycles later. A root entry costs r + 6 cycles with r routes stored (two cycles
-with none), so the engine keeps pace with the 8-cycle slot only up to two routes. With more
-routes about 8/(r + 6) of the slots of a pass carry a write, 615‰ with seven. The top's
-workload therefore rebuilds two routes in each domain (10.1.136.201/32 and 10.99.1.0/24). A
-refresh writes 532 words. The second refresh of each domain took 4,352 to 4,367 cycles from
-the command write to the done status, against 4,256 cycles of write slots, so at most 14
-slots of a command pass without a write, counting the flip and the delay of the status poll.
-The window opens inside the second refresh of every domain and holds one flip, so at least
-950‰ of its slots carry a write. From one refresh to the next, with the gap between
-commands, the domains reach 930 to 956‰ (``lpm_top_tb +test=workload``). The workload of run
-signoff-02 rebuilt the seven routes of the base set, 546 words in about 7,700 cycles (565‰).
+At the top the update engine decides how often a write is ready. Before it writes a root entry
+or a node it reads every stored route, one a cycle, and the last read is decoded and judged four
+cycles later. A root entry costs r + 6 cycles with r routes stored, so the engine keeps pace
+with the 8-cycle slot only up to two routes. The top's workload therefore rebuilds two routes in
+each domain (10.1.136.201/32 and 10.99.1.0/24) in all four domains at once, 532 table words a
+refresh. Its 2,400-cycle window opens inside the second refresh of every domain and holds one
+flip. The memory models count the writes of each partition's macros, and 976 to 980 of every
+1,000 write slots in the window carry a write (``FIGURE peak_write_slots_permille_domainN``,
+``lpm_top_tb +test=workload``). The bench fails below 950.
 
-A write costs the macro its clock energy at the typical corner, 63.4 pJ for the 256x64 and
-33.4 pJ for the 256x32, and up to 10.7 pJ more when all 64 data pins toggle. The estimate
-takes 74.3 pJ for every write, enable pins included, which is 1.39 mW for a partition at
-1000‰.
+The slots without a write are the engine's, not the partition's, so a write in every slot is
+an estimate. A write costs the macro 63.4 pJ (256x64) or 33.4 pJ (256x32) of clock energy at the
+typical corner and up to 10.7 pJ more for its data pins, 74.3 pJ at most. The 2.4% of slots
+that the top's window leaves empty would add 0.03 mW to each partition, 0.1 mW to the block's
+288 mW, so the drop and the current density would rise by 0.04% of their values. Both margins
+hold there as they do at the measured load.
 
-Sign-off's power is the average over the whole workload run, as no window is set. The
-partition's run (about 9,600 cycles) has 1,094 table writes, 912‰ of its write slots, so a
-write in every slot adds 0.12 mW to a partition. The same run has only 724 lookups, 8.6% of
-the full issue rate, because most of it is spent writing the tables. Each lookup reads all
-six macros, 274 pJ in all, so lookups at the full rate would add 32.9 mW of SRAM reads to
-each partition. The top's own part, 44.21 mW, is taken as measured. The table scales the
-drops and current densities of run signoff-02 with the power of each level. The drops are at
-1.25 times that power, summed over both levels, and the current densities are in percent of
-the 70% budget.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - partition
-     - top
-     - drop, VDD
-     - drop, VSS
-     - current, partition
-     - current, top
-   * - measured (signoff-02)
-     - 19.22 mW
-     - 121.09 mW
-     - 1.12%
-     - 1.19%
-     - 38.0%
-     - 65.1%
-   * - a write in every slot
-     - 19.34 mW
-     - 121.58 mW
-     - 1.13%
-     - 1.19%
-     - 38.2%
-     - 65.4%
-   * - a write in every slot and lookups at the full rate, SRAM reads only
-     - 52.2 mW
-     - 253.1 mW
-     - 2.44%
-     - 2.58%
-     - 103%
-     - 136%
-
-The writes alone leave both margins nearly as they were. The measured powers are not peak
-power, however. The SRAM reads of full-rate lookups alone bring the top close to the first
-estimate of 255 mW, put the top's VSS drop at 2.17% against its share of 1.35% and the top's
-worst current density at 136% of the budget, before any rise in logic power. The partition's
-worst current density is on Metal1, which the macros' read current does not pass, so its
-103% overstates that piece. Whether the margins hold at peak needs sign-off's power over the
-workload windows, whose bounds both benches print as ``peak_from_ns`` and ``peak_to_ns``.
+The earlier sign-off runs averaged power over the whole workload run, most of which loads the
+tables, and so counted 8.6% of the partition's full issue rate: 19.22 mW a partition and
+121 mW for the block (run signoff-02). Over the peak window the partition takes 61.13 mW, two
+thirds of it SRAM reads, and the block 288 mW. The top's grid was widened for that load
+(run lpm_top-04).
 
 Port budgets
 ------------
@@ -296,8 +256,11 @@ inside.
 In the functional and BIST modes the scan pins carry no data, since ``test_scan_en`` is
 0, but their paths exist and are timed: at the top against ``scan_clk`` like the other
 test pins, in the partition against ``clk_core`` with the budget of its other north pins.
-The resets have no clock. Their paths are bounded instead, with no hold check, and so are
-the paths between the asynchronous clocks at the top. In shift mode the resets clear
+The partition's reset is timed into its synchronizer against ``clk`` with the north
+budget, so that its timing views check it. At the top the resets are bounded instead, with
+no hold check, and so are the paths between the asynchronous clocks. ``rst_core_n`` takes a
+clocked start at the core clock's source, so that the top times the partitions' reset pins
+within that bound. In shift mode the resets clear
 every flop directly and keep a looser bound. Every minimum delay at a port is 0.
 
 .. list-table::
