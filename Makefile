@@ -96,12 +96,16 @@ model:
 signoff: $(LEVELS:%=signoff-%)
 	$(MAKE) checks check-antenna tests
 
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, after a change that
+# moves them, for the record check of the later runs
+SIGNOFF_RECORD ?=
+
 signoff-lpm_domain: build/lpm_domain/synth.v build/lpm_domain/5_final.def build/lpm_domain/final.gds
-	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/lpm_domain.toml
 
 signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.def build/lpm_top/final.gds \
 	$(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
-	signoff run -j $(SIGNOFF_CORES) signoff/lpm_top.toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) signoff/lpm_top.toml
 
 # CI: the checks on the sources with coverage and mutants, both layout flows to GDS, the constraints
 # and taps on each final layout, the floorplan targets, the routed layouts against the open list,
