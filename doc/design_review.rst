@@ -254,3 +254,12 @@ finding, and says where that coverage is still open.
      - Stated: an injection fires at the next write of that word, and a
        fault for lookups names the next command's shadow copy.
      - ``lpm_top_tb +test=ecc``
+   * - V9
+     - Sign-off's power was the average of the whole workload run, most of
+       which loads the tables at 8.6% of the full issue rate, so the grid was
+       judged at 121 mW where the peak is 288 mW. At the peak the top's drop
+       reads 1.36% against its 1.08%.
+     - high
+     - Power is measured over the workload's peak window, which each bench
+       prints, and the top's headers, taps and straps were widened for it.
+     - runs lpm_top-04 and signoff-03

@@ -123,12 +123,13 @@ Supply
 ------
 
 The block's grid ends on TopMetal2, which carries power only. Over each partition the top
-lays a TopMetal2 strap on every TopMetal1 supply strap of the partition, from the south edge
-to two headers in the north band, each 30 um wide, and two 10-um rails run down the east
+lays a 30-um TopMetal2 strap on every TopMetal1 supply strap of the partition, from the south
+edge to two headers in the north band, each 50 um wide, and two 10-um rails run down the east
 margin. Supply enters at five taps per rail, which are the only supply pins of the abstract.
-The taps stand in pairs, VDD and VSS side by side and 5 um apart. Three pairs lie on the
-north edge at 1/6, 1/2 and 5/6 of the width, VDD to the west, and two on the east edge at 1/3
-and 2/3 of the height, VDD to the south. The east VDD taps are as wide as the VDD rail that forms the east edge.
+The taps stand in pairs, VDD and VSS side by side and 5 um apart. Three pairs lie on the north
+edge near 1/6, 1/2 and 5/6 of the width, VDD to the west, with each VSS tap centred on a VSS
+strap of the partitions. Two pairs lie on the east edge at 1/3 and 2/3 of the height, VDD to
+the south, as wide as the rails that form the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -140,54 +141,54 @@ and 2/3 of the height, VDD to the south. The east VDD taps are as wide as the VD
      - size (um)
    * - VDD
      - north
-     - 562.14 to 582.14
-     - 1,945.60 to 1,965.60
-     - 20 x 20
+     - 541.18 to 601.18
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VSS
      - north
-     - 587.14 to 607.14
-     - 1,945.60 to 1,965.60
-     - 20 x 20
+     - 606.18 to 666.18
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VDD
      - north
-     - 1,731.42 to 1,751.42
-     - 1,945.60 to 1,965.60
-     - 20 x 20
+     - 1,675.90 to 1,735.90
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VSS
      - north
-     - 1,756.42 to 1,776.42
-     - 1,945.60 to 1,965.60
-     - 20 x 20
+     - 1,740.90 to 1,800.90
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VDD
      - north
-     - 2,900.70 to 2,920.70
-     - 1,945.60 to 1,965.60
-     - 20 x 20
+     - 2,848.06 to 2,908.06
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VSS
      - north
-     - 2,925.70 to 2,945.70
-     - 1,945.60 to 1,965.60
-     - 20 x 20
-   * - VDD
-     - east
-     - 3,497.84 to 3,507.84
-     - 632.70 to 652.70
-     - 10 x 20
-   * - VSS
-     - east
-     - 3,487.84 to 3,507.84
-     - 657.70 to 677.70
-     - 20 x 20
+     - 2,913.06 to 2,973.06
+     - 1,905.60 to 1,965.60
+     - 60 x 60
    * - VDD
      - east
      - 3,497.84 to 3,507.84
-     - 1,287.90 to 1,307.90
-     - 10 x 20
+     - 592.70 to 652.70
+     - 10 x 60
    * - VSS
      - east
-     - 3,487.84 to 3,507.84
-     - 1,312.90 to 1,332.90
-     - 20 x 20
+     - 3,497.84 to 3,507.84
+     - 657.70 to 717.70
+     - 10 x 60
+   * - VDD
+     - east
+     - 3,497.84 to 3,507.84
+     - 1,247.90 to 1,307.90
+     - 10 x 60
+   * - VSS
+     - east
+     - 3,497.84 to 3,507.84
+     - 1,312.90 to 1,372.90
+     - 10 x 60
 
 The chip's TopMetal2 core ring must meet every one of the ten taps in TopMetal2, each with
 metal of its own net. Sign-off solves the block's grid with the five taps of each rail held
@@ -201,10 +202,10 @@ The block's TopMetal2 reaches its outline on every edge, and all of it is 10 um 
    * - edge
      - block TopMetal2 at the outline
    * - south
-     - the ends of 88 straps 20 um wide and of both east rails
+     - the ends of 88 straps 30 um wide and of both east rails
    * - west
-     - the ends of the VSS header (y = 1,889.64 to 1,919.64 um) and the VDD header
-       (y = 1,924.64 to 1,954.64 um). The westmost strap (VSS) runs 21.38 um inside.
+     - the ends of the VSS header (y = 1,849.64 to 1,899.64 um) and the VDD header
+       (y = 1,904.64 to 1,954.64 um). The westmost strap (VSS) runs 16.38 um inside.
    * - north
      - the six tap stubs. The VDD header runs 10.96 um inside.
    * - east
