@@ -469,8 +469,8 @@ the final layout. It simulates the level's workload test on the final netlist an
 switching of every net between the times that the bench prints as ``peak_from_ns`` and
 ``peak_to_ns``. In the partition's window, 512 cycles long, all eight ports issue at the
 full rate and every write slot carries a table write. In the top's window, 2,400 cycles
-long, all ports run at the full rate while every domain rebuilds its tables, and at least
-950 of every 1,000 write slots carry a write (Plan, section Write load at peak (estimate)).
+long, all ports run at the full rate while every domain rebuilds its tables, and 976 to 980
+of every 1,000 write slots carry a write (Plan, section Power at peak).
 The top's run counts each partition at the power of the partition's own run, so its figure
 is that of the whole block. Glitch power is left out, as the simulation has no cell delays.
 
@@ -692,14 +692,12 @@ These items were not checked, or stay open.
    * - Some registers of the proof against the RTL
      - 152 of 20,099 compare points in the partition and 132 of 18,432 at the top rest on
        64 random runs of 20,000 cycles instead of a proof (run signoff-02).
-   * - BIST against faulty memories in the testbenches
-     - The kit's memory models have no faults, so a BIST that never fails passes the benches
-       (mutant survivors 92 of the partition, 19 and 22 of the top, run signoff-02). The
-       netlist test forces a stuck read bit in a partition memory and in a route store and
-       sees the failure. No bench checks the exact length of the march (survivor 101).
-   * - Three mutants of the top
-     - Survivors 8, 96 and 106 of run signoff-02 were not analysed and stand as weaknesses of
-       the top's bench.
+   * - Mutants that survive the benches
+     - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
+       the reset clears) and top 96, 101 and 106. Top 101 and 106 change no output (run
+       signoff-03, reasons in its record). Top 96 delays the partition's drained status after a
+       flip by up to 18 cycles, which only the length of a command shows, and no bench times
+       a command to the cycle.
    * - Reset arcs of the timing views
      - The views do not carry the bound on the reset paths, and their reset arcs are not
        compared with the layout (section Hand-off views).

@@ -118,3 +118,12 @@ route after placement. The DRC count is what the detailed router left.
      - 1
      - 0
      - 6,895,000
+   * - `lpm_domain-08 <lpm_domain-08.rst>`_ input diodes, rst_n timed, power at peak
+     - 2026-12-25
+     - GDS, sign-off
+     - +0.264 (final, slow)
+     - 0
+     - +0.242 (slow), +0.059 (fast)
+     - 2,915
+     - 0
+     - 1,379,370
