@@ -100,15 +100,8 @@ reason = "In memory BIST the scan data ports are timed on the scan clock and tes
 scheme = "other"
 from = ["*"]
 to = ["test_scan_out"]
-modes = ["mbist"]
-reason = "The last flop of each scan chain drives its scan output, which the tester reads only in the shift mode. Which flop ends a chain follows from the layout's stitching by place, so the entry names every source."
-
-[[crossing]]
-scheme = "other"
-from = ["u_test_interface.start_level"]
-to = ["test_scan_out"]
-modes = ["func"]
-reason = "The last flop of the top's fourth scan chain, in the test interface, drives test_scan_out[19]. The port carries shift data only, which the tester reads in the shift mode, and is not read in service or in memory BIST."
+modes = ["func", "mbist"]
+reason = "The last flop of each scan chain drives its scan output, which the tester reads only in the shift mode, not in service or in memory BIST. Which flop ends a chain follows from the layout's stitching by place (in the test interface, start_level or a stage of the done synchronizer), so the entry names every source."
 
 [[crossing]]
 scheme = "synchroniser"
