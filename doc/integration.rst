@@ -400,7 +400,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-02.
+run signoff-03.
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +419,14 @@ run signoff-02.
      - 0
    * - 16, 17, 18
      - top, chains 0 to 2
-     - 1,095
+     - 1,098
      - 0
    * - 19
      - top, chain 3
-     - 1,095
+     - 1,098
      - 2
 
-The block holds 28,480 scan flops, and a full load takes 1,507 shift cycles. The layout
+The block holds 28,492 scan flops, and a full load takes 1,507 shift cycles. The layout
 stitches each level's chains after placement. It orders the flops by clock tree, then along
 a serpentine of 30.24-um bands, and cuts them into chains of equal count. A lockup latch
 (``sg13g2_dllrq_1``) joins two flops on different trees, and a synchronizer's first stage

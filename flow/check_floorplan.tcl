@@ -32,12 +32,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # A failed item is open, not failed, where signoff/pending lists its key, LEVEL_NAME.
 set level $::env(LEVEL)
-set pending {}
-set file [open $::env(PENDING)]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
-}
-close $file
+source flow/pending.tcl
+set pending [pending_keys $::env(PENDING)]
 set passed 0
 set listed 0
 set failed 0

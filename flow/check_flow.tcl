@@ -2,12 +2,8 @@ source flow/$::env(LEVEL)/load.tcl
 
 # A finding fails unless signoff/pending lists its key, LEVEL_NAME.
 set level $::env(LEVEL)
-set pending {}
-set file [open $::env(PENDING)]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
-}
-close $file
+source flow/pending.tcl
+set pending [pending_keys $::env(PENDING)]
 set passed 0
 set failed 0
 set listed 0
