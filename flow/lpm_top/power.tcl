@@ -12,8 +12,31 @@ set supply(VDD) [$block findNet VDD]
 set supply(VSS) [$block findNet VSS]
 foreach net {VDD VSS} { set wire($net) [odb::dbSWire_create $supply($net) ROUTED] }
 
+# The kit allows top metal at most 30 um wide without a slit (Slt.c), so a wider strap is laid
+# as strips with slits of the wide-line spacing along its length.
+proc slices {x0 y0 x1 y1 {axis ""}} {
+  set width [expr {min($x1 - $x0, $y1 - $y0)}]
+  if {$axis eq ""} { set axis [expr {$x1 - $x0 <= $y1 - $y0 ? "x" : "y"}] }
+  if {$width <= $::slot_width} { return [list [list $x0 $y0 $x1 $y1]] }
+  set count [expr {int(ceil(($width + $::wide_spacing) / ($::slot_width + $::wide_spacing)))}]
+  set size [expr {($width - ($count - 1) * $::wide_spacing) / double($count)}]
+  set boxes {}
+  for {set index 0} {$index < $count} {incr index} {
+    set low [expr {$index * ($size + $::wide_spacing)}]
+    if {$axis eq "x"} {
+      lappend boxes [list [expr {$x0 + $low}] $y0 [expr {$x0 + $low + $size}] $y1]
+    } else {
+      lappend boxes [list $x0 [expr {$y0 + $low}] $x1 [expr {$y0 + $low + $size}]]
+    }
+  }
+  return $boxes
+}
+
 proc strap {net layer x0 y0 x1 y1} {
-  odb::dbSBox_create $::wire($net) $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
+  foreach box [slices $x0 $y0 $x1 $y1] {
+    lassign $box bx0 by0 bx1 by1
+    odb::dbSBox_create $::wire($net) $layer [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1] STRIPE
+  }
 }
 
 # partition supply pins, each a full-height TopMetal1 strap, which an abstract may give in pieces
@@ -182,7 +205,10 @@ foreach net {VDD VSS} {
 foreach tap $taps {
   lassign $tap net x0 x1 y0 y1
   set bpin [odb::dbBPin_create $bterm_of($net)]
-  odb::dbBox_create $bpin $tm2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach box [slices $x0 $y0 $x1 $y1 [expr {$y1 >= $die_height ? "x" : "y"}]] {
+    lassign $box bx0 by0 bx1 by1
+    odb::dbBox_create $bpin $tm2 [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+  }
   $bpin setPlacementStatus FIRM
 }
 

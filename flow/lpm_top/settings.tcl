@@ -48,6 +48,7 @@ set header_bridge_overlap 20.0
 set tap_width 60.0
 set east_rail_width 10.0
 set wide_spacing 5.0
+set slot_width 30.0
 set feed_width 1.0
 set strap_tm1_width 10.0
 set joint_rows 3
