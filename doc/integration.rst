@@ -125,7 +125,9 @@ Supply
 The block's grid ends on TopMetal2, which carries power only. Over each partition the top
 lays a 30-um TopMetal2 strap on every TopMetal1 supply strap of the partition, from the south
 edge to two headers in the north band, each 50 um wide, and two 10-um rails run down the east
-margin. Supply enters at five taps per rail, which are the only supply pins of the abstract.
+margin. Every TopMetal2 or TopMetal1 shape wider than 30 um is laid as strips with 5-um slits
+(the kit's rule Slt.c), so each header is two strips of 22.5 um and each north tap two of
+27.5 um. Supply enters at five taps per rail, which are the only supply pins of the abstract.
 The taps stand in pairs, VDD and VSS side by side and 5 um apart. Three pairs lie on the north
 edge near 1/6, 1/2 and 5/6 of the width, VDD to the west, with each VSS tap centred on a VSS
 strap of the partitions. Two pairs lie on the east edge at 1/3 and 2/3 of the height, VDD to
@@ -143,32 +145,32 @@ the south, as wide as the rails that form the east edge.
      - north
      - 541.18 to 601.18
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VSS
      - north
      - 606.18 to 666.18
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VDD
      - north
      - 1,675.90 to 1,735.90
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VSS
      - north
      - 1,740.90 to 1,800.90
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VDD
      - north
      - 2,848.06 to 2,908.06
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VSS
      - north
      - 2,913.06 to 2,973.06
      - 1,905.60 to 1,965.60
-     - 60 x 60
+     - 60 x 60, two strips
    * - VDD
      - east
      - 3,497.84 to 3,507.84

@@ -178,7 +178,9 @@ two on the east edge at 1/3 and 2/3 of the height, VDD and VSS taps side by
 side. Wide TopMetal2 lines keep 5 um between them wherever they run side by
 side for more than 50 um (TM2.bR).
 
-The headers are 50 um wide over the route stores. The VDD header lies north of the VSS header
+The headers are 50 um wide over the route stores, each laid as two strips of 22.5 um with a
+5-um slit, since the kit allows top metal no wider than 30 um without a slit (Slt.c); every
+wider shape of the grid is slotted the same way. The VDD header lies north of the VSS header
 and opens where each VSS tap passes through it, and TopMetal1 joins it across each opening, so
 that every tap feeds it in both directions. Each north tap is 60 um wide, and each VSS tap is
 centred on the nearest VSS strap of the partitions, so that the tap, the header and the strap
