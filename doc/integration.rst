@@ -231,7 +231,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the final layout (run signoff-02). The
+registers after the pin, from sign-off's timing of the top's layout before its slotted
+supply straps (run signoff-03). The slotted layout has not been timed by sign-off yet. The
 range gives the earliest and latest register at the slow corner.
 
 .. list-table::
@@ -247,35 +248,35 @@ range gives the earliest and latest register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.31
-     - 2.13
-     - 1.45
-     - 3.19 to 3.39
+     - 3.50
+     - 2.28
+     - 1.58
+     - 3.43 to 3.60
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.10
-     - 0.73
-     - 0.51
-     - 1.07 to 1.12
+     - 1.16
+     - 0.77
+     - 0.54
+     - 1.16 to 1.18
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 3.05
-     - 1.91
-     - 1.31
-     - 3.04 to 3.05
+     - 3.22
+     - 2.03
+     - 1.39
+     - 3.20 to 3.27
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
-     - 3.41
-     - 2.18
-     - 1.49
-     - 2.99 to 3.49
+     - 3.63
+     - 2.35
+     - 1.63
+     - 3.16 to 3.73
 
 The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast
-1.32 V and -40 C). The partition's own tree takes 1.72, 1.10 and 0.75 ns from its clock pin
-to its registers (run signoff-02, partition). The top's tree reaches each partition's clock
+1.32 V and -40 C). The partition's own tree takes 1.88, 1.18 and 0.78 ns from its clock pin
+to its registers (run signoff-03, partition). The top's tree reaches each partition's clock
 pin earlier by that amount, so the registers inside the partitions share the mean arrival of
 the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
 0.05 ns of hold uncertainty on every clock and derates of 0.95 and 1.05 on cells and wires.
@@ -486,7 +487,7 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - 61.13 mW
      - signoff-03
    * - ``lpm_top``, the whole block with its four partitions
-     - not yet measured
+     - 288.3 mW
      - signoff-03
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
@@ -494,7 +495,10 @@ with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for
 that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
-partition and 1.35% at the top (Plan, section Power).
+partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
+0.132% on VDD and 0.163% on VSS (run signoff-03), and the top's slotted grid 0.912% and 0.852%
+(run lpm_top-04), 1.08% over both levels at most. The supply current density is at most 44.2%
+of the budget (70% of the LEF limit) in the partition and 55.7% at the top.
 
 Hand-off views
 --------------
@@ -657,22 +661,12 @@ These items were not checked, or stay open.
      - Open. Four partitions abreast make the die 3,507.84 um wide, and within 7 mm2 it can
        reach no less than 1.76:1 (Plan, section Aspect ratio). The floorplan check lists the
        ratio as open (``lpm_top_aspect_ratio``).
-   * - Sign-off of the current layouts
-     - Three changes came after run signoff-02: the update channel writes a corrected
-       route-store word back (12 more flops at the top, Specification, section RTL freeze),
-       antenna diodes stand beside every partition pin at both levels, and the partition's
-       ``rst_n`` is timed into its synchronizer. Their sign-off is run signoff-03. The
-       insertion delays, chain lengths and west pin positions given here are those of the
-       signoff-02 layouts and will change with them.
-   * - Power of the whole block at peak
-     - The top's part of run signoff-03 has not been run yet.
-   * - Static drop and current density at 1.25 times peak power
-     - Run signoff-02 measured them at the power averaged over the whole workload run, not at
-       peak: 1.12% on VDD and 1.19% on VSS over both levels against 2%, and at most 65.1% of
-       the current budget (top, VSS TopVia1). The plan's estimate with lookups at the full
-       rate puts the top over its share of the drop and over the current budget (Plan,
-       section Write load at peak (estimate)), so both margins stay open until run
-       signoff-03 has measured them at peak.
+   * - Sign-off of the top's final layout
+     - The release run (signoff-03) signed off the partition. The top's run failed DRC on
+       top-metal straps wider than 30 um without slits, and the crossings check on a scan
+       chain's new last flop. Both are fixed, and the slotted layout's drop, current density
+       and the checks listed in run lpm_top-04 were run on it, but not a whole sign-off run.
+       The top is not signed off until that run passes.
    * - Dynamic drop, and drop in the chip's ring and package
      - Only the static drop inside the block is computed, with the taps held at the supply
        (Layout checks, section Static IR drop).

@@ -52,11 +52,31 @@ on the same files::
    north joint as before           288.4    0.718%   1.045%   94.9% VSS Metal5
    north taps 60 um (kept)         288.4    0.709%   0.748%   61.1% VSS TopVia1
 
-The limits are 1.08% at peak and the share of 1.35% at 1.25 x, where the kept layout reads
-0.887% (VDD) and 0.935% (VSS). The trials before the last ran at ten threads and the last at
+The limits are 1.08% at peak and the share of 1.35% at 1.25 x, where the layout with 60-um
+taps reads 0.887% (VDD) and 0.935% (VSS). The trials before the last ran at ten threads and the last at
 the flow's eight, whose placement the release run repeats.
 
 The flow's final slack: setup +0.243 ns, hold +0.166 ns (slow) and +0.067 ns (fast), with no
 router violation. The diodes: 521 of 4,300 candidates stand within 80 um of their pin; the
 south pins' nets (into the port strip) have no room and are short. The stricter antenna deck
 finds no marker on the top's GDS of the lpm_top-03 grid with the diodes.
+
+Slits
+-----
+
+The release run's DRC (signoff-03) failed the kit's rule Slt.c, at most 30 um of top metal
+without a slit, on the 50-um headers, the 60-um tap stubs and the 50-um TopMetal1 bridges
+across the VDD header's openings (3 markers on TopMetal1, 5 on TopMetal2). Every top-metal
+strap wider than 30 um is now laid as strips of equal width with 5-um slits, the tap pins
+too: each header is two strips of 22.5 um, each north tap two of 27.5 um. The flow's final
+slack is +0.239 ns setup and +0.160 / +0.050 ns hold (slow / fast), with no router violation.
+
+::
+
+   run                             power    VDD      VSS      worst current
+   60-um taps, unslotted           288.4    0.709%   0.748%   61.1% VSS TopVia1
+   slotted                         288.3    0.729%   0.682%   55.7% VSS TopVia1
+
+At 1.25 x the slotted layout reads 0.912% (VDD) and 0.852% (VSS) against the share of 1.35%.
+DRC_SLIT_LINE
+
