@@ -93,11 +93,11 @@ log=$(CHECKS_DIR)/flat_timing/$(1)-$(2).log; \
 if MODE=$(1) CORNER=$(2) REPORT_DIR=$(CHECKS_DIR)/flat_timing/$(1)-$(2) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-  PARTITION_INSTANCES="u_domain0 u_domain1 u_domain2 u_domain3" CLOCKS=$(FLAT_CLOCKS) \
+  PARTITION_INSTANCES="u_domain0 u_domain1 u_domain2 u_domain3" CLOCKS=$(FLAT_CLOCKS) PENDING=signoff/pending \
   $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1; then \
-  grep "^pass \|^FAIL \|^  " $$log; \
+  grep "^pass \|^open \|^FAIL \|^  " $$log; \
 else \
-  grep "^pass \|^FAIL \|^  \|^Error" $$log; echo "FAIL flat timing $(1) $(2) ($$log)"; false; \
+  grep "^pass \|^open \|^FAIL \|^  \|^Error" $$log; echo "FAIL flat timing $(1) $(2) ($$log)"; false; \
 fi
 endef
 

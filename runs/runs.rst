@@ -127,3 +127,12 @@ route after placement. The DRC count is what the detailed router left.
      - 2,915
      - 0
      - 1,379,370
+   * - `lpm_top-04 <lpm_top-04.rst>`_ grid for peak power, slotted
+     - 2026-12-25
+     - GDS, sign-off before the slits
+     - +0.111 (sign-off, slow)
+     - 0
+     - +0.189 (slow), +0.062 (fast)
+     - 1
+     - 0
+     - 6,895,000

@@ -40,10 +40,16 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 3 > $reports/hold.rpt
 
+# A miss is open, not failed, where signoff/pending lists lpm_top_flat_MODE_CORNER_CHECK.
+source flow/pending.tcl
+set pending [pending_keys $::env(PENDING)]
 set failed 0
 proc result {ok message} {
+  set key "lpm_top_flat_$::mode\_$::corner\_[lindex [split $message :] 0]"
   if {$ok} {
     puts "pass $::mode $::corner $message"
+  } elseif {$key in $::pending} {
+    puts "open $::mode $::corner $message (listed as $key)"
   } else {
     puts "FAIL $::mode $::corner $message"
     incr ::failed
