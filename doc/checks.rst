@@ -230,8 +230,10 @@ own with the kit's standard cell and SRAM Liberty of that corner (slow at
 -55 C), the mode's SDC and propagated clocks. A session passes when every driver has parasitics
 from a SPEF and the worst setup and hold slacks are at least 0. A session
 without a constrained path, a Tcl error or a SPEF that cannot be read fails
-it. ``flat-timing`` runs all six sessions even after one fails, and fails if
-any did. ``flat-timing-MODE-CORNER`` runs one.
+it, unless signoff/pending lists the miss as ``lpm_top_flat_MODE_CORNER_CHECK``
+(``lpm_top_flat_shift_fast_hold``), which is then printed as open. ``flat-timing``
+runs all six sessions even after one fails, and fails if any did.
+``flat-timing-MODE-CORNER`` runs one.
 
 .. list-table::
    :header-rows: 1
