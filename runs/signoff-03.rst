@@ -177,8 +177,18 @@ On the slotted top, by hand::
 The shift-mode hold miss is at a scan-enable pin of the top, with the flow's own extraction;
 sign-off's timing of the top gives +0.061 ns at the same corner. It stands in signoff/pending
 (``lpm_top_flat_shift_fast_hold``), and the flat check now reads that list as the flow's
-checks do. The netlist tests (scan shift, reset from X, memory BIST on the final netlists)
-did not run on these layouts in this round; CI runs them on each landing.
+checks do. The netlist tests on the final netlists of both levels (``make tests``)::
+
+   pass cells clock_tree
+   pass lpm_domain scan
+   pass lpm_top scan
+   pass lpm_domain reset_x
+   pass lpm_top reset_x
+   pass lpm_domain bist
+   pass lpm_top bist
+
+and each of their ten fault cases fails as it must. ``make ci-early``, ``make checks-faults``,
+``make check-antenna-faults`` and ``make check-flow-faults`` pass on the same files.
 
 Mutants
 -------
