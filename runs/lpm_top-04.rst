@@ -78,5 +78,13 @@ slack is +0.239 ns setup and +0.160 / +0.050 ns hold (slow / fast), with no rout
    slotted                         288.3    0.729%   0.682%   55.7% VSS TopVia1
 
 At 1.25 x the slotted layout reads 0.912% (VDD) and 0.852% (VSS) against the share of 1.35%.
-DRC_SLIT_LINE
+
+DRC on the slotted layout (``--only drc``, 3,545 s) still fails on three places::
+
+   FAIL  drc          3 of 4 items passed, 3545 s
+           fail rule/Slt.c.TM2: 3 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (636.18, 1874.64) in lpm_top, (1770.90, 1874.64) in lpm_top, (2943.06, 1874.64) in lpm_top
+
+Each is a VSS tap's stub over the VSS header, where the 30-um VSS strap below the tap, centred
+on the stub's slit, fills that slit. The strap must end below the header where a tap stands,
+or the tap's strips straddle the strap. Listed in signoff/pending (``lpm_top:drc:rule/Slt.c.TM2``).
 

@@ -77,7 +77,15 @@ On the slotted layout (commit 3f9e041) these checks ran, each on its own (``--on
    PASS  routing      6 of 6 items passed, 582 s
    PASS  lvs          11 of 11 items passed, 882 s
    PASS  power, ir    drop 0.729% (VDD), 0.682% (VSS) at 288.3 mW, against 1.08%
-DRC_SIGNOFF_LINE
+
+DRC on the slotted layout (``--only drc``, 3,545 s) still fails on three places::
+
+   FAIL  drc          3 of 4 items passed, 3545 s
+           fail rule/Slt.c.TM2: 3 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (636.18, 1874.64) in lpm_top, (1770.90, 1874.64) in lpm_top, (2943.06, 1874.64) in lpm_top
+
+Each is a VSS tap's stub over the VSS header, where the 30-um VSS strap below the tap, centred
+on the stub's slit, fills that slit. The strap must end below the header where a tap stands,
+or the tap's strips straddle the strap. Listed in signoff/pending (``lpm_top:drc:rule/Slt.c.TM2``).
 
 Its worst setup path is now ``test_scan_in[11]`` into partition 2 (+0.013 ns, func, slow),
 the scan input's 2.7-ns service budget across the block to the west pins, and its worst hold
