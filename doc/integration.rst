@@ -664,9 +664,10 @@ These items were not checked, or stay open.
    * - Sign-off of the top's final layout
      - The release run (signoff-03) signed off the partition. The top's run failed DRC on
        top-metal straps wider than 30 um without slits, and the crossings check on a scan
-       chain's new last flop. Both are fixed, and the slotted layout's drop, current density
-       and the checks listed in run lpm_top-04 were run on it, but not a whole sign-off run.
-       The top is not signed off until that run passes.
+       chain's new last flop. Both are fixed, and the slotted layout passes the drop, current
+       density, timing, routing and LVS checks of run signoff-03, but its DRC still finds 3
+       markers of rule Slt.c.TM2 where a VSS strap fills its tap's slit (signoff/pending).
+       The top is not signed off until a whole run passes.
    * - Dynamic drop, and drop in the chip's ring and package
      - Only the static drop inside the block is computed, with the taps held at the supply
        (Layout checks, section Static IR drop).
