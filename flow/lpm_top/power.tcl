@@ -100,11 +100,30 @@ set vdd_rail_west [expr {$die_width - $east_rail_width}]
 set vss_rail_east [expr {$vdd_rail_west - $wide_spacing}]
 set vss_rail_west [expr {$vss_rail_east - $east_rail_width}]
 
-# TopMetal2 on every partition strap, from the south edge over the buffer strip to the headers
+# North taps where the chip's ring meets the north edge, VDD to the west of VSS. Each VSS tap
+# is centred on the nearest VSS strap, so that the tap, the header and the strap meet on one
+# line of the drop analysis' nodes; partly overlapping, they were joined weakly.
+set vss_tap_centres {}
+foreach {part whole} {1 6 1 2 5 6} {
+  set nominal [expr {$die_width * $part / $whole + ($wide_spacing + $tap_width) / 2.0}]
+  set vss_centre ""
+  foreach pin $pins centre $centres {
+    if {[lindex $pin 0] ne "VSS"} { continue }
+    if {$vss_centre eq "" || abs($centre - $nominal) < abs($vss_centre - $nominal)} { set vss_centre $centre }
+  }
+  lappend vss_tap_centres $vss_centre
+}
+
+# TopMetal2 on every partition strap, from the south edge over the buffer strip to the headers.
+# Under a VSS tap the strap ends in the header's southern strip: carried on through the header,
+# it filled the slit between the tap's strips, and tap, header and strap made one plate wider
+# than Slt.c allows (run lpm_top-04).
 set band_bottom [expr {$store_y - $store_pin_keepout / 2.0}]
+set header_strip [lindex [slices 0 $vss_header_bottom 1000 $vss_header_top y] 0]
 foreach pin $pins centre $centres half $halves {
   lassign $pin net x0 x1 y0 y1
   set top [expr {$net eq "VSS" ? $vss_header_top : $vss_header_bottom - $wide_spacing}]
+  if {$net eq "VSS" && $centre in $vss_tap_centres} { set top [lindex $header_strip 3] }
   strap $net $tm2 [expr {$centre - $half}] 0 [expr {$centre + $half}] $top
 
   # TopMetal1 under the strap feeds the rows of the strip, and in the store band it reaches
@@ -136,18 +155,10 @@ foreach inst $partitions {
   }
 }
 
-# taps where the chip's ring meets the north edge, VDD to the west of VSS; VDD's header
-# opens for each VSS tap, whose pieces join through the TopMetal1 straps below
+# the north taps; VDD's header opens for each VSS tap, whose pieces join through the
+# TopMetal1 straps below
 set header_gaps {}
-foreach {part whole} {1 6 1 2 5 6} {
-  # Each VSS tap is centred on the nearest VSS strap, so that the tap, the header and the strap
-  # meet on one line of the drop analysis' nodes; partly overlapping, they were joined weakly.
-  set nominal [expr {$die_width * $part / $whole + ($wide_spacing + $tap_width) / 2.0}]
-  set vss_centre ""
-  foreach pin $pins centre $centres {
-    if {[lindex $pin 0] ne "VSS"} { continue }
-    if {$vss_centre eq "" || abs($centre - $nominal) < abs($vss_centre - $nominal)} { set vss_centre $centre }
-  }
+foreach vss_centre $vss_tap_centres {
   set vss_tap [list [expr {$vss_centre - $tap_width / 2.0}] [expr {$vss_centre + $tap_width / 2.0}]]
   set vdd_tap [list [expr {[lindex $vss_tap 0] - $wide_spacing - $tap_width}] [expr {[lindex $vss_tap 0] - $wide_spacing}]]
   strap VDD $tm2 [lindex $vdd_tap 0] $vdd_header_bottom [lindex $vdd_tap 1] $die_height
