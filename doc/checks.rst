@@ -230,10 +230,23 @@ own with the kit's standard cell and SRAM Liberty of that corner (slow at
 -55 C), the mode's SDC and propagated clocks. A session passes when every driver has parasitics
 from a SPEF and the worst setup and hold slacks are at least 0. A session
 without a constrained path, a Tcl error or a SPEF that cannot be read fails
-it, unless signoff/pending lists the miss as ``lpm_top_flat_MODE_CORNER_CHECK``
-(``lpm_top_flat_shift_fast_hold``), which is then printed as open. ``flat-timing``
+it, unless signoff/pending lists the miss as ``lpm_top_flat_MODE_CORNER_CHECK``,
+which is then printed as open. ``flat-timing``
 runs all six sessions even after one fails, and fails if any did.
 ``flat-timing-MODE-CORNER`` runs one.
+
+The SPEF is read ahead of the SDC, as sign-off reads them, because the port
+budgets count from the register whose clock arrival is nearest the mean, and
+that register is chosen when the SDC is read. Read the other way round, the
+choice was made on clock trees without wires, and on the slotted top of run
+lpm_top-04 the session failed shift-mode hold at the fast corner by 0.013 ns at
+the scan-enable pin of ``u_engine.g_channel[0].u_channel.stack_map[0][3]``; read
+as sign-off reads them, the same end has +0.023 ns on the layout of run
+lpm_top-05. In the flat session the partitions' registers count into the mean,
+while the top's sign-off and its timing view count the top's registers alone,
+so the flat session's port paths read about 0.12 ns tighter than sign-off's
+(that end: +0.143 ns in sign-off's shift-mode timing at the fast corner, runs
+lpm_top-04 and lpm_top-05).
 
 .. list-table::
    :header-rows: 1

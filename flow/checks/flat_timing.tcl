@@ -18,6 +18,14 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
 link_design -hier lpm_top
 
+# parasitics, the partition's once for each instance, ahead of the constraints as sign-off
+# reads them, since the port budgets' reference pin is chosen by its clock arrival
+read_spef $::env(TOP_SPEF)
+foreach instance $::env(PARTITION_INSTANCES) {
+  read_spef -path $instance $::env(PARTITION_SPEF)
+}
+report_parasitic_annotation > $reports/annotation.rpt
+
 # behind the trees the port budgets count from the registers' mean clock arrival
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
@@ -26,13 +34,6 @@ read_sdc constraints/lpm_top_$mode.sdc
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-
-# parasitics, the partition's once for each instance
-read_spef $::env(TOP_SPEF)
-foreach instance $::env(PARTITION_INSTANCES) {
-  read_spef -path $instance $::env(PARTITION_SPEF)
-}
-report_parasitic_annotation > $reports/annotation.rpt
 
 # worst paths
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
