@@ -31,26 +31,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # A failed item is open, not failed, where signoff/pending lists its key, LEVEL_NAME.
-set level $::env(LEVEL)
 source flow/pending.tcl
-set pending [pending_keys $::env(PENDING)]
-set passed 0
-set listed 0
-set failed 0
-
-proc result {name ok detail} {
-  set key "$::level\_$name"
-  if {$ok} {
-    incr ::passed
-    puts "pass $name: $detail"
-  } elseif {$key in $::pending} {
-    incr ::listed
-    puts "open $name: $detail (listed as $key)"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+open_list $::env(LEVEL) $::env(PENDING)
 
 proc microns {value} { return [expr {$value / double($::dbu)}] }
 
@@ -79,13 +61,13 @@ foreach inst [$block getInsts] {
 # outline as frozen, to the database unit
 set die [$block getDieArea]
 lassign $frozen_outline frozen_width frozen_height
-result outline [expr {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)}] \
+judge outline [expr {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)}] \
   [format "%.3f x %.3f um, frozen at %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $frozen_width $frozen_height]
 
 # the die's aspect ratio, and the channels between neighbouring partitions
 if {[info exists partition_pattern]} {
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  result aspect_ratio [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance}] \
+  judge aspect_ratio [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance}] \
     [format "%.3f, against %s within %s" $ratio $aspect_ratio $aspect_tolerance]
 
   set spans {}
@@ -105,9 +87,9 @@ if {[info exists partition_pattern]} {
     lappend channels [format %.2f [microns $width]]
   }
   if {[llength $channels] == 0} {
-    result partition_channel 0 "[llength $spans] partitions match $partition_pattern, so there is no channel to measure"
+    judge partition_channel 0 "[llength $spans] partitions match $partition_pattern, so there is no channel to measure"
   } else {
-    result partition_channel [expr {[microns $widest] <= $partition_channel_max}] \
+    judge partition_channel [expr {[microns $widest] <= $partition_channel_max}] \
       [format "widest %.2f um (%s), at most %s um; west to east: %s" \
         [microns $widest] $widest_pair $partition_channel_max [join $channels {, }]]
   }
@@ -142,7 +124,7 @@ foreach inst $macros {
 # utilization: cell area over the core less the macros and their keep-outs
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keep_out_area}]
 set used [expr {100.0 * $cell_area / $free_area}]
-result utilization [expr {$used >= $utilization - 1.0 && $used <= $utilization_max}] \
+judge utilization [expr {$used >= $utilization - 1.0 && $used <= $utilization_max}] \
   [format "%.1f%% of %.0f um2, target %s%%, at most %s%%" $used $free_area $utilization $utilization_max]
 
 # macros inside the core, apart, turned as set
@@ -155,8 +137,8 @@ foreach inst $macros {
   }
   if {[$inst getOrient] ne [planned_orientation $inst]} { lappend turned "[$inst getName] [$inst getOrient]" }
 }
-result macros_in_core [expr {[llength $macros] > 0 && [llength $outside] == 0}] "[llength $macros] macros, outside: $outside"
-result macro_orientation [expr {[llength $turned] == 0}] "all as set; other: $turned"
+judge macros_in_core [expr {[llength $macros] > 0 && [llength $outside] == 0}] "[llength $macros] macros, outside: $outside"
+judge macro_orientation [expr {[llength $turned] == 0}] "all as set; other: $turned"
 
 if {[info exists macro_stack]} {
   set order {}
@@ -171,7 +153,7 @@ if {[info exists macro_stack]} {
     set last [lindex $y 1]
     lappend order "$strip [format %.1f [microns $last]]"
   }
-  result macro_stack $ascending "south to north: [join $order {, }]"
+  judge macro_stack $ascending "south to north: [join $order {, }]"
 }
 
 # keep-outs: no cell inside, and a placement blockage over each
@@ -185,7 +167,7 @@ foreach keep_out $keep_outs {
     }
   }
 }
-result keep_out_cells [expr {[llength $intruders] == 0}] "[llength $intruders] cells in macro keep-outs [lrange $intruders 0 4]"
+judge keep_out_cells [expr {[llength $intruders] == 0}] "[llength $intruders] cells in macro keep-outs [lrange $intruders 0 4]"
 
 set uncovered {}
 foreach keep_out $keep_outs {
@@ -197,7 +179,7 @@ foreach keep_out $keep_outs {
   }
   if {!$covered} { lappend uncovered [$inst getName] }
 }
-result keep_out_blockages [expr {[llength $uncovered] == 0}] "macros without a blockage over their keep-out: $uncovered"
+judge keep_out_blockages [expr {[llength $uncovered] == 0}] "macros without a blockage over their keep-out: $uncovered"
 
 # pin sides
 set wrong {}
@@ -221,7 +203,7 @@ foreach {side patterns} $pin_sides {
 }
 set signal_pins 0
 foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins } }
-result pin_sides [expr {[llength $wrong] == 0 && $counted == $signal_pins}] \
+judge pin_sides [expr {[llength $wrong] == 0 && $counted == $signal_pins}] \
   "$counted of $signal_pins signal pins named by a side; off their side: [lrange $wrong 0 9]"
 
 # port order: each port's pins after the last one's, and each bus in bit order, from west to east
@@ -245,14 +227,14 @@ if {[info exists buses]} {
     if {$xs ne [lsort -integer $xs]} { lappend unordered $bus }
   }
 }
-result port_order [expr {[dict size $spans] > 0 && [llength $unordered] == 0}] \
+judge port_order [expr {[dict size $spans] > 0 && [llength $unordered] == 0}] \
   "[dict size $spans] ports; out of order: [lrange $unordered 0 9]"
 
 # routing layers: signals up to the limits' top layer, supply pins on its supply layer
 set top_layer [$tech findLayer [limit top_layer]]
 set supply_layer [limit top_supply_layer]
 set highest [lindex [split $signal_layers -] 1]
-result layer_setting [expr {[[$tech findLayer $highest] getRoutingLevel] <= [$top_layer getRoutingLevel]}] \
+judge layer_setting [expr {[[$tech findLayer $highest] getRoutingLevel] <= [$top_layer getRoutingLevel]}] \
   "signals on $signal_layers, limit [$top_layer getName]"
 
 set high {}
@@ -273,7 +255,7 @@ foreach net [$block getNets] {
     if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$net getName]; break }
   }
 }
-result signal_layers [expr {[llength $high] == 0}] "pins or wires above [$top_layer getName]: [lrange [lsort -unique $high] 0 9]"
+judge signal_layers [expr {[llength $high] == 0}] "pins or wires above [$top_layer getName]: [lrange [lsort -unique $high] 0 9]"
 
 set supplies {}
 foreach net {VDD VSS} {
@@ -287,7 +269,7 @@ foreach net {VDD VSS} {
   lappend supplies "$net $on_layer"
   if {$on_layer == 0} { set missing 1 }
 }
-result supply_pins [expr {![info exists missing]}] "pin shapes on $supply_layer: [join $supplies {, }]"
+judge supply_pins [expr {![info exists missing]}] "pin shapes on $supply_layer: [join $supplies {, }]"
 
 # scan: every flop a scan flop, each on one chain, the chains balanced
 proc fanout {net} {
@@ -324,7 +306,7 @@ foreach inst $cells {
   if {[regexp {^sg13g2_df} $master]} { lappend plain [$inst getName] }
   if {[regexp {^sg13g2_sdf} $master]} { incr scan_flops }
 }
-result scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, plain flops: [llength $plain] [lrange $plain 0 4]"
+judge scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, plain flops: [llength $plain] [lrange $plain 0 4]"
 
 set lengths {}
 set on_chains 0
@@ -367,9 +349,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr on_chains $length
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-result scan_chains [expr {[llength $broken] == 0 && $on_chains == $scan_flops}] \
+judge scan_chains [expr {[llength $broken] == 0 && $on_chains == $scan_flops}] \
   "$scan_chains chains hold $on_chains of $scan_flops flops, $lockups lockup latches, inversions $inverted; faults: $broken"
-result scan_balance [expr {$spread <= 1}] "lengths $lengths"
+judge scan_balance [expr {$spread <= 1}] "lengths $lengths"
 
 # every scan enable and clock gate test enable comes from the scan enable port, not inverted
 set reached {}
@@ -383,7 +365,6 @@ foreach inst $cells {
   if {![regexp {^sg13g2_(sdf|slgcp)} $master]} { continue }
   if {![dict exists $reached "[$inst getName]/SCE"]} { lappend astray [$inst getName] }
 }
-result scan_enable [expr {[llength $astray] == 0}] "enables not on $scan_enable: [llength $astray] [lrange $astray 0 4]"
+judge scan_enable [expr {[llength $astray] == 0}] "enables not on $scan_enable: [llength $astray] [lrange $astray 0 4]"
 
-puts "$passed passed, $listed open, $failed failed"
-if {$failed > 0} { exit 1 }
+counts

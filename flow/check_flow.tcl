@@ -1,26 +1,8 @@
 source flow/$::env(LEVEL)/load.tcl
 
 # A finding fails unless signoff/pending lists its key, LEVEL_NAME.
-set level $::env(LEVEL)
 source flow/pending.tcl
-set pending [pending_keys $::env(PENDING)]
-set passed 0
-set failed 0
-set listed 0
-
-proc finding {name ok detail} {
-  set key "$::level\_$name"
-  if {$ok} {
-    incr ::passed
-    puts "pass $name: $detail"
-  } elseif {$key in $::pending} {
-    incr ::listed
-    puts "open $name: $detail (listed as $key)"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+open_list $::env(LEVEL) $::env(PENDING)
 
 read_db $::env(DESIGN)
 set ::clock_tree_built 1
@@ -61,7 +43,7 @@ foreach line $lines {
     lappend gaps "unread line: $line"
   }
 }
-finding constraints [expr {[llength $gaps] == 0}] \
+judge constraints [expr {[llength $gaps] == 0}] \
   "[llength $gaps] gaps in $setup_report [lrange $gaps 0 1], unread inputs without loads: [llength $unread] $unread"
 
 # macros placed, fixed, inside the core and apart
@@ -83,7 +65,7 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-finding macros [expr {[llength $macros] > 0 && [llength $bad] == 0}] "[llength $macros] macros, faults: [lrange $bad 0 4]"
+judge macros [expr {[llength $macros] > 0 && [llength $bad] == 0}] "[llength $macros] macros, faults: [lrange $bad 0 4]"
 
 # every supply pin on its net
 set loose {}
@@ -93,7 +75,7 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] eq "NULL"} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
   }
 }
-finding supply [expr {[llength $loose] == 0}] "[llength $loose] supply pins on no net [lrange $loose 0 4]"
+judge supply [expr {[llength $loose] == 0}] "[llength $loose] supply pins on no net [lrange $loose 0 4]"
 
 # every signal net with two or more pins has wires
 set unrouted {}
@@ -102,22 +84,21 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
   if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-finding unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
+judge unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
 
 # router violations as the last detailed route left them
 if {![file exists $::env(DRC_REPORT)]} { error "no router report $::env(DRC_REPORT)" }
 set file [open $::env(DRC_REPORT)]
 set violations [regexp -all {violation type:} [read $file]]
 close $file
-finding router_drc [expr {$violations == 0}] "$violations violations in $::env(DRC_REPORT)"
+judge router_drc [expr {$violations == 0}] "$violations violations in $::env(DRC_REPORT)"
 
 # slack at both corners from the extracted parasitics
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -corner $corner]
   set hold [sta::worst_slack -min -corner $corner]
-  finding setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
-  finding hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.3f ns" $hold]
+  judge setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
+  judge hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.3f ns" $hold]
 }
 
-puts "$passed passed, $listed open, $failed failed"
-if {$failed > 0} { exit 1 }
+counts
