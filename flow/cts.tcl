@@ -1,13 +1,6 @@
 source flow/$::env(LEVEL)/load.tcl
 
-read_db $build/2_place.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_stage $build/2_place.odb
 
 # tree, with leaves of at most eight sinks for the kit's fanout limit
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \

@@ -1,15 +1,6 @@
 source flow/$::env(LEVEL)/load.tcl
 
-read_db $::env(ECO_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_stage $::env(ECO_IN) 1
 
 # the routed wires' parasitics, as the final stage reads them
 define_process_corner -ext_model_index 0 X

@@ -1,16 +1,6 @@
 source flow/$::env(LEVEL)/load.tcl
 
-read_db $build/3_cts.odb
-# behind the tree the port budgets count from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_stage $build/3_cts.odb 1
 
 source flow/boundary_diodes.tcl
 boundary_diodes $boundary_diode $boundary_partitions $boundary_diode_reach $build/reports/4_route_diodes.rpt

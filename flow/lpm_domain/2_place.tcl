@@ -3,14 +3,7 @@ source flow/scan.tcl
 source flow/lpm_domain/anchors.tcl
 source flow/lpm_domain/regions.tcl
 
-read_db $build/1_floorplan.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_stage $build/1_floorplan.odb
 
 file mkdir $build/reports
 
