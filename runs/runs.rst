@@ -136,3 +136,12 @@ route after placement. The DRC count is what the detailed router left.
      - 1
      - 0
      - 6,895,000
+   * - `lpm_top-05 <lpm_top-05.rst>`_ VSS straps end inside the header under the taps
+     - 2026-12-25
+     - GDS, sign-off a check group at a time
+     - +0.013 (sign-off, slow)
+     - 0
+     - +0.179 (slow), +0.061 (fast)
+     - 1
+     - 0
+     - 6,895,000
