@@ -6,7 +6,7 @@ lookup partitions (``lpm_domain``, hardened once and placed four times), the upd
 with the four route stores, the APB register block, the memory BIST sequencer and the clock
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
 interfaces, APB and the test controller, and nothing else. Layout figures below are those of
-the signed-off layouts of run signoff-02 unless another run is named.
+the signed-off layouts of the release run, signoff-04, unless another run is named.
 
 Outline
 -------
@@ -115,7 +115,7 @@ West edge
 
 The layout confines these pins to the edge above y = 1,375.92 um (the north 30%) and lets
 the router's pin placer order them so as to shorten the wires to the cells that they serve. In the layout of run
-signoff-02 their centres lie between y = 1,623.30 and 1,963.50 um. The order follows the
+signoff-04 their centres lie between y = 1,623.30 and 1,963.50 um. The order follows the
 placement, so it is not fixed and changes with each layout. The chip must take the west pin
 positions from the abstract of the signed-off layout (section Hand-off views).
 
@@ -219,7 +219,7 @@ they run side by side for more than 50 um. Every TopMetal2 line of the chip that
 an edge of the block for more than 50 um must therefore keep 5 um from the outline. Chip
 metal may touch the outline only at the taps. A feed to a tap pair must keep the 5 um
 between the VDD and the VSS side as far as the two run side by side. The block's own
-TopMetal2 keeps the rule (own check, 0 places under 5 um, run signoff-02), and the spacing
+TopMetal2 keeps the rule (own check, 0 places under 5 um, run signoff-04), and the spacing
 between the block's and the chip's TopMetal2 can only be checked on the chip.
 
 The abstract blocks every layer over the whole outline, so the chip routes nothing across
@@ -231,9 +231,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the top's layout before its slotted
-supply straps (run signoff-03). The slotted layout has not been timed by sign-off yet. The
-range gives the earliest and latest register at the slow corner.
+registers after the pin, from sign-off's timing of the top (run signoff-04). The range gives
+the earliest and latest register at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -248,35 +247,35 @@ range gives the earliest and latest register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.50
+     - 3.51
      - 2.28
      - 1.58
-     - 3.43 to 3.60
+     - 3.41 to 3.65
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.16
-     - 0.77
-     - 0.54
-     - 1.16 to 1.18
+     - 1.13
+     - 0.75
+     - 0.52
+     - 1.10 to 1.15
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 3.22
-     - 2.03
-     - 1.39
-     - 3.20 to 3.27
+     - 3.26
+     - 2.06
+     - 1.42
+     - 3.24 to 3.30
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
      - 3.63
      - 2.35
      - 1.63
-     - 3.16 to 3.73
+     - 3.14 to 3.79
 
 The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast
 1.32 V and -40 C). The partition's own tree takes 1.88, 1.18 and 0.78 ns from its clock pin
-to its registers (run signoff-03, partition). The top's tree reaches each partition's clock
+to its registers (run signoff-04, partition). The top's tree reaches each partition's clock
 pin earlier by that amount, so the registers inside the partitions share the mean arrival of
 the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
 0.05 ns of hold uncertainty on every clock and derates of 0.95 and 1.05 on cells and wires.
@@ -403,7 +402,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-03.
+run signoff-04.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +484,10 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - run
    * - ``lpm_domain``, each partition
      - 61.13 mW
-     - signoff-03
+     - signoff-04
    * - ``lpm_top``, the whole block with its four partitions
      - 288.3 mW
-     - signoff-03
+     - signoff-04
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
 with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
@@ -496,9 +495,9 @@ that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
 partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
-0.132% on VDD and 0.163% on VSS (run signoff-03), and the top's slotted grid 0.912% and 0.852%
-(run lpm_top-04), 1.08% over both levels at most. The supply current density is at most 44.2%
-of the budget (70% of the LEF limit) in the partition and 55.7% at the top.
+0.132% on VDD and 0.163% on VSS, and the top 0.912% and 0.854%, 1.08% over both levels at
+most (run signoff-04, ``make handoff``). The supply current density is at most 44.2% of the
+budget (70% of the LEF limit) in the partition and 54.9% at the top.
 
 Hand-off views
 --------------
@@ -661,13 +660,6 @@ These items were not checked, or stay open.
      - Open. Four partitions abreast make the die 3,507.84 um wide, and within 7 mm2 it can
        reach no less than 1.76:1 (Plan, section Aspect ratio). The floorplan check lists the
        ratio as open (``lpm_top_aspect_ratio``).
-   * - Sign-off of the top's final layout
-     - The release run (signoff-03) signed off the partition. The top's run failed DRC on
-       top-metal straps wider than 30 um without slits, and the crossings check on a scan
-       chain's new last flop. Both are fixed, and the slotted layout passes the drop, current
-       density, timing, routing and LVS checks of run signoff-03, but its DRC still finds 3
-       markers of rule Slt.c.TM2 where a VSS strap fills its tap's slit (signoff/pending).
-       The top is not signed off until a whole run passes.
    * - Dynamic drop, and drop in the chip's ring and package
      - Only the static drop inside the block is computed, with the taps held at the supply
        (Layout checks, section Static IR drop).
@@ -677,7 +669,7 @@ These items were not checked, or stay open.
        checks, section Current density).
    * - Crosstalk
      - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
-       sign-off's checks in run signoff-02 analyses it.
+       sign-off's checks in run signoff-04 analyses it.
    * - Glitch power
      - The activity comes from a simulation without cell delays.
    * - TopMetal2 spacing between the block and the chip
@@ -685,16 +677,16 @@ These items were not checked, or stay open.
    * - Scan test patterns and fault coverage
      - No patterns were generated. The netlist test shifts a stream through every chain of
        the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
-       leave out the scan outputs (run signoff-02).
+       leave out the scan outputs (run signoff-04).
    * - Some registers of the proof against the RTL
-     - 152 of 20,099 compare points in the partition and 132 of 18,432 at the top rest on
-       64 random runs of 20,000 cycles instead of a proof (run signoff-02).
+     - 150 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
+       64 random runs of 20,000 cycles instead of a proof (run signoff-04).
    * - Mutants that survive the benches
      - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
-       the reset clears) and top 96, 101 and 106. Top 101 and 106 change no output (run
-       signoff-03, reasons in its record). Top 96 delays the partition's drained status after a
-       flip by up to 18 cycles, which only the length of a command shows, and no bench times
-       a command to the cycle.
+       the reset clears) and top 96, 101 and 106, in run signoff-04 as in signoff-03. Top 101
+       and 106 change no output (reasons in the record of run signoff-03). Top 96 delays the
+       partition's drained status after a flip by up to 18 cycles, which only the length of a
+       command shows, and no bench times a command to the cycle.
    * - Reset arcs of the timing views
      - The views do not carry the bound on the reset paths, and their reset arcs are not
        compared with the layout (section Hand-off views).

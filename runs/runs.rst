@@ -145,3 +145,12 @@ route after placement. The DRC count is what the detailed router left.
      - 1
      - 0
      - 6,895,000
+   * - `signoff-04 <signoff-04.rst>`_ release 1.0, both levels signed off
+     - 2026-12-25
+     - sign-off from a clean clone
+     - +0.013 (top), +0.264 (partition), sign-off, slow
+     - 0
+     - +0.061 (top), +0.059 (partition), fast
+     - 1
+     - 0
+     - 6,895,010

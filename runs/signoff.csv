@@ -28,16 +28,16 @@ lpm_top,bench_peak_write_slots_permille_domain0,976
 lpm_top,bench_peak_write_slots_permille_domain1,976
 lpm_top,bench_peak_write_slots_permille_domain2,976
 lpm_top,bench_peak_write_slots_permille_domain3,980
-lpm_top,cell_area_um2,559942
+lpm_top,cell_area_um2,560590
 lpm_top,core_area_um2,6.41766e+06
 lpm_top,die_area_um2,6.89501e+06
-lpm_top,excepted_endpoints,3251
+lpm_top,excepted_endpoints,3250
 lpm_top,exceptions,18
-lpm_top,hold_slack_ns,0.061587
+lpm_top,hold_slack_ns,0.061407
 lpm_top,max_delays_ns,62.667
 lpm_top,period_ns,6.667
-lpm_top,power_mw,288.285
-lpm_top,setup_slack_ns,0.110815
+lpm_top,power_mw,288.272
+lpm_top,setup_slack_ns,0.012537
 lpm_top,synth_cells,24346
-lpm_top,timed_endpoints,48542
-lpm_top,wire_length_um,2.34101e+06
+lpm_top,timed_endpoints,48541
+lpm_top,wire_length_um,2.33415e+06
