@@ -58,3 +58,15 @@ set_max_delay -ignore_clock_latency 6.0 -from [get_clocks scan_clk] -to [get_clo
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_core] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
+
+# scan data ports
+# The test controller drives and reads every test pin at half the scan period in every mode.
+# test_scan_en stays at 0 in service and memory BIST, so the ports meet the scan flops only at
+# inputs that are not selected, and the bound between the scan and core clocks gives way to one
+# of the scan period.
+set_input_delay {*}$test -max 20.0 [get_ports test_scan_in*]
+set_input_delay {*}$test -min 0.0 [get_ports test_scan_in*]
+set_output_delay {*}$test -max 20.0 [get_ports test_scan_out*]
+set_output_delay {*}$test -min 0.0 [get_ports test_scan_out*]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports test_scan_in*]
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports test_scan_out*]

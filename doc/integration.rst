@@ -356,12 +356,8 @@ each input is driven by a ``sg13g2_buf_4`` and each output loads 10 fF.
      - service, memory BIST
      - 20 ns
    * - ``test_scan_in``, ``test_scan_out``
-     - ``clk_core``
-     - service
-     - 2.7 ns
-   * - ``test_scan_in``, ``test_scan_out``
      - ``scan_clk``
-     - memory BIST
+     - service, memory BIST
      - 20 ns
    * - every port but the clocks, the resets and ``test_mode``
      - ``scan_clk``
@@ -378,9 +374,9 @@ each input is driven by a ``sg13g2_buf_4`` and each output loads 10 fF.
 
 The neighbor budget of 2.7 ns assumes that the ingress and egress blocks sit against the
 south edge, with their flops close to the port pins. Inside, each port pin passes one buffer
-of the port strip to the partition pin directly above it. The scan data ports carry nothing
-in service but meet scan flops on ``clk_core``, so they are timed there with the neighbor
-budget. The test pins have half the scan period in every test mode.
+of the port strip to the partition pin directly above it. The test pins have half the scan
+period in every mode. Outside scan test the scan data ports meet scan flops on ``clk_core``
+only at inputs that are not selected, so they are bounded by the scan period there.
 
 APB
 ---
