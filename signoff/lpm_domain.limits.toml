@@ -35,7 +35,7 @@ max = 24
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 864.72 x 1,595.16 um
+# release 1.0 outline (864.72 x 1,595.16 um) plus 0.3% for rounding a new shape to rows and sites
 [[goal]]
 figure = "die_area_um2"
-max = 1379400
+max = 1383500

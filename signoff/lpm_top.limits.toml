@@ -28,9 +28,10 @@ modes = ["func", "shift", "mbist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
+# test controls at half the scan period in every mode
 [[timing.port]]
 name = "test_*"
-modes = ["shift", "mbist"]
+modes = ["func", "shift", "mbist"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
@@ -64,7 +65,14 @@ max = 24
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 3,507.84 x 1,965.60 um, within 7 mm2
+# within 7 mm2 until the outline of release 2.0 is frozen
 [[goal]]
 figure = "die_area_um2"
-max = 6895100
+max = 7000000
+
+# about 1.6 times as wide as tall
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
