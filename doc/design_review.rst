@@ -263,3 +263,71 @@ finding, and says where that coverage is still open.
      - Power is measured over the workload's peak window, which each bench
        prints, and the top's headers, taps and straps were widened for it.
      - runs lpm_top-04 and signoff-03
+
+Release 2.0 outline
+-------------------
+
+Rows D1 to D5 come from a review of the outline with turned macros before its layout, and
+none of the runs they name has a record yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With all six macros turned, six columns stand side by side in a
+       partition of 820 um and leave 92 um beside them. Their keep-outs take
+       68 um, so each of the three channels has 8 um of rows for about 180
+       flops that must sit at the macro pins it faces, and 62 tracks for
+       about 160 nets.
+     - high
+     - Only the five 256x64 macros are turned. The root stays an R0 strip
+       under the west end of the columns, facing the port region. Five
+       columns leave about 210 um for keep-outs and three channels, and each
+       channel is as wide as its flops, bus tracks and supply straps need.
+     - run lpm_domain-09: placement and global route trials of the columns
+       (channel widths, overflow, WNS, congestion map)
+   * - D2
+     - Columns stacked in two tiers are 784 um tall each and take 1,588 um
+       of a core 1,667 um high. The 79 um left over cannot hold a port
+       region that needs about 530 um.
+     - medium
+     - The columns stand in a single tier.
+     - none needed
+   * - D3
+     - The macros' Metal1 obstruction cuts the rails of a channel off from
+       the straps beside it. With one TopMetal1 strap in a channel of 23 um,
+       one of the two supply nets has no connection there.
+     - medium
+     - Every channel carries a VDD and a VSS TopMetal1 strap over its rows,
+       and its width counts them. Each column takes a VDD strap over the
+       array supply pins (VDDARRAY!), a second VDD strap over the short VDD!
+       pins on its pin side and a VSS strap between them. Stacked vias join
+       these straps to the turned macros' Metal4 supply pins, which run east
+       to west.
+     - release run signoff-05: the sign-off grid and macro checks, and the
+       own static IR and current-density checks at 1.25 times peak at both
+       levels
+   * - D4
+     - A die ceiling raised to 7 mm2 with the partition's raised by 1% would
+       pass a partition that starts at 62%, while rounding a new shape to
+       rows and sites costs no more than 0.3%.
+     - medium
+     - The partition's area ceiling is release 1.0's outline plus 0.3%
+       (1,383,500 um2). The die keeps the specification's 7 mm2 until the
+       new outline is frozen, and the floorplan check keeps 63% for the
+       partition and 64% for the top.
+     - the floorplan check in CI and the sign-off goals
+   * - D5
+     - The top's own cell area does not shrink with the die's width, so a
+       north band as tall as in release 1.0 starts the top at 67%. A
+       partition of 830 um or wider puts the die at 1.65:1 or more.
+     - low
+     - The top's north band grows as the die narrows (by about 11 um), and
+       the partition is 816 to 829 um wide.
+     - the floorplan check (utilization and aspect ratio), run lpm_top-06

@@ -202,3 +202,46 @@ The worst path of each level and mode at its worst corner, from this run's timin
      - ``rst_core_n`` (port)
      - ``u_engine.g_channel[3].u_channel.done``
      - the reset's bound of 10 ns in shift
+
+Record check
+------------
+
+This run wrote runs/signoff.csv with ``--record``, so the sign-off's record check, which
+compares a run's figures with that file, did not run at either level (the ``N/A record``
+lines above). At commit 759a004 the file still holds the top's figures from run signoff-03,
+on the layout of run lpm_top-04 before the slits. This run's figures were committed in
+5940880. The partition's rows are the same in both, and seven of the top's differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lpm_top figure
+     - 759a004 (signoff-03)
+     - 5940880 (this run)
+   * - ``cell_area_um2``
+     - 559942
+     - 560590
+   * - ``excepted_endpoints``
+     - 3251
+     - 3250
+   * - ``hold_slack_ns``
+     - 0.061587
+     - 0.061407
+   * - ``power_mw``
+     - 288.285
+     - 288.272
+   * - ``setup_slack_ns``
+     - 0.110815
+     - 0.012537
+   * - ``timed_endpoints``
+     - 48542
+     - 48541
+   * - ``wire_length_um``
+     - 2.34101e+06
+     - 2.33415e+06
+
+A later plain run from a clean clone of 759a004 (``make signoff`` without
+``SIGNOFF_RECORD``) gave SIGNOFF PASS for lpm_domain and SIGNOFF FAIL for lpm_top at the
+record check (``excepted_endpoints`` 3250, recorded as 3251). Make stopped at the top's
+failure, so the own checks and the netlist tests did not run. A plain ``make signoff``
+therefore does not pass at commit 759a004.
