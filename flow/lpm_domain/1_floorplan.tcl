@@ -21,10 +21,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set west_halo [lindex $macro_halo 0]
-set south_halo [lindex $macro_halo 1]
-set east_halo [lindex $macro_halo 2]
-set north_halo [lindex $macro_halo 3]
 
 set cell_area 0.0
 set macros {}
@@ -37,19 +33,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-set macro_width 0.0
-set halo_area 0.0
-foreach inst $macros {
-  set width [microns [[$inst getMaster] getWidth]]
-  set height [microns [[$inst getMaster] getHeight]]
-  set macro_width [expr {max($macro_width, $width)}]
-  set halo_area [expr {$halo_area + ($width + $west_halo + $east_halo) * ($height + $south_halo + $north_halo)}]
+proc find_macro {pattern} {
+  foreach inst $::macros {
+    if {[string match $pattern [$inst getName]]} { return $inst }
+  }
+  error "floorplan: no macro matches $pattern"
 }
 
-set sites [expr {int(ceil(($west_halo + $macro_width + $corridor_width) / $site_width))}]
+# the macro's width and height as it stands
+proc standing_size {inst orientation} {
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  if {[string match *90 $orientation] || $orientation eq "R270"} { return [list $height $width] }
+  return [list $width $height]
+}
+
+proc on_sites {x} { return [expr {ceil($x / $::site_width - 1e-6) * $::site_width}] }
+
+# columns from west to east, each on the site grid; the last space runs to the core's east edge
+set x 0.0
+set blocked_area 0.0
+set column_height 0.0
+foreach {name pattern orientation space} $macro_columns {
+  set inst [find_macro $pattern]
+  lassign [standing_size $inst $orientation] width height
+  set column_x($name) [on_sites $x]
+  set x [expr {$column_x($name) + $width + $space}]
+  set column_height [expr {max($column_height, $height)}]
+  lassign [oriented_halo $macro_halo $orientation] west south east north
+  set blocked_area [expr {$blocked_area + ($width + $west + $east) * ($height + $south + $north)}]
+}
+set sites [expr {int(ceil($x / $site_width - 1e-6))}]
 set core_width [expr {$sites * $site_width}]
+
+lassign $root_strip root_name root_pattern root_orientation root_under
+set root [find_macro $root_pattern]
+lassign [standing_size $root $root_orientation] root_width root_height
+lassign [oriented_halo $macro_halo $root_orientation] west south east north
+set blocked_area [expr {$blocked_area + ($root_width + $west + $east) * ($root_height + $south + $north)}]
+
 set free_area [expr {$cell_area * 100.0 / $utilization}]
-set rows [expr {int(ceil(($free_area + $halo_area) / $core_width / $row_height))}]
+set rows [expr {int(ceil(($free_area + $blocked_area) / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, %d rows" $cell_area $core_width $core_height $rows]
 
@@ -63,59 +87,60 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 align_tracks
 
-# macros, south to north, each with the gap above it; a strip in MX faces its pins north
+# The columns hang from the north band, on the row grid. The root stands under them, back to
+# their feet, with the port region below it.
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
 set core_top [microns [$core yMax]]
-set macro_x [expr {$core_x + ceil($west_halo / $site_width) * $site_width}]
-
-foreach {strip pattern orientation gap} $macro_stack {
-  set inst [lindex [lsearch -inline -all -glob -index 0 [lmap m $macros {list [$m getName] $m}] $pattern] 0 1]
-  if {$inst eq ""} { error "floorplan: no macro matches $pattern" }
-  set strip_inst($strip) $inst
+set column_top [expr {$core_top - $north_band}]
+set end_halo 0.0
+foreach {name pattern orientation space} $macro_columns {
+  lassign [oriented_halo $macro_halo $orientation] west south east north
+  set end_halo [expr {max($end_halo, $north, $south)}]
 }
+set column_y [expr {$core_y + floor(($column_top - $end_halo - $column_height - $core_y) / $row_height) * $row_height}]
 
-# the larger keep-out lies on the pin side
-proc strip_halos {orientation} {
-  lassign $::macro_halo west south east north
-  if {$orientation eq "MX"} { return [list $north $south] }
-  return [list $south $north]
+lassign [oriented_halo $macro_halo $root_orientation] root_west root_south root_east root_north
+set root_y [expr {$core_y + floor(($column_y - $end_halo - $root_north - $root_height - $core_y) / $row_height) * $row_height}]
+set port_region [expr {$root_y - $root_south - $core_y}]
+puts [format "floorplan: columns from %.2f um, root at %.2f um, port region %.2f um" $column_y $root_y $port_region]
+if {$port_region < 0.25 * $core_height} { error "floorplan: the port region is too low for the port logic" }
+
+set placed {}
+foreach {name pattern orientation space} $macro_columns {
+  lappend placed [find_macro $pattern] [expr {$core_x + $column_x($name)}] $column_y $orientation
 }
-
-set stack_height $north_band
-foreach {strip pattern orientation gap} $macro_stack {
-  set master [$strip_inst($strip) getMaster]
-  set stack_height [expr {$stack_height + $gap + [microns [$master getHeight]] + $south_halo + $north_halo}]
-}
-set port_region [expr {$core_top - $core_y - $stack_height}]
-puts [format "floorplan: port region %.2f um" $port_region]
-if {$port_region < 4 * $channel_height} { error "floorplan: the port region is too low for the port logic" }
-
-# strips stand on the row grid, so the channels between them hold whole rows
-set y [expr {$core_y + $port_region}]
-foreach {strip pattern orientation gap} $macro_stack {
-  set inst $strip_inst($strip)
-  lassign [strip_halos $orientation] below above
-  set macro_y [expr {$core_y + ceil(($y + $below - $core_y) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orientation -exact
+lappend placed $root [expr {$core_x + $column_x($root_under)}] $root_y $root_orientation
+foreach {inst x y orientation} $placed {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  set strip_halo([$inst getName]) [list $below $above]
-  set y [expr {$macro_y + [microns [[$inst getMaster] getHeight]] + $above + $gap}]
 }
 
-# keep-outs, and no rows under the macros
+# keep-outs, deepest on each pin side, and no rows under the macros
 foreach inst $macros {
+  lassign [oriented_halo $macro_halo [$inst getOrient]] west south east north
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - round($west_halo * $dbu)}]
-  lassign $strip_halo([$inst getName]) below above
-  set y0 [expr {[$box yMin] - round($below * $dbu)}]
-  set x1 [expr {[$box xMax] + round($east_halo * $dbu)}]
-  set y1 [expr {[$box yMax] + round($above * $dbu)}]
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  odb::dbBlockage_create $block [expr {[$box xMin] - round($west * $dbu)}] [expr {[$box yMin] - round($south * $dbu)}] \
+    [expr {[$box xMax] + round($east * $dbu)}] [expr {[$box yMax] + round($north * $dbu)}]
 }
-cut_rows -halo_width_x $west_halo -halo_width_y $north_halo
+set least_halo [tcl::mathfunc::min {*}$macro_halo]
+cut_rows -halo_width_x $least_halo -halo_width_y $least_halo -row_min_width [expr {4 * $row_height}]
 
+# The rows of each channel, between the keep-outs of the pin sides that face it, for the
+# supply straps that the channel needs of its own.
+set channels {}
+set previous ""
+foreach {name pattern orientation space} $macro_columns {
+  set inst [find_macro $pattern]
+  lassign [oriented_halo $macro_halo $orientation] west south east north
+  set box [$inst getBBox]
+  if {$previous ne "" && [lindex $previous 1] > 2.0 * $least_halo} {
+    lappend channels [list [lindex $previous 0] [expr {[microns [$box xMin]] - $west}]]
+  }
+  set previous [list [expr {[microns [$box xMax]] + $east}] $space]
+}
+if {[lindex $previous 1] > 2.0 * $least_halo} { lappend channels [list [lindex $previous 0] [microns [$core xMax]]] }
 
 # power
 source flow/lpm_domain/power.tcl

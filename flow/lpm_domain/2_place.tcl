@@ -14,8 +14,7 @@ anchor_band $north_anchor_patterns [lindex $macro_halo 1] $build/reports/2_place
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $sync_first_stage $build/reports/2_place_scan.rpt
 
-keep_south $south_patterns [lindex $macro_halo 1]
-split_at_strip $split_min_loads $split_buffer [lindex $macro_halo 1] $build/reports/2_place_split.rpt
+keep_south $south_patterns [lindex $root_strip 1] [lindex $macro_halo 1]
 
 global_placement -timing_driven -incremental -density $place_density
 

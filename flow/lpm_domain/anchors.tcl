@@ -1,6 +1,6 @@
 # Flops that take a macro's read data or drive its write data stand in rows beside the macro's
 # pins, each at the pin it serves, and stay there. The placer otherwise pulls a stage's flops
-# into the channel of the next strip, and the read data then crosses that strip.
+# into the next channel, and the read data then crosses a macro.
 
 proc anchor_flops {patterns row_count keepout report} {
   set block [ord::get_db_block]
@@ -12,13 +12,14 @@ proc anchor_flops {patterns row_count keepout report} {
   }
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr {round($keepout * $dbu)}]
 
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
   }
 
-  # each flop, the macro pin it meets, and the pin's x
+  # each flop, the macro pin it meets, and the pin's centre
   set wanted {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,7 +41,7 @@ proc anchor_flops {patterns row_count keepout report} {
         if {[lsearch -exact $macros [$other getInst]] < 0} { continue }
         if {($pin eq "D" && [$other isOutputSignal]) || ($pin eq "Q" && [$other isInputSignal])} {
           set box [$other getBBox]
-          set found [list [$other getInst] [expr {([$box xMin] + [$box xMax]) / 2}]]
+          set found [list [$other getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
           break
         }
       }
@@ -49,45 +50,69 @@ proc anchor_flops {patterns row_count keepout report} {
     if {$found ne ""} { lappend wanted [list $inst {*}$found] }
   }
 
-  # rows under each macro's keep-out, nearest first
+  # Under or over a strip, the rows nearest the pins come first, each searched along x from the
+  # pin. Beside a column, the rows nearest the pin's height come first, each searched outwards
+  # from the column's keep-out.
   set placed 0
   if {![info exists ::anchor_taken]} { set ::anchor_taken [dict create] }
   foreach item [lsort -integer -index 2 $wanted] {
-    lassign $item inst macro pin_x
-    # rows on the macro's pin side, nearest first
-    set macro_box [$macro getBBox]
-    set facing_north [expr {[$macro getOrient] eq "MX"}]
-    set under {}
+    lassign $item inst macro pin_x pin_y
+    set box [$macro getBBox]
+    set side [pin_side $macro]
+    set width [[$inst getMaster] getWidth]
+    set sites [expr {$width / $site_width}]
+    set candidates {}
     foreach row $rows {
       lassign $row row_y row_x0 row_x1 row_orient
-      if {$row_x0 > $pin_x || $pin_x >= $row_x1} { continue }
-      if {$facing_north && $row_y >= [$macro_box yMax] + round($keepout * $dbu)} { lappend under $row }
-      if {!$facing_north && $row_y + $row_height <= [$macro_box yMin] - round($keepout * $dbu)} { lappend under $row }
-    }
-    set order [expr {$facing_north ? "-increasing" : "-decreasing"}]
-    set under [lrange [lsort -integer $order -index 0 $under] 0 [expr {$row_count - 1}]]
-    set width [[$inst getMaster] getWidth]
-    set done 0
-    foreach row $under {
-      lassign $row row_y row_x0 row_x1 row_orient
-      set sites [expr {$width / $site_width}]
-      set start [expr {$row_x0 + (($pin_x - $width / 2 - $row_x0) / $site_width) * $site_width}]
-      # search outwards from the pin for free sites
-      for {set step 0} {$step < 200 && !$done} {incr step} {
-        foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
-          if {$x < $row_x0 || $x + $width > $row_x1} { continue }
-          set free 1
-          for {set s 0} {$s < $sites} {incr s} {
-            if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
-          }
-          if {!$free} { continue }
-          for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
-          $inst setOrient $row_orient
-          $inst setLocation $x $row_y
-          $inst setPlacementStatus FIRM
-          set done 1
-          break
+      switch $side {
+        south - north {
+          if {$row_x0 > $pin_x || $pin_x >= $row_x1} { continue }
+          if {$side eq "north" && $row_y < [$box yMax] + $reach} { continue }
+          if {$side eq "south" && $row_y + $row_height > [$box yMin] - $reach} { continue }
+          set start [expr {$row_x0 + (($pin_x - $width / 2 - $row_x0) / $site_width) * $site_width}]
+          lappend candidates [list [expr {abs($row_y - $pin_y)}] $row $start 0]
         }
+        east {
+          set start [expr {$row_x0 + (([$box xMax] + $reach - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+          if {$start < $row_x0 || $start + $width > $row_x1} { continue }
+          lappend candidates [list [expr {abs($row_y + $row_height / 2 - $pin_y)}] $row $start 1]
+        }
+        west {
+          set start [expr {$row_x0 + (([$box xMin] - $reach - $width - $row_x0) / $site_width) * $site_width}]
+          if {$start < $row_x0 || $start + $width > $row_x1} { continue }
+          lappend candidates [list [expr {abs($row_y + $row_height / 2 - $pin_y)}] $row $start -1]
+        }
+      }
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$row_count - 1}]]
+    set done 0
+    foreach candidate $candidates {
+      lassign $candidate distance row start direction
+      lassign $row row_y row_x0 row_x1 row_orient
+      if {$direction == 0} {
+        set steps {}
+        for {set step 0} {$step < 200} {incr step} {
+          lappend steps [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]
+        }
+      } else {
+        set steps {}
+        for {set step 0} {$step < 3 * $sites} {incr step} {
+          lappend steps [expr {$start + $direction * $step * $site_width}]
+        }
+      }
+      foreach x $steps {
+        if {$x < $row_x0 || $x + $width > $row_x1} { continue }
+        set free 1
+        for {set s 0} {$s < $sites} {incr s} {
+          if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
+        }
+        if {!$free} { continue }
+        for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
+        $inst setOrient $row_orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set done 1
+        break
       }
       if {$done} { break }
     }
@@ -97,13 +122,13 @@ proc anchor_flops {patterns row_count keepout report} {
   set file [open $report w]
   puts $file "anchored flops: $placed of [llength $wanted] that meet a macro pin"
   foreach item $wanted {
-    lassign $item inst macro pin_x
+    lassign $item inst macro pin_x pin_y
     set location [$inst getLocation]
     puts $file [format "%-50s %-28s %10.2f %10.2f" [$inst getName] [$macro getName] \
       [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
   close $file
-  puts "anchors: $placed of [llength $wanted] flops placed under their macro pins"
+  puts "anchors: $placed of [llength $wanted] flops placed at their macro pins"
 }
 
 # Flops of the update buffer and the near copy stand in the north band, next to the update

@@ -8,25 +8,25 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # floorplan
 set utilization 63
 set utilization_max 75
-set frozen_outline {864.72 1595.16}
+set frozen_outline {822.00 1651.86}
 # die to core: bottom top left right
 set core_margin {7.56 7.56 7.56 7.56}
-set corridor_width 60.0
 set north_band 41.58
-# strips south to north: name, instance, orientation, channel above. The narrow root faces
-# the port region, and the other strips stand back to back in pairs, so that two memories
-# share each channel on their pin sides.
-set macro_stack {
-  root   *u_root*   R0 45.36
-  result *u_result* R0 0
-  level1 *u_level1* MX 90.72
-  level2 *u_level2* R0 0
-  level3 *u_level3* MX 90.72
-  level4 *u_level4* R0 0
+# The level and result macros stand turned as columns in the north of the partition, from west
+# to east, each with the space to its east in um: a channel where two pin sides face each other
+# or one faces the core's edge, a gap where two backs meet. R90 faces the pins east, R270 west.
+set macro_columns {
+  level1 *u_level1* R90  72.00
+  level2 *u_level2* R270 2.88
+  level3 *u_level3* R90  80.64
+  level4 *u_level4* R270 2.88
+  result *u_result* R90  53.28
 }
-set channel_height 45.36
-# keep-out around each macro: west south east north
-set macro_halo {4.8 7.56 4.8 3.78}
+# The root stands under the columns from the west edge of level 2, pins facing south into the
+# port region, so that the channels of levels 1 and 2 and of the result open into the port region.
+set root_strip {root *u_root* R0 level2}
+# keep-out round each macro as it stands in R0: west end, pin side, east end, back
+set macro_halo {3.78 5.76 3.78 1.44}
 
 # pins
 set pin_sides {
@@ -39,7 +39,6 @@ set strap_clearance 1.0
 
 # power
 set strap_width 2.2
-set strap_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
@@ -57,13 +56,13 @@ set anchor_patterns {*.captured* u_issue.far_data* u_issue.far_result_data* u_re
 set anchor_rows 6
 set north_anchor_patterns {u_issue.buffer_* u_issue.near_*}
 set south_patterns {u_meta_line.*}
-set split_strip *u_result.*
-set split_min_loads 16
-set split_buffer sg13g2_buf_8
-set place_density 0.80
+set place_density 0.70
 set signal_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set setup_margin 0.05
+# The partition's core has room, and its walk paths between channels missed by up to 5% of
+# the period after routing at the repair's default price of area (run lpm_domain-09).
+set repair_effort {-effort high -area_per_period 10}
 
 # clock tree and route, as at the other level
 source flow/stages.tcl

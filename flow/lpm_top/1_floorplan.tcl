@@ -140,8 +140,14 @@ foreach row [$block getRows] {
 # own registers and the partitions' clock pins all lie along that band, so the tree stays in
 # rows and never has to cross a partition.
 set mux_y [expr {$core_bottom + ceil(($partition_top - $core_bottom) / $row_height) * $row_height}]
+set mux_orientation ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $mux_y] && [[$row getBBox] xMin] == 0} { set mux_orientation [$row getOrient] }
+}
+if {$mux_orientation eq ""} { error "floorplan: no row at the west end of the band for the clock mux" }
 foreach inst [$block getInsts] {
   if {![string match $clock_mux_pattern [$inst getName]]} { continue }
+  $inst setOrient $mux_orientation
   $inst setLocation 0 [dbu $mux_y]
   $inst setPlacementStatus FIRM
 }

@@ -20,9 +20,7 @@ set buffer_strip_rows 6
 set partition_gap 4.8
 set partition_clearance 0.84
 set east_margin 33.6
-set frozen_outline {3507.84 1965.60}
-set aspect_ratio 1.6
-set aspect_tolerance 0.05
+set frozen_outline {3336.96 2033.64}
 set partition_channel_max 40.0
 # keep-out round every macro: west south east north
 set macro_halo {4.8 0 4.8 3.78}
