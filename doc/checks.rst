@@ -86,6 +86,27 @@ cases must pass, and each bad one must fail with its message.
    * - ``floorplan/outline.def``
      - a die one database unit (0.001 um) taller than frozen
      - ``FAIL outline``
+   * - ``floorplan/good.def`` with ``nogoal.toml``
+     - limits without the aspect-ratio goal
+     - ``FAIL aspect_ratio``
+   * - ``floorplan/domain_turned.def``
+     - a column in R270 where the settings plan R90
+     - ``FAIL macro_orientation``
+   * - ``floorplan/domain_symmetry.def``
+     - a column turned whose LEF allows no R90
+     - ``FAIL macro_symmetry``
+   * - ``floorplan/domain_order.def``
+     - two columns swapped
+     - ``FAIL macro_columns``
+   * - ``floorplan/domain_sparse.def``
+     - cells under the target utilization
+     - ``FAIL utilization``
+   * - ``floorplan/domain_stray.def``
+     - a cell inside a turned column's pin-side keep-out
+     - ``FAIL keep_out_cells``
+   * - ``floorplan/domain_unturned.def``
+     - a blockage drawn for the column unturned
+     - ``FAIL keep_out_blockages``
 
 The other four pairs of the drawing keep the rule (a common run of 40 um, two
 4 um lines, two lines of exactly 5 um, and a space of exactly 5 um), so the
@@ -277,8 +298,8 @@ Floorplan outline
 -----------------
 
 The floorplan check of each level (``make check-lpm_domain``, ``make check-lpm_top``),
-which CI runs on the placed database, also measures the outline. Every item of the check
-fails unless signoff/pending lists it under the key ``LEVEL_ITEM``
+which CI runs on the placed database, also measures the outline and the macros. Every item
+of the check fails unless signoff/pending lists it under the key ``LEVEL_ITEM``
 (``lpm_top_aspect_ratio``). A listed item is printed as ``open`` and does not fail the
 check.
 
@@ -292,36 +313,60 @@ check.
    * - ``outline``
      - both
      - width and height of the die
-     - equal to the frozen outline in database units, 864.72 x 1,595.16 um (partition)
-       and 3,507.84 x 1,965.60 um (top)
+     - equal to the frozen outline in database units, 822.00 x 1,651.86 um (partition)
+       and 3,336.96 x 2,033.64 um (top)
    * - ``aspect_ratio``
      - top
      - width of the die over its height
-     - 1.6 within 0.05, so 1.55 to 1.65
+     - the bounds of the limits' goal ``die_aspect_ratio``, 1.55 to 1.65
    * - ``partition_channel``
      - top
      - widest space between neighbouring partitions, from west to east
      - 40 um
+   * - ``utilization``
+     - both
+     - cell area over the core less the macros and their keep-outs
+     - the settings' target less one point, up to their maximum (63% and 75% in the
+       partition, 57% and 64% at the top by this measure)
+   * - ``macro_orientation``
+     - both
+     - each macro's orientation
+     - as the settings plan it: ``macro_columns`` and ``root_strip`` in the partition,
+       ``macro_orientation`` at the top
+   * - ``macro_symmetry``
+     - both
+     - each macro's orientation against its master's symmetry in the LEF
+     - R0 always, MX with X, MY with Y, R180 with X and Y, R90 with R90, MXR90 and MYR90
+       with R90 and X or Y, R270 with X, Y and R90
+   * - ``macro_columns``
+     - partition
+     - the columns' order and row, and the root's place
+     - the listed order from west to east on one row, the root from the west edge of the
+       column that ``root_strip`` names, its top below the columns' foot
 
-The requirements ask for an outline about 1.6 times as wide as tall and give the ratio to
-one decimal, so the check allows half a unit of that decimal either way. A tighter bound
-would judge a precision that the requirement does not state. One row of 3.78 um moves the
-top's ratio by about 0.003.
-
-The frozen outline and the limits are settings of each level. Every level must give
-``frozen_outline``, and a level whose settings name a ``partition_pattern``, the top, must
-also give ``aspect_ratio``, ``aspect_tolerance`` and ``partition_channel_max``. A missing
-setting fails the check. Channels are measured between the placed boxes of the instances
-that match the pattern, and fewer than two such instances fail the item. At the top the
+The aspect ratio's bounds are read from the goal in the level's limits file, so that the
+check and sign-off judge the same figure. A limits file without that goal, or a goal
+without both bounds, fails the item. Keep-outs are turned with each macro, so that a
+column's pin side keeps the depth that the settings give to the south side of a macro in
+R0. Channels are measured between the placed boxes of the instances that match the
+partition pattern, and fewer than two such instances fail the item. At the top the
 channels are 4.92 um, not the 5.04 um between two partition outlines, because the
 partition's die starts 0.12 um east of its origin and its abstract reaches back to the
-origin, 864.84 um wide.
+origin.
 
 The good floorplan case (``good.def``) is a die of 960 x 600 um with four partitions of
 200 x 100 um (``partition.lef``) 10 um apart, one scan flop and its pins. It passes every
 item of the check, and each bad case fails only its own item. ``wide.def`` is also run with
 the case folder's pending list, which lists its ratio as ``floorplan_case_aspect_ratio``,
-and must then pass with the ratio open.
+and must then pass with the ratio open. The partition cases (``domain.def`` with
+``domain.tcl``) stand three columns and a root of the test masters in ``macros.lef`` on a
+die of 120 x 90 um. Their bad cases turn a column against the plan
+(``domain_turned.def``), turn a master whose LEF allows no R90 (``domain_symmetry.def``),
+swap two columns (``domain_order.def``), leave the cells under the target utilization
+(``domain_sparse.def``), put a cell inside a turned column's pin-side keep-out
+(``domain_stray.def``) and draw a blockage as if the column were not turned
+(``domain_unturned.def``). ``good.def`` is also run against a limits file without the
+aspect goal (``nogoal.toml``), which must fail.
 
 Hand-off views
 --------------

@@ -1,17 +1,20 @@
+# oriented_halo and pin_side, before the settings, which may source the file again
+source flow/stages.tcl
 source $::env(SETTINGS)
 
-# settings that every level gives, and those of a level with partitions
+# settings that every level gives, the macros' plan, and those of a level with partitions
 set missing_settings {}
 foreach name {utilization utilization_max macro_halo pin_sides signal_layers frozen_outline
               scan_chains scan_first_bit scan_in scan_out scan_enable sync_first_stage} {
   if {![info exists $name]} { lappend missing_settings $name }
 }
-if {![info exists macro_stack] && ![info exists macro_orientation]} { lappend missing_settings "macro_stack or macro_orientation" }
-if {[info exists partition_pattern]} {
-  foreach name {aspect_ratio aspect_tolerance partition_channel_max} {
-    if {![info exists $name]} { lappend missing_settings $name }
-  }
+if {[info exists macro_columns]} {
+  if {[llength $macro_columns] % 4 != 0} { lappend missing_settings "macro_columns of name, pattern, orientation and space" }
+  if {![info exists root_strip] || [llength $root_strip] != 4} { lappend missing_settings "root_strip of name, pattern, orientation and the column it stands under" }
+} elseif {![info exists macro_orientation]} {
+  lappend missing_settings "macro_columns or macro_orientation"
 }
+if {[info exists partition_pattern] && ![info exists partition_channel_max]} { lappend missing_settings partition_channel_max }
 if {[llength $missing_settings] > 0} {
   puts "FAIL settings: $::env(SETTINGS) lacks $missing_settings"
   puts "0 passed, 0 open, 1 failed"
@@ -44,6 +47,27 @@ proc limit {key} {
   return $value
 }
 
+# the keys and values of the limits' [[goal]] table for a figure, empty where there is none
+proc goal {figure} {
+  set file [open $::env(LIMITS)]
+  set text [read $file]
+  close $file
+  set goals {}
+  set in_goal 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*\[} $line]} {
+      set in_goal [regexp {^\s*\[\[goal\]\]\s*$} $line]
+      if {$in_goal} { lappend goals {} }
+    } elseif {$in_goal && [regexp {^\s*(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
+      lset goals end [dict replace [lindex $goals end] $key [string trim $value \"]]
+    }
+  }
+  foreach table $goals {
+    if {[dict exists $table figure] && [dict get $table figure] eq $figure} { return $table }
+  }
+  return {}
+}
+
 # cells, macros and their keep-outs
 set macros {}
 set cells {}
@@ -64,11 +88,26 @@ lassign $frozen_outline frozen_width frozen_height
 judge outline [expr {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)}] \
   [format "%.3f x %.3f um, frozen at %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $frozen_width $frozen_height]
 
-# the die's aspect ratio, and the channels between neighbouring partitions
+# the die's aspect ratio against the lock's goal, and the channels between neighbouring partitions
 if {[info exists partition_pattern]} {
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  judge aspect_ratio [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance}] \
-    [format "%.3f, against %s within %s" $ratio $aspect_ratio $aspect_tolerance]
+  set aspect_goal [goal die_aspect_ratio]
+  set bounds {}
+  foreach bound {min max} {
+    if {[dict exists $aspect_goal $bound] && [string is double -strict [dict get $aspect_goal $bound]]} {
+      lappend bounds [dict get $aspect_goal $bound]
+    }
+  }
+  if {[llength $bounds] == 2} {
+    lassign $bounds ratio_min ratio_max
+    judge aspect_ratio [expr {$ratio >= $ratio_min && $ratio <= $ratio_max}] \
+      [format "%.3f, goal die_aspect_ratio %s to %s" $ratio $ratio_min $ratio_max]
+  } else {
+    # An unreadable goal fails even where the item is listed, because the listing covers a
+    # measured ratio and not a missing bound.
+    incr ::failed
+    puts [format "FAIL aspect_ratio: %.3f, but %s has no die_aspect_ratio goal with a min and a max" $ratio $::env(LIMITS)]
+  }
 
   set spans {}
   foreach inst $macros {
@@ -95,23 +134,12 @@ if {[info exists partition_pattern]} {
   }
 }
 
-# each macro's orientation as set, the pin side taking the larger keep-out
-proc planned_orientation {inst} {
-  if {[info exists ::macro_stack]} {
-    foreach {strip pattern orientation gap} $::macro_stack {
-      if {[string match $pattern [$inst getName]]} { return $orientation }
-    }
-    return none
-  }
-  return $::macro_orientation
-}
-
+# keep-outs turned with each macro and clipped to the core
 set core [$block getCoreArea]
 set keep_out_area 0.0
 set keep_outs {}
 foreach inst $macros {
-  lassign $macro_halo west south east north
-  if {[$inst getOrient] eq "MX"} { lassign $macro_halo west north east south }
+  lassign [oriented_halo $macro_halo [$inst getOrient]] west south east north
   set box [$inst getBBox]
   set x0 [expr {max([$box xMin] - round($west * $dbu), [$core xMin])}]
   set y0 [expr {max([$box yMin] - round($south * $dbu), [$core yMin])}]
@@ -127,33 +155,98 @@ set used [expr {100.0 * $cell_area / $free_area}]
 judge utilization [expr {$used >= $utilization - 1.0 && $used <= $utilization_max}] \
   [format "%.1f%% of %.0f um2, target %s%%, at most %s%%" $used $free_area $utilization $utilization_max]
 
-# macros inside the core, apart, turned as set
+# macros inside the core
 set outside {}
-set turned {}
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
   }
-  if {[$inst getOrient] ne [planned_orientation $inst]} { lappend turned "[$inst getName] [$inst getOrient]" }
 }
 judge macros_in_core [expr {[llength $macros] > 0 && [llength $outside] == 0}] "[llength $macros] macros, outside: $outside"
-judge macro_orientation [expr {[llength $turned] == 0}] "all as set; other: $turned"
 
-if {[info exists macro_stack]} {
-  set order {}
-  set last -1
-  set ascending 1
-  foreach {strip pattern orientation gap} $macro_stack {
-    set found {}
-    foreach inst $macros { if {[string match $pattern [$inst getName]]} { lappend found $inst } }
-    if {[llength $found] != 1} { set ascending 0; lappend order "$strip: [llength $found] matches"; continue }
-    set y [[lindex $found 0] getLocation]
-    if {[lindex $y 1] <= $last} { set ascending 0 }
-    set last [lindex $y 1]
-    lappend order "$strip [format %.1f [microns $last]]"
+# orientation as planned: by the columns and the root strip, or one for every macro
+proc planned_orientation {inst} {
+  if {![info exists ::macro_columns]} { return $::macro_orientation }
+  foreach {name pattern orientation space} $::macro_columns {
+    if {[string match $pattern [$inst getName]]} { return $orientation }
   }
-  judge macro_stack $ascending "south to north: [join $order {, }]"
+  lassign $::root_strip name pattern orientation
+  if {[string match $pattern [$inst getName]]} { return $orientation }
+  return none
+}
+
+set found {}
+set against {}
+foreach inst $macros {
+  dict incr found [$inst getOrient]
+  set planned [planned_orientation $inst]
+  if {[$inst getOrient] ne $planned} {
+    lappend against "[$inst getName] [$inst getOrient] (pins [pin_side $inst]), planned $planned"
+  }
+}
+judge macro_orientation [expr {[llength $macros] > 0 && [llength $against] == 0}] \
+  "found [join [lmap {orientation count} $found {list $orientation $count}] {, }]; against the plan: [join $against {, }]"
+
+# orientation within the symmetry that the master's LEF gives, by the symmetries each one needs
+set needs {R0 {} MX {X} MY {Y} R180 {X Y} R90 {R90} MXR90 {X R90} MYR90 {Y R90} R270 {X Y R90}}
+set symmetries {}
+set found {}
+set forbidden {}
+foreach inst $macros {
+  set master [$inst getMaster]
+  set axes [lmap {axis method} {X getSymmetryX Y getSymmetryY R90 getSymmetryR90} {
+    if {[$master $method]} { set axis } else { continue }
+  }]
+  dict set symmetries [$master getName] [expr {[llength $axes] > 0 ? $axes : "none"}]
+  dict incr found "[$master getName] [$inst getOrient]"
+  set lacking [lmap axis [dict get $needs [$inst getOrient]] { if {$axis ni $axes} { set axis } else { continue } }]
+  if {[llength $lacking] > 0} { lappend forbidden "[$inst getName] [$inst getOrient] without [join $lacking { }]" }
+}
+set found [lmap {key count} $found {list {*}$key $count}]
+set symmetries [lmap {name axes} $symmetries {list $name {*}$axes}]
+judge macro_symmetry [expr {[llength $forbidden] == 0}] \
+  "found [join $found {, }]; symmetry [join $symmetries {, }]; not allowed: [join $forbidden {, }]"
+
+# The columns stand on one row from west to east as listed, and the root under them from the
+# west edge of the column that its settings name, its top below their foot.
+proc matching {pattern} {
+  return [lmap inst $::macros { if {[string match $pattern [$inst getName]]} { set inst } else { continue } }]
+}
+
+if {[info exists macro_columns]} {
+  set faults {}
+  set order {}
+  set columns {}
+  foreach {name pattern orientation space} $macro_columns {
+    set matches [matching $pattern]
+    if {[llength $matches] != 1} { lappend faults "$name matches [llength $matches] macros"; continue }
+    set box [[lindex $matches 0] getBBox]
+    if {[llength $columns] > 0} {
+      lassign [lindex $columns end] previous previous_box
+      if {[$box xMin] < [$previous_box xMax]} { lappend faults "$name not east of $previous" }
+      if {[$box yMin] != [[lindex $columns 0 1] yMin]} { lappend faults "$name off the row" }
+    }
+    lappend columns [list $name $box]
+    lappend order [format "%s %.2f,%.2f" $name [microns [$box xMin]] [microns [$box yMin]]]
+  }
+
+  lassign $root_strip root_name root_pattern root_orientation root_under
+  set matches [matching $root_pattern]
+  set under [lsearch -inline -index 0 $columns $root_under]
+  if {[llength $matches] != 1} {
+    lappend faults "$root_name matches [llength $matches] macros"
+  } elseif {$under eq ""} {
+    lappend faults "$root_name stands under $root_under, which is no column"
+  } else {
+    set box [[lindex $matches 0] getBBox]
+    set foot [tcl::mathfunc::min {*}[lmap column $columns {[lindex $column 1] yMin}]]
+    if {[$box xMin] != [[lindex $under 1] xMin]} { lappend faults "$root_name not from the west edge of $root_under" }
+    if {[$box yMax] >= $foot} { lappend faults "$root_name not below the columns" }
+    lappend order [format "%s %.2f to %.2f, top %.2f under a foot at %.2f" $root_name \
+      [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]] [microns $foot]]
+  }
+  judge macro_columns [expr {[llength $faults] == 0}] "west to east: [join $order {, }]; faults: [join $faults {, }]"
 }
 
 # keep-outs: no cell inside, and a placement blockage over each

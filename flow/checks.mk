@@ -173,13 +173,17 @@ checks-faults:
 	$(call check_fault,tm2,$(KLAYOUT_PYTHON) flow/checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_sample.gds \
 	  --map $(KIT_LAYER_MAP),2 places under 5 um)
 
-# The floorplan check on a top of four small partitions. The good case passes every item, each
-# bad case fails the one measure that it breaks, and a listed failure is open and passes:
-# $(call floorplan_case,SETTINGS,DEF,PENDING)
-CASE_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(CHECK_CASES)/floorplan/partition.lef
+# The floorplan check on a top of four small partitions and on a partition of three columns
+# and a root. Each good case passes every item, each bad case fails the one measure that it
+# breaks, and a listed failure is open and passes, except a lock without the aspect-ratio
+# goal, which fails even where the item is listed. A case reads the top's lock unless it names
+# limits of its own in the case folder: $(call floorplan_case,SETTINGS,DEF,PENDING[,LIMITS])
+CASE_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(CHECK_CASES)/floorplan/partition.lef $(CHECK_CASES)/floorplan/macros.lef
 
 floorplan_case = LEVEL=floorplan_case SETTINGS=$(CHECK_CASES)/floorplan/$(1) DESIGN=$(CHECK_CASES)/floorplan/$(2) \
-	PENDING=$(3) LIMITS=signoff/lpm_top.limits.toml LEF_FILES="$(CASE_FLOORPLAN_LEFS)" $(PNR) flow/check_floorplan.tcl
+	PENDING=$(3) LIMITS=$(if $(4),$(CHECK_CASES)/floorplan/$(4),signoff/lpm_top.limits.toml) \
+	LEF_FILES="$(CASE_FLOORPLAN_LEFS)" $(PNR) flow/check_floorplan.tcl
+domain_case = $(call floorplan_case,domain.tcl,$(1),/dev/null,domain.toml)
 
 checks-faults: checks-faults-floorplan
 
@@ -197,3 +201,12 @@ checks-faults-floorplan:
 	else \
 	  cat $$log; echo "FAIL faults/floorplan_listed: not open"; exit 1; \
 	fi
+	$(call check_fault,floorplan_goal,\
+	  $(call floorplan_case,settings.tcl,good.def,$(CHECK_CASES)/floorplan/pending,nogoal.toml),FAIL aspect_ratio.*no die_aspect)
+	$(call domain_case,domain.def)
+	$(call check_fault,floorplan_turned,$(call domain_case,domain_turned.def),FAIL macro_orientation)
+	$(call check_fault,floorplan_symmetry,$(call domain_case,domain_symmetry.def),FAIL macro_symmetry)
+	$(call check_fault,floorplan_order,$(call domain_case,domain_order.def),FAIL macro_columns)
+	$(call check_fault,floorplan_sparse,$(call domain_case,domain_sparse.def),FAIL utilization)
+	$(call check_fault,floorplan_stray,$(call domain_case,domain_stray.def),FAIL keep_out_cells)
+	$(call check_fault,floorplan_unturned,$(call domain_case,domain_unturned.def),FAIL keep_out_blockages)

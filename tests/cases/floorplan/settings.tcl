@@ -2,8 +2,6 @@
 set utilization 0
 set utilization_max 100
 set frozen_outline {960.00 600.00}
-set aspect_ratio 1.6
-set aspect_tolerance 0.05
 set partition_pattern u_domain*
 set partition_channel_max 40.0
 set macro_orientation R0
