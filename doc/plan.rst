@@ -36,84 +36,120 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a column 864.72 um wide, as wide as the 256x64 macro (784.48 um) with
-its keep-outs and a 60-um corridor on the east side (section Size). The six macros stand
-on its west side and are stacked from south to north as follows:
+The partition is 822.00 x 1,651.86 um. The five 256x64 macros (levels 1 to 4 and the
+result) stand turned as columns, 118.78 um wide and 784.48 um tall, in one row under a
+north band of 41.58 um. The root (256x32) stays an R0 strip under the columns, and the port
+region fills the south. From west to east:
 
 .. list-table::
    :header-rows: 1
 
-   * - strip
-     - macro
+   * - column
      - orientation
      - pins face
-     - space above
-   * - root
-     - 256x32 (416.64 um)
-     - R0
-     - south, the port region
-     - channel, 45.36 um
-   * - result
-     - 256x64
-     - R0
-     - south, the channel above the root
-     - keep-outs only
+     - space to the east
    * - level 1
-     - 256x64
-     - MX
-     - north
-     - channel, 90.72 um
+     - R90
+     - east
+     - channel A, 72.26 um between the macros
    * - level 2
-     - 256x64
-     - R0
-     - south
-     - keep-outs only
+     - R270
+     - west, channel A
+     - 3.14 um, backs
    * - level 3
-     - 256x64
-     - MX
-     - north
-     - channel, 90.72 um
+     - R90
+     - east
+     - channel B, 80.90 um
    * - level 4
-     - 256x64
-     - R0
-     - south
-     - north band, 41.58 um
+     - R270
+     - west, channel B
+     - 3.14 um, backs
+   * - result
+     - R90
+     - east
+     - channel C, 53.54 um to the core's east edge
 
-The root stands lowest and faces the port region, so the issue register drives its
-address without crossing a strip. It is narrow and sits at the west end of its row, so the
-channel above it, which the result macro faces, opens into the port region east of it.
-Above the root the strips stand back to back in pairs (result and level 1, level 2 and
-level 3), so that two memories share each of the two upper channels on their pin sides:
-level 1 and level 2 across the first, level 3 and level 4 across the second. Each of these
-channels holds the address, capture and correction stages of both memories that face it,
-so the walk passes from level 1 to level 2 and from level 3 to level 4 without crossing a
-strip, and only the final 9-bit result index comes back down the corridor to the result
-strip. Each keep-out is 4.8 um at the west and east ends of a macro, 7.56 um on its pin
-side and 3.78 um on the other.
+Levels 1 and 2 face channel A, levels 3 and 4 channel B, and the result channel C. Each
+channel holds the address, capture, correction and write stages of the macros that face
+it, so the walk passes from level 1 to level 2 and from level 3 to level 4 inside a
+channel. It passes from level 2 to level 3 and from level 4 to the result over the backs of
+two columns on Metal5, which the macros leave free, since their grid is on TopMetal1. The
+macros block Metal1 to Metal4, so every north-south wire of the partition runs in a
+channel or in the 3.14-um gaps between backs.
 
-The order follows run lpm_domain-07. With the result strip lowest, the issue logic, the
-heads of the key FIFOs and the root address all crossed the strip above the port region,
-250 to 350 nets against about 190 tracks. That floorplan overflowed its trial global route
-by 9,083 tracks and was left with 3,432 router violations, where the order above overflowed
-by 3,115 and routed with none.
+The root stands under the columns from the west edge of level 2 (198.72 to 615.36 um),
+with its pins facing south into the port region, so that the issue register drives its
+address without crossing a macro. Channels A and C then open into the port region west
+and east of it: channel A carries the root's result up to level 1, and channel C carries
+the result's read data down to the port region. Channel B needs nothing from the south.
+With the root at the west end of its row instead, channel A ended on the root's back and
+its nets ran down the 7.56-um margin west of the partition (run lpm_domain-09).
 
-The flops that capture a macro's read data and those that hold its write data
-are placed in rows at the macro's pins before placement and stay there. The
-update buffer and the near copy of the write stand in the north band next to
-the update pins, so the write is sent down the column once.
+The columns and the root keep 5.76 um on their pin sides, 3.78 um at their ends and
+1.44 um at their backs. A pin side's keep-out is twelve sites, room for the router to reach
+the macro's Metal2 pins from the side on Metal3. The channels are sized from what they
+hold (section Channels). The partition's width follows from the columns and channels,
+1,678 sites of 0.48 um and two margins of 7.56 um, 822.00 um, inside the 816 to 829 um that
+keeps the die near 1.6:1.
 
-The SRAMs block Metal1 to Metal4, and the grid takes Metal5, so signals cross
-a strip only in the corridor or the 12-um margin west of the strips. The
-corridor carries the update write, one level's walk state (about 33 wires),
-the result index and the control and test wires across each strip.
+The flops that capture a macro's read data and those that hold its write data are placed
+in rows beside the macro's pins, each at the height of its pin, before placement and stay
+there. The update buffer and the near copy of the write stand in the north band next to
+the update pins, and the write goes down each channel from its north end.
 
-The port region lies at the south. Its 944 pins are on the south edge in port
-and bit order, port l's pins, input registers and FIFO in the l-th eighth of
-the width. The root strip sits directly above it. The update bus, status,
-BIST, test and reset pins are on the north edge, and so is the clock pin, at
-the middle of the edge next to the top's clock tree in the north band. The
-partition's own tree carries the clock down the corridor to the port
-registers.
+The port region lies at the south, 674.64 um high. Its 944 pins are on the south edge in
+port and bit order, port l's pins, input registers and FIFO in the l-th eighth of the
+width. The update bus, status, BIST, test and reset pins are on the north edge, and so is
+the clock pin, at the middle of the edge next to the top's clock tree in the north band.
+
+Channels
+~~~~~~~~
+
+Every flop at a macro's pins is a scan flop of 16.8 um, and those of one macro side stand
+in a column of rows beside its pins: 64 capture flops for each of levels 1 and 2, 128
+capture and write flops for each of levels 3 and 4, and 96 for the result, at most
+128 x 3.78 = 484 um of the column's 784 um. Each macro side takes one such column, 16.8 um, and the correction and
+address logic of the level stands beside it. The read data of a macro comes from pins along
+its whole height and meets at the correction logic, so up to 64 wires of each macro pass
+one height of the channel, beside up to 64 bits of the write bus that comes down from the
+north band. Each channel carries a VDD and a VSS TopMetal1 strap over its rows (section
+Power), whose vias to the Metal1 rails take about five of each vertical layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - macros
+     - flops at pins
+     - rows
+     - tracks between the macros, each of Metal2 and Metal4
+     - nets at the busiest height
+   * - A
+     - levels 1 and 2
+     - 128
+     - 60.74 um
+     - 150
+     - 204
+   * - B
+     - levels 3 and 4
+     - 256
+     - 69.38 um
+     - 168
+     - 161
+   * - C
+     - result
+     - 96
+     - 47.78 um
+     - 111
+     - 160
+
+The last column counts the nets whose pins all lie in the channel and which pass its busiest
+height, on the placed database of run lpm_domain-09. Nets that leave the channel come on
+top. Two vertical layers give each channel at least twice its own nets in tracks, and the
+global router's adjustments of 0.5 on Metal2 and 0.2 on Metal4 leave 1.3 times.
+The channels take 206.70 um of the width, the five columns 593.90 um and the two gaps
+between backs 6.28 um. Channel B is the widest, because both its macros have a far copy
+of the write at their pins.
 
 Top
 ~~~
@@ -138,7 +174,7 @@ view of each partition carries its insertion delay, and the tree reaches the
 partition pins ahead of the top's own registers by that delay, so that the
 registers inside the partitions and the top's registers share one mean
 arrival. The port budgets count from that arrival, so the insertion does not
-come off them. In each partition the tree runs down the corridor and reaches
+come off them. In each partition the tree runs down the channels and reaches
 all registers, the port registers at the south edge among them, within its
 skew limit.
 
@@ -164,10 +200,16 @@ top. The project's own IR script reports both at 1.25 times peak. A first
 estimate of peak power is about 255 mW for the whole block, of which the SRAM
 reads take about 37 mW per partition, which is about 265 mA at 1.25 times.
 
-The partition grid is Metal1 rails, Metal5 horizontal straps and TopMetal1
-vertical straps. The TopMetal1 straps are the partition's supply pins and run
-its full height. The Metal5 straps cross the SRAMs' Metal4 supply pins. The
-top uses TopMetal2 for power only. Over each partition it lays TopMetal2
+The partition grid is Metal1 rails and TopMetal1 vertical straps of 2.2 um, which are the
+partition's supply pins and run its full height. In the turned columns the macros' Metal4
+supply pins run east-west, so the straps cross them and join them with stacked vias. The
+array supply pins (VDDARRAY!) cover the back three fifths of a column and the short VDD!
+pins its pin side, so each column takes a VDD strap over each and a VSS strap between them.
+Each channel takes a VDD and a VSS strap over its rows, at a third and two thirds of their
+width, because the columns' Metal1 obstructions cut the channel's rails off from every other
+strap. The root's Metal4 supply pins run north-south and are crossed by Metal5 straps of a
+macro grid. These 21 straps also feed the rails of the port region and the north band, at
+most 77 um apart. The top uses TopMetal2 for power only. Over each partition it lays TopMetal2
 straps directly on the partition's TopMetal1 pins, net on net, with vias
 along their length, so that the current coming south is carried in the top's
 own metal. The north band and the east margin hold headers that join these
@@ -247,7 +289,7 @@ north band and flops of the partition. The core registers and the BIST sequencer
 all four partitions, so they reach the far one over up to 2 mm of wire (1.7 ns) after a
 clock-to-output of about 0.45 ns, with a little logic on the status inputs. The partition
 takes each update entry into a buffer at its north pins, but its status flops may lie at
-the south end of the corridor, 1.7 mm below them. The top therefore takes 3.4 ns of the
+the south end of a channel, 1.7 mm below them. The top therefore takes 3.4 ns of the
 cycle and the partition 3.067 ns.
 
 In scan shift every port of the top has half the scan period, 20 ns, outside. The test
@@ -304,24 +346,24 @@ every flop directly and keep a looser bound. Every minimum delay at a port is 0.
 Size
 ----
 
-The partition's core holds the west keep-out of the 256x64 macro (4.80 um), the macro
-(784.48 um) and the 60-um corridor, which starts at the macro's east edge and so contains
-its east keep-out. These 849.28 um round up to 1,770 sites of 0.48 um, 849.60 um, and the
-7.56-um margins make the partition 864.72 um wide. Its height follows from its area at a
+The partition's core holds the five columns (593.90 um), the three channels and the two
+gaps between backs, 1,681 sites of 0.48 um, 806.88 um, and the 7.56-um margins make the
+partition 822.00 um wide (section Floorplan). Its height follows from its area at a
 utilization of 63%, counted as the standard-cell area after the scan swap over the core
-less the macros and their keep-outs (572,091 um2 for the six macros).
+less the macros and their keep-outs (552,347 um2 for the six macros), 1,651.86 um.
 
-The top places the four partitions abreast at a pitch of 869.76 um, the width of the
+The top places the four partitions abreast at a pitch of 827.04 um, the width of the
 partition's abstract and the top's 4.8-um gap rounded up to the site grid. The abstract is
-864.84 um wide, because the partition's die starts 0.12 um east of its origin and the
+822.12 um wide, because the partition's die starts 0.12 um east of its origin and the
 abstract reaches back to the origin, so each channel between two partitions is 4.92 um
-wide. The east margin of 33.6 um carries the east supply rails. The die is therefore 3 x
-869.76 + 864.84 + 33.60 = 3,507.72 um, rounded up to 7,308 sites, 3,507.84 um wide. Its
-height follows from the partitions and the four route stores with their keep-outs and from
-the top's own cells at 64%. The top's own logic is 24,262 cells (397,884 um2), which grows
-by 63,584 um2 in the scan swap and by 35,417 um2 for the 3,904 port buffers.
+wide. The east margin of 33.6 um carries the east supply rails. The die is 3,336.96 um wide
+(section Aspect ratio). Its height follows from the partitions and the four route stores
+with their keep-outs and from the top's own cells at 64%. The top's own logic is 24,262
+cells (397,884 um2), which grows by 63,584 um2 in the scan swap and by 35,417 um2 for the
+3,904 port buffers.
 
-``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives:
+``KEY_FIFO_DEPTH`` sets most of the partition's size. Synthesis at the slow corner gives the
+following, with the partition and die sized on release 1.0's outline of six strips:
 
 .. list-table::
    :header-rows: 1
@@ -394,24 +436,17 @@ the utilization, not the outline.
 Aspect ratio
 ~~~~~~~~~~~~
 
-The die's width does not depend on the cells, so it alone sets the lowest aspect ratio
-that the die can reach within 7 mm2. At 3,507.84 um that area allows a height of
-7,000,000 / 3,507.84 = 1,995.53 um. The die is a whole number of 3.78-um rows high, since
-its core starts one row above the south edge, so the tallest die within the limit has 527
-rows, 1,992.06 um. It covers 6.988 mm2 at an aspect ratio of 3,507.84 / 1,992.06 = 1.76.
-The frozen die is 520 rows (1,965.60 um) high, 6.895 mm2 at 1.78. A ratio of 1.6 at this
-width needs a height of 2,192.40 um and 7.69 mm2, and even four partitions abutted without
-the east margin (4 x 864.72 = 3,458.88 um) reach only 1.71 within 7 mm2.
-
 Within 7 mm2 a ratio of 1.6 allows a die at most 3,346.64 um wide, the square root of
-7,000,000 x 1.6 um2. With the same channels and margin each partition could then be at
-most about 824 um wide, which leaves about 20 um for the corridor. The corridor cannot
-shrink that far. At 60 um it and the 12-um margin west of the strips give about 190 tracks
-across each strip, while up to 231 nets cross a strip after placement (run lpm_domain-07).
-In that run's corridor trials the overflow of the trial global route fell as the corridor
-widened, to 7,972 tracks at 80 um and 5,579 at 100 um, and rose to 10,252 when the 60 um
-were split into 30 um on either side. The floorplan that was kept still overflows its
-global route by 4,438 tracks, which the detailed router clears only with the congestion
-allowed. A 20-um corridor would leave less than half of the tracks. The ratio of 1.6 is
-therefore missed with this stack of strips, and the miss is listed as an open item of the
-floorplan check.
+7,000,000 x 1.6 um2. Release 1.0's partition stacked six 784.48-um strips and a 60-um
+corridor and was 864.72 um wide, so its die (3,507.84 x 1,965.60 um) could not come below
+1.76 within 7 mm2. The turned columns make the partition 822.00 um wide. The partition's
+abstract is 822.12 um wide, and with the top's 4.8-um gap rounded up to sites the pitch is
+827.04 um, so the die is 3 x 827.04 + 822.12 + 33.60 = 3,336.84 um, rounded up to 6,952
+sites, 3,336.96 um. The partition's height follows from its area at 63%
+(1,651.86 um), and the top adds its port strip, its channel at 64% and the store band,
+2,033.64 um in all. The die is 6.786 mm2 at 1.64:1, inside the 1.55 to 1.65 that the
+requirements' "about 1.6" allows. A narrower partition would bring the ratio nearer 1.6
+(by the same sizing about 1.62 at 816 um, an estimate), but each channel would lose a few of its tracks, and channel A
+already carries 204 nets at its busiest height (section Channels).
+
+Release 1.0's die stays buildable from its own commit (759a004).
