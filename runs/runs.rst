@@ -171,4 +171,4 @@ route after placement. The DRC count is what the detailed router left.
      - +0.179 (slow), +0.075 (fast)
      - 22
      - 0
-     - 6,786,135
+     - 6,786,175
