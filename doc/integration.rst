@@ -5,26 +5,36 @@ Integration notes
 lookup partitions (``lpm_domain``, hardened once and placed four times), the update engine
 with the four route stores, the APB register block, the memory BIST sequencer and the clock
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
-interfaces, APB and the test controller, and nothing else. Layout figures below are those of
-the signed-off layouts of the release run, signoff-04, unless another run is named.
+interfaces, APB and the test controller, and nothing else. Figures of the outline, the pins
+and the supply grid are read from the first routed layouts of release 2.0, run lpm_top-06 for
+the top and run lpm_domain-09 for the partition. Figures that name run signoff-04 come from
+the sign-off of release 1.0 on its own layout.
 
 Outline
 -------
 
-The die is 3,507.84 x 1,965.60 um (6.895 mm2, run lpm_top-03). Its origin is the south-west
-corner, x runs east and y north, and the abstract places the block's outline at its origin
-with no offset. The outline was frozen with the RTL. The floorplan check fails on a change of
-one database unit (Layout checks, section Floorplan outline), and sign-off holds the die area
-to 6,895,100 um2, so the chip can plan on it.
+The die is 3,336.96 x 2,033.64 um (6.786 mm2, 1.64:1, run lpm_top-06). Its origin is the
+south-west corner, x runs east and y north, and the abstract places the block's outline at
+its origin with no offset. The outline of release 2.0 was frozen after its first routed pass
+(runs lpm_domain-09 and lpm_top-06), and the floorplan check holds it to the database unit
+(Layout checks, section Floorplan outline), so the chip can plan on it. The area goal of
+sign-off is the specification's 7 mm2.
 
 The four partitions stand abreast along the south edge, domain 0 at the west, at a pitch of
-869.76 um. Partition d is placed R0 at x = 869.76 d um and y = 27.30 um, and its die is
-864.72 x 1,595.16 um (run lpm_domain-07). Below them a strip of six rows holds the port
-buffers, one for each south pin. The core begins one row (3.78 um) above the south edge. A north
-band holds the route stores, route store d above partition d, with the update engine, the
-APB block, the BIST sequencer and the clock muxes between them and the partitions. An east
-margin of 33.6 um carries supply rails only. Floorplan and sizes are derived in the plan
-(Plan, sections Floorplan and Size).
+827.04 um. Partition d is placed R0 at x = 827.04 d um and y = 27.30 um. Its die is
+822.00 x 1,651.86 um and starts 0.12 um east of the partition's origin (run lpm_domain-09).
+The partition's abstract reaches back to that origin and is 822.12 um wide, so neighbouring
+abstracts are 4.92 um apart. That space lies in the keep-outs of the partitions and holds no
+cells.
+
+The core begins one row (3.78 um) above the south edge. The six rows up to y = 26.46 um form
+a strip under the partitions that holds the port buffers, one for each south pin. A north
+band holds the route stores, each R0 with its pins facing south, route store d above
+partition d with its origin at x = 18.72 + 827.04 d um and y = 1,908.90 um. The update
+engine, the APB block, the BIST sequencer and the clock muxes stand in the rows between the
+stores and the partitions, from y = 1,682.10 to 1,901.34 um. The east margin, 33.72 um
+between the last partition and the east edge, carries supply rails only. Floorplan and sizes
+are derived in the plan (Plan, sections Floorplan, Size and Aspect ratio).
 
 Pins
 ----
@@ -56,7 +66,7 @@ South edge
 ~~~~~~~~~~
 
 The south edge follows the ingress block's port and bit order. Port p = 8d + l lies in the
-l-th eighth (108.09 um) of partition d, so the ports follow one another from port 0 at the
+l-th eighth (102.75 um) of partition d, so the ports follow one another from port 0 at the
 west end to port 31 near the east margin. Within a port the pins follow the table below.
 They take Metal2 and Metal4 in turn, starting with Metal2, and the pins of each layer are
 spread evenly over that layer's free tracks in the port's eighth. Pins 2k and 2k + 1 of a
@@ -86,8 +96,8 @@ pin is 0.2 um wide and 0.72 um deep.
      - 51
      - Metal4
 
-The first and last pins of port 0 are at x = 0.60 and 104.28 um, those of port 31 at
-3,366.84 and 3,473.40 um (pin centres).
+The first and last pins of port 0 are at x = 0.60 and 100.92 um, those of port 31 at
+3,201.24 and 3,302.52 um (pin centres, run lpm_top-06).
 
 West edge
 ~~~~~~~~~
@@ -113,25 +123,28 @@ West edge
      - ``rst_core_n``, ``presetn``
      - 2
 
-The layout confines these pins to the edge above y = 1,375.92 um (the north 30%) and lets
-the router's pin placer order them so as to shorten the wires to the cells that they serve. In the layout of run
-signoff-04 their centres lie between y = 1,623.30 and 1,963.50 um. The order follows the
-placement, so it is not fixed and changes with each layout. The chip must take the west pin
-positions from the abstract of the signed-off layout (section Hand-off views).
+The layout confines these pins to the edge above y = 1,423.55 um (the north 30%) and lets
+the router's pin placer order them so as to shorten the wires to the cells that they serve.
+In the layout of run lpm_top-06 their centres lie between y = 1,679.58 and 2,029.86 um.
+The order follows the placement, so it is not fixed and changes with each layout. The chip
+must take the west pin positions from the abstract of the signed-off layout (section
+Hand-off views).
 
 Supply
 ------
 
 The block's grid ends on TopMetal2, which carries power only. Over each partition the top
-lays a 30-um TopMetal2 strap on every TopMetal1 supply strap of the partition, from the south
+lays a TopMetal2 strap on each of the partition's 21 TopMetal1 supply straps, from the south
 edge to two headers in the north band, each 50 um wide, and two 10-um rails run down the east
-margin. Every TopMetal2 or TopMetal1 shape wider than 30 um is laid as strips with 5-um slits
-(the kit's rule Slt.c), so each header is two strips of 22.5 um and each north tap two of
-27.5 um. Supply enters at five taps per rail, which are the only supply pins of the abstract.
-The taps stand in pairs, VDD and VSS side by side and 5 um apart. Three pairs lie on the north
-edge near 1/6, 1/2 and 5/6 of the width, VDD to the west, with each VSS tap centred on a VSS
-strap of the partitions. Two pairs lie on the east edge at 1/3 and 2/3 of the height, VDD to
-the south, as wide as the rails that form the east edge.
+margin. A strap is as wide as the 5-um spacing to its neighbours allows, up to 30 um, which
+gives 10.82 to 24.76 um in run lpm_top-06. Every TopMetal2 or TopMetal1 shape wider than
+30 um is laid as strips with 5-um slits (the kit's rule Slt.c), so each header is two strips
+of 22.5 um and each north tap two of 27.5 um. Supply enters at five taps per rail, which are
+the only supply pins of the abstract. The taps stand in pairs, VDD and VSS side by side and
+5 um apart. Three pairs lie on the north edge near 1/6, 1/2 and 5/6 of the width, VDD to the
+west, with each VSS tap centred on a VSS strap of the partitions. Two pairs lie on the east
+edge at 1/3 and 2/3 of the height, VDD to the south, as wide as the rails that form the east
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -143,53 +156,53 @@ the south, as wide as the rails that form the east edge.
      - size (um)
    * - VDD
      - north
-     - 541.18 to 601.18
-     - 1,905.60 to 1,965.60
+     - 477.64 to 537.64
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VSS
      - north
-     - 606.18 to 666.18
-     - 1,905.60 to 1,965.60
+     - 542.64 to 602.64
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VDD
      - north
-     - 1,675.90 to 1,735.90
-     - 1,905.60 to 1,965.60
+     - 1,633.00 to 1,693.00
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VSS
      - north
-     - 1,740.90 to 1,800.90
-     - 1,905.60 to 1,965.60
+     - 1,698.00 to 1,758.00
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VDD
      - north
-     - 2,848.06 to 2,908.06
-     - 1,905.60 to 1,965.60
+     - 2,773.00 to 2,833.00
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VSS
      - north
-     - 2,913.06 to 2,973.06
-     - 1,905.60 to 1,965.60
+     - 2,838.00 to 2,898.00
+     - 1,973.64 to 2,033.64
      - 60 x 60, two strips
    * - VDD
      - east
-     - 3,497.84 to 3,507.84
-     - 592.70 to 652.70
+     - 3,326.96 to 3,336.96
+     - 615.38 to 675.38
      - 10 x 60
    * - VSS
      - east
-     - 3,497.84 to 3,507.84
-     - 657.70 to 717.70
+     - 3,326.96 to 3,336.96
+     - 680.38 to 740.38
      - 10 x 60
    * - VDD
      - east
-     - 3,497.84 to 3,507.84
-     - 1,247.90 to 1,307.90
+     - 3,326.96 to 3,336.96
+     - 1,293.26 to 1,353.26
      - 10 x 60
    * - VSS
      - east
-     - 3,497.84 to 3,507.84
-     - 1,312.90 to 1,372.90
+     - 3,326.96 to 3,336.96
+     - 1,358.26 to 1,418.26
      - 10 x 60
 
 The chip's TopMetal2 core ring must meet every one of the ten taps in TopMetal2, each with
@@ -204,14 +217,14 @@ The block's TopMetal2 reaches its outline on every edge, and all of it is 10 um 
    * - edge
      - block TopMetal2 at the outline
    * - south
-     - the ends of 88 straps 30 um wide and of both east rails
+     - the ends of 84 straps 10.82 to 24.76 um wide and of both east rails
    * - west
-     - the ends of the VSS header (y = 1,849.64 to 1,899.64 um) and the VDD header
-       (y = 1,904.64 to 1,954.64 um). The westmost strap (VSS) runs 16.38 um inside.
+     - the ends of the VSS header (y = 1,917.68 to 1,967.68 um) and the VDD header
+       (y = 1,972.68 to 2,022.68 um). The westmost strap (VDD) runs 31.79 um inside.
    * - north
      - the six tap stubs. The VDD header runs 10.96 um inside.
    * - east
-     - the VDD rail along the whole edge up to y = 1,954.64 um, open only where the two VSS
+     - the VDD rail along the whole edge up to y = 2,022.68 um, open only where the two VSS
        taps cross it, and the VSS rail 15 um inside
 
 TM2.bR asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and
@@ -219,7 +232,7 @@ they run side by side for more than 50 um. Every TopMetal2 line of the chip that
 an edge of the block for more than 50 um must therefore keep 5 um from the outline. Chip
 metal may touch the outline only at the taps. A feed to a tap pair must keep the 5 um
 between the VDD and the VSS side as far as the two run side by side. The block's own
-TopMetal2 keeps the rule (own check, 0 places under 5 um, run signoff-04), and the spacing
+TopMetal2 keeps the rule (own check, 0 places under 5 um, run lpm_top-06), and the spacing
 between the block's and the chip's TopMetal2 can only be checked on the chip.
 
 The abstract blocks every layer over the whole outline, so the chip routes nothing across
@@ -601,7 +614,7 @@ every corner.
      - the flow's extraction
      - capacitance times 0.88
 
-``lpm_top.lef`` gives the top as one block of 3,507.84 x 1,965.60 um. Its
+``lpm_top.lef`` gives the top as one block of 3,336.96 x 2,033.64 um. Its
 signal pins lie on the south and west edges, and its supply pins ``VDD`` and
 ``VSS`` are the five TopMetal2 taps of each rail, three on the north edge and
 two on the east edge. The rails of the rows end on the west and east edges in
@@ -645,17 +658,17 @@ models, which are characterized by the kit.
 Not checked
 -----------
 
-These items were not checked, or stay open.
+These items were not checked, or stay open. The aspect ratio, open in release 1.0, is met
+in release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - reason
-   * - Aspect ratio of the die, 1.78:1 against about 1.6:1
-     - Open. Four partitions abreast make the die 3,507.84 um wide, and within 7 mm2 it can
-       reach no less than 1.76:1 (Plan, section Aspect ratio). The floorplan check lists the
-       ratio as open (``lpm_top_aspect_ratio``).
+   * - Aspect ratio of the die, 1.64:1 against about 1.6:1
+     - Met. The ratio is 1.64, inside 1.55 to 1.65 (run lpm_top-06). The floorplan check
+       judges it against the same goal as sign-off (Layout checks, section Floorplan outline).
    * - Dynamic drop, and drop in the chip's ring and package
      - Only the static drop inside the block is computed, with the taps held at the supply
        (Layout checks, section Static IR drop).

@@ -226,7 +226,8 @@ wider shape of the grid is slotted the same way. The VDD header lies north of th
 and opens where each VSS tap passes through it, and TopMetal1 joins it across each opening, so
 that every tap feeds it in both directions. Each north tap is 60 um wide, and each VSS tap is
 centred on the nearest VSS strap of the partitions, so that the tap, the header and the strap
-meet on one line. The TopMetal2 straps over the partitions are 30 um wide. Under them the top's
+meet on one line. The TopMetal2 straps over the partitions are as wide as the 5-um spacing to their neighbours
+allows, up to 30 um (10.82 to 24.76 um over release 2.0's partition straps, run lpm_top-06). Under them the top's
 TopMetal1 is 10 um wide where it leaves the partition's pin and where it crosses the store band,
 since a partition's whole current enters its pins at their north ends. VDD passes under the VSS
 header on that TopMetal1. The rows of the north band are fed by 1-um Metal2 straps, joined to
