@@ -267,8 +267,7 @@ finding, and says where that coverage is still open.
 Release 2.0 outline
 -------------------
 
-Rows D1 to D5 come from a review of the outline with turned macros before its layout, and
-none of the runs they name has a record yet.
+Rows D1 to D5 come from a review of the outline with turned macros before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +286,7 @@ none of the runs they name has a record yet.
        about 160 nets.
      - high
      - Only the five 256x64 macros are turned. The root stays an R0 strip
-       under the west end of the columns, facing the port region. Five
+       under the columns, facing the port region. Five
        columns leave about 210 um for keep-outs and three channels, and each
        channel is as wide as its flops, bus tracks and supply straps need.
      - run lpm_domain-09: placement and global route trials of the columns

@@ -70,10 +70,14 @@ and at the clock tree did not predict the routed slack.
      - 1,836
      - -1.243 at placement, stopped
      - 
-   * - density 0.70, repairs at high effort with area priced for a core with room (this run)
+   * - density 0.70, repairs at high effort with area priced for a core with room
      - 1,508
      - -3.490
      - +0.156
+   * - as above, port buffers kept, and a repair in scan shift before the service mode (this run)
+     - 1,470
+     - -0.335
+     - +0.209
 
 With the root at the west end, channel A ended on the root's back, and its nets went down
 the 7.56-um margin west of the partition: 153 tracks of overflow there. With the root
@@ -103,21 +107,35 @@ All figures are from this run's flow reports, at the slow corner unless named.
      - hold WNS (ns)
      - overflow or violations
    * - placement
-     - -2.175, -3.490 at the trial global route
+     - -0.199, -0.335 at the trial global route
      - not read
-     - 1,508 tracks
+     - 1,470 tracks
    * - clock tree
-     - +0.212 after repair (-6.042 before it)
-     - +0.058, fast +0.007
-     - 2,003 clock buffers
+     - +0.262 after repair (-2.210 before it)
+     - +0.067, fast +0.003
+     - 2,062 clock buffers
    * - global and detailed route
-     - -0.022 at global route
+     - -0.020 at global route
      - 
-     - 2,408 tracks at global route; 0 violations
-   * - hold ECO and extraction
-     - +0.020 before, +0.156 after
-     - +0.242, fast +0.058 after
-     - 522 hold buffers; 0 violations
+     - 2,235 tracks at global route; 0 violations
+   * - hold ECO in scan shift
+     - -2.885 before (shift), +0.246 after its repair
+     - 1,038 hold buffers
+     - 0 violations
+   * - hold ECO in service and extraction
+     - +0.161 before, +0.209 after
+     - +0.218, fast +0.051 after
+     - 47 hold buffers; 0 violations
+
+The first routed pass of this floorplan (setup +0.156, hold +0.242 and +0.058 ns) failed
+two items of sign-off's partition run. At high effort the repairs had taken out the buffer
+behind ``test_scan_en``, which the electrical check wants at every switching port, and the
+unbuffered scan enable missed hold in the shift mode at the fast corner by 0.005 ns. With
+port buffers kept (``-keep_port_buffers``), the scan enable's tree, which the flow never
+timed because the service mode holds it constant, came out as a chain of small repeaters
+and missed setup in the shift mode by 2.65 ns. The partition now repairs the routed
+database in scan shift before the service mode, as the top does, and the shift repair
+resized 16 cells of that tree to +0.246 ns.
 
 Against release 1.0's partition (lpm_domain-08):
 
@@ -135,25 +153,25 @@ Against release 1.0's partition (lpm_domain-08):
      - 1,357,829 um2
    * - overflow after placement / at the route stage
      - 2,915 / 4,438 tracks
-     - 1,508 / 2,408 tracks
+     - 1,470 / 2,235 tracks
    * - router violations
      - 0
      - 0
    * - flow setup WNS, slow
      - +0.143
-     - +0.156
+     - +0.209
    * - flow hold WNS, slow / fast
      - +0.216 / +0.067
-     - +0.242 / +0.058
+     - +0.218 / +0.051
 
-The floorplan check passes its 17 items on the placed database, the utilization at 69.6%
+The floorplan check passes its 17 items on the placed database, the utilization at 70.2%
 after placement against 63% at the floorplan. The flow's check of the routed partition
 passes its 9 items. The 608 input diodes stand within reach of their pins as in release 1.0.
 
 Not met
 -------
 
-The global router still reports 2,408 tracks of overflow at the route stage, with the
+The global router still reports 2,235 tracks of overflow at the route stage, with the
 congestion allowed; the detailed router clears it, as it did in release 1.0 at 4,438. The
 overflow lies in the middle third of each channel's height, where the read data of the
 macros beside it meets the correction logic, and at the foot of channel C. A partition

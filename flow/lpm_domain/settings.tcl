@@ -61,8 +61,10 @@ set signal_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set setup_margin 0.05
 # The partition's core has room, and its walk paths between channels missed by up to 5% of
-# the period after routing at the repair's default price of area (run lpm_domain-09).
-set repair_effort {-effort high -area_per_period 10}
+# the period after routing at the repair's default price of area (run lpm_domain-09). At high
+# effort the repairs also take out port buffers that do not pay, which left test_scan_en
+# unbuffered and short in hold in the shift mode, so they are kept.
+set repair_effort {-effort high -area_per_period 10 -keep_port_buffers 1}
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
