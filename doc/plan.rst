@@ -296,7 +296,10 @@ cycle and the partition 3.067 ns.
 In scan shift every port of the top has half the scan period, 20 ns, outside. The test
 pins lie at the north end of the top's west edge, up to 3.9 mm of wire (3.3 ns) from the
 north pins of the last partition, so each partition port has 24 ns outside and 15.8 ns
-inside.
+inside. The scan enable is the exception. It reaches every scan flop of the top and of the
+four partitions, and its tree at the top took 4.2 ns after the port in the flat timing of
+run lpm_domain-09, so the partition takes ``test_scan_en`` at 28 ns and keeps 12 ns for its
+own tree of about 6,000 loads.
 
 In the functional and BIST modes the scan pins carry no data, since ``test_scan_en`` is
 0, but their paths exist and are timed: at the top against ``scan_clk`` like the other
@@ -334,7 +337,7 @@ every flop directly and keep a looser bound. Every minimum delay at a port is 0.
    * - every port but clocks, resets and ``test_mode``
      - shift
      - 20 ns
-     - 24 ns
+     - 24 ns, ``test_scan_en`` 28 ns
    * - bound on resets and on crossings between clocks
      - func, mbist
      - 6.0 ns

@@ -77,7 +77,7 @@ and at the clock tree did not predict the routed slack.
    * - as above, port buffers kept, and a repair in scan shift before the service mode (this run)
      - 1,470
      - -0.335
-     - +0.209
+     - +0.191
 
 With the root at the west end, channel A ended on the root's back, and its nets went down
 the 7.56-um margin west of the partition: 153 tracks of overflow there. With the root
@@ -118,14 +118,14 @@ All figures are from this run's flow reports, at the slow corner unless named.
      - -0.020 at global route
      - 
      - 2,235 tracks at global route; 0 violations
-   * - hold ECO in scan shift
-     - -2.885 before (shift), +0.246 after its repair
-     - 1,038 hold buffers
+   * - ECO in scan shift
+     - -6.885 before (shift, scan enable at 28 ns), +1.468 after its repair
+     - 1,034 hold buffers
      - 0 violations
    * - hold ECO in service and extraction
-     - +0.161 before, +0.209 after
-     - +0.218, fast +0.051 after
-     - 47 hold buffers; 0 violations
+     - +0.159 before, +0.191 after
+     - +0.212, fast +0.051 after
+     - 48 hold buffers; 0 violations
 
 The first routed pass of this floorplan (setup +0.156, hold +0.242 and +0.058 ns) failed
 two items of sign-off's partition run. At high effort the repairs had taken out the buffer
@@ -135,7 +135,11 @@ port buffers kept (``-keep_port_buffers``), the scan enable's tree, which the fl
 timed because the service mode holds it constant, came out as a chain of small repeaters
 and missed setup in the shift mode by 2.65 ns. The partition now repairs the routed
 database in scan shift before the service mode, as the top does, and the shift repair
-resized 16 cells of that tree to +0.246 ns.
+resized 16 cells of that tree to +0.246 ns against the partition's budget of 24 ns. The
+flat timing across both levels then missed by 0.037 ns in the shift mode at the slow corner
+on the same net: the top's own scan enable tree took 4.2 ns after its port, and the
+partition's tree 14.4 ns. The partition now takes ``test_scan_en`` at 28 ns (plan, section
+Port budgets), and its shift repair buffered the tree to +1.468 ns against that budget.
 
 Against release 1.0's partition (lpm_domain-08):
 
@@ -159,10 +163,10 @@ Against release 1.0's partition (lpm_domain-08):
      - 0
    * - flow setup WNS, slow
      - +0.143
-     - +0.209
+     - +0.191
    * - flow hold WNS, slow / fast
      - +0.216 / +0.067
-     - +0.218 / +0.051
+     - +0.212 / +0.051
 
 The floorplan check passes its 17 items on the placed database, the utilization at 70.2%
 after placement against 63% at the floorplan. The flow's check of the routed partition

@@ -53,6 +53,15 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The scan enable comes through the top's own scan enable tree, so the partition keeps 12 ns
+# of the scan period for it (plan, section Port budgets).
+[[timing.port]]
+name = "test_scan_en"
+modes = ["shift"]
+input_ns = [0.0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

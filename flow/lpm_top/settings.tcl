@@ -70,9 +70,5 @@ set setup_margin 0.05
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
-# The flat timing across both levels counts the partitions' registers into the mean clock
-# arrival and reads the port paths into the partitions up to 0.05 ns tighter in hold than the
-# partitions' views, so the top's hold repair keeps 0.1 ns in hand (run lpm_top-06).
-set eco_hold_margin 0.1
 set boundary_partitions $partition_pattern
 set route_allow_congestion 0
