@@ -74,10 +74,10 @@ and at the clock tree did not predict the routed slack.
      - 1,508
      - -3.490
      - +0.156
-   * - as above, port buffers kept, and a repair in scan shift before the service mode (this run)
+   * - as above, port buffers kept, a repair in scan shift before the service mode, hold kept at 0.15 ns (this run)
      - 1,470
      - -0.335
-     - +0.191
+     - +0.204
 
 With the root at the west end, channel A ended on the root's back, and its nets went down
 the 7.56-um margin west of the partition: 153 tracks of overflow there. With the root
@@ -118,14 +118,14 @@ All figures are from this run's flow reports, at the slow corner unless named.
      - -0.020 at global route
      - 
      - 2,235 tracks at global route; 0 violations
-   * - ECO in scan shift
+   * - ECO in scan shift, hold kept at 0.15 ns
      - -6.885 before (shift, scan enable at 28 ns), +1.468 after its repair
-     - 1,034 hold buffers
+     - 3,139 hold buffers
      - 0 violations
    * - hold ECO in service and extraction
-     - +0.159 before, +0.191 after
-     - +0.212, fast +0.051 after
-     - 48 hold buffers; 0 violations
+     - +0.072 before, +0.204 after
+     - +0.405, fast +0.152 after
+     - 694 hold buffers; 0 violations
 
 The first routed pass of this floorplan (setup +0.156, hold +0.242 and +0.058 ns) failed
 two items of sign-off's partition run. At high effort the repairs had taken out the buffer
@@ -140,6 +140,11 @@ flat timing across both levels then missed by 0.037 ns in the shift mode at the 
 on the same net: the top's own scan enable tree took 4.2 ns after its port, and the
 partition's tree 14.4 ns. The partition now takes ``test_scan_en`` at 28 ns (plan, section
 Port budgets), and its shift repair buffered the tree to +1.468 ns against that budget.
+The flat timing then missed hold by 0.020 to 0.030 ns at the fast corner into the
+partition's input registers (``req*_data`` to the key FIFOs' input registers). Across both
+levels the port budgets count from a mean clock arrival that takes in the top's registers,
+about 0.24 ns before the partition's input registers, so the partition's hold repair now
+keeps 0.15 ns in hand instead of 0.05 ns.
 
 Against release 1.0's partition (lpm_domain-08):
 
@@ -163,10 +168,10 @@ Against release 1.0's partition (lpm_domain-08):
      - 0
    * - flow setup WNS, slow
      - +0.143
-     - +0.191
+     - +0.204
    * - flow hold WNS, slow / fast
      - +0.216 / +0.067
-     - +0.212 / +0.051
+     - +0.405 / +0.152
 
 The floorplan check passes its 17 items on the placed database, the utilization at 70.2%
 after placement against 63% at the floorplan. The flow's check of the routed partition

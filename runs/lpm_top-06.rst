@@ -57,22 +57,48 @@ From the flow's reports, at the slow corner unless named.
      - hold WNS (ns)
      - overflow or violations
    * - placement
-     - +0.65
+     - +0.68
      - -0.62 (before the tree)
-     - 22 tracks
+     - 29 tracks
    * - clock tree
-     - +0.593
-     - +0.138, fast +0.053
-     - 747 buffers on the core tree
+     - +0.559
+     - +0.157, fast +0.054
+     - 750 buffers on the core tree
    * - routing
-     - +0.324 at global route
+     - +0.257 at global route
      - 
-     - 25 tracks at global route; 0 violations
-   * - hold ECO, shift then func
-     - +0.571
-     - +0.179, fast +0.075
-     - 265 and 7 hold buffers; 0 violations
+     - 34 tracks at global route; 0 violations
+   * - hold ECO, shift then func, 0.1 ns kept
+     - +0.225
+     - +0.363, fast +0.100
+     - 270 and 104 hold buffers; 0 violations
 
 The flow's check of the routed top passes its 9 items (constraints, macros, supply,
-unrouted nets, router violations, setup and hold at both corners). Sign-off's figures are
-in the release record.
+unrouted nets, router violations, setup and hold at both corners).
+
+Flat timing
+-----------
+
+The own flat timing across both levels (6 sessions) decided the last changes of both
+levels' flows, each found on a routed pair of layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss in the flat timing
+     - cause
+     - change
+   * - shift, fast, hold -0.001 ns, ``req*_data`` into the partitions' input registers
+     - the flat mean clock arrival takes in the top's registers
+     - partition hold repair keeps 0.15 ns (run lpm_domain-09)
+   * - shift, slow, setup -0.687 ns, then -0.037 ns, ``test_scan_en`` into partition scan flops
+     - a delay cell that the top's hold repair at 0.1 ns put on the scan enable trunk, and
+       the partition's scan enable tree of 14.4 ns
+     - the partition takes ``test_scan_en`` at 28 ns and repairs its tree in shift; the top's
+       margin was back at 0.05 ns until then
+   * - shift, fast, hold -0.016 ns, ``test_scan_en`` into the top's own scan flops
+     - as the first row, at the top's own registers
+     - top hold repair keeps 0.1 ns, affordable once the partition's tree was short
+
+On the final pair every session passes: setup +0.204 ns (func, slow) and hold +0.007 ns
+(shift, fast), the worst of all six. Sign-off's figures are in the release record.

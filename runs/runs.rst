@@ -157,18 +157,18 @@ route after placement. The DRC count is what the detailed router left.
    * - `lpm_domain-09 <lpm_domain-09.rst>`_ turned columns, release 2.0's partition
      - 2026-12-25
      - GDS
-     - +0.156 (final, slow)
+     - +0.204 (final, slow)
      - 0
-     - +0.242 (slow), +0.058 (fast)
-     - 1,508
+     - +0.405 (slow), +0.152 (fast)
+     - 1,470
      - 0
      - 1,357,829
    * - `lpm_top-06 <lpm_top-06.rst>`_ the top on the turned partitions, 1.64:1
      - 2026-12-25
      - GDS
-     - +0.571 (final, slow)
+     - +0.225 (final, slow)
      - 0
-     - +0.179 (slow), +0.075 (fast)
-     - 22
+     - +0.363 (slow), +0.100 (fast)
+     - 29
      - 0
      - 6,786,175

@@ -68,5 +68,10 @@ set repair_effort {-effort high -area_per_period 10 -keep_port_buffers 1}
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
+# Across both levels the port budgets count from a mean clock arrival that takes in the top's
+# registers, and the partition's input registers are clocked up to 0.24 ns after it, so the
+# partition's hold repair keeps 0.15 ns in hand (flat timing -0.030 ns at 0.05, run
+# lpm_domain-09).
+set eco_hold_margin 0.15
 set boundary_partitions ""
 set route_allow_congestion 1

@@ -70,5 +70,9 @@ set setup_margin 0.05
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
+# The flat timing across both levels counts the partitions' registers into the mean clock
+# arrival, which reads the top's own port paths up to 0.05 ns tighter in hold than the top
+# alone does, so the top's hold repair keeps 0.1 ns in hand (run lpm_top-06).
+set eco_hold_margin 0.1
 set boundary_partitions $partition_pattern
 set route_allow_congestion 0

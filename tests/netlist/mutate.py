@@ -36,7 +36,7 @@ def main():
             cell, pins = top.instances[driver]
             if chains.is_scan_flop(cell):
                 name = driver
-            elif cell.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            elif cell.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
                 net = pins["A"][0]
             else:
                 sys.exit(f"{arguments.port} is driven by {cell} {driver}, not by a flop")
