@@ -2,6 +2,23 @@
 # pins, each at the pin it serves, and stay there. The placer otherwise pulls a stage's flops
 # into the next channel, and the read data then crosses a macro.
 
+# A flop takes the free sites at x in a row, and stays there.
+proc take_sites {inst x row} {
+  lassign $row row_y row_x0 row_x1 row_orient
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set sites [expr {$width / $site_width}]
+  if {$x < $row_x0 || $x + $width > $row_x1} { return 0 }
+  for {set s 0} {$s < $sites} {incr s} {
+    if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { return 0 }
+  }
+  for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
+  $inst setOrient $row_orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  return 1
+}
+
 proc anchor_flops {patterns row_count keepout report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,18 +118,7 @@ proc anchor_flops {patterns row_count keepout report} {
         }
       }
       foreach x $steps {
-        if {$x < $row_x0 || $x + $width > $row_x1} { continue }
-        set free 1
-        for {set s 0} {$s < $sites} {incr s} {
-          if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
-        }
-        if {!$free} { continue }
-        for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
-        $inst setOrient $row_orient
-        $inst setLocation $x $row_y
-        $inst setPlacementStatus FIRM
-        set done 1
-        break
+        if {[take_sites $inst $x $row]} { set done 1; break }
       }
       if {$done} { break }
     }
@@ -163,8 +169,6 @@ proc anchor_band {patterns keepout report} {
   set file [open $report a]
   set index 0
   foreach inst $insts {
-    set width [[$inst getMaster] getWidth]
-    set sites [expr {$width / $site_width}]
     set slot [expr {$index % $per_row}]
     set done 0
     # the flop's own row first, then the rows above it
@@ -174,16 +178,7 @@ proc anchor_band {patterns keepout report} {
       set steps [expr {($row_x1 - $row_x0) / $site_width}]
       for {set step 0} {$step < $steps && !$done} {incr step} {
         foreach x [list [expr {$target + $step * $site_width}] [expr {$target - $step * $site_width}]] {
-          if {$x < $row_x0 || $x + $width > $row_x1} { continue }
-          set free 1
-          for {set s 0} {$s < $sites} {incr s} {
-            if {[dict exists $::anchor_taken "$row_y,[expr {$x + $s * $site_width}]"]} { set free 0; break }
-          }
-          if {!$free} { continue }
-          for {set s 0} {$s < $sites} {incr s} { dict set ::anchor_taken "$row_y,[expr {$x + $s * $site_width}]" 1 }
-          $inst setOrient $row_orient
-          $inst setLocation $x $row_y
-          $inst setPlacementStatus FIRM
+          if {![take_sites $inst $x [lindex $rows $row_index]]} { continue }
           puts $file [format "%-50s north band %10.2f %10.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
           set done 1
           break
