@@ -93,8 +93,8 @@ reason = "Command and response words are loaded before the request or acknowledg
 scheme = "other"
 from = ["test_scan_in"]
 to = ["u_domain*.test_scan_in"]
-modes = ["mbist"]
-reason = "In memory BIST the scan data ports are timed on the scan clock and test_scan_en holds every scan flop on its functional input, so the partitions' scan inputs carry nothing that is read."
+modes = ["func", "mbist"]
+reason = "In service and in memory BIST the scan data ports are timed on the scan clock, as the test controller drives them, and test_scan_en holds every scan flop on its functional input, so the partitions' scan inputs carry nothing that is read."
 
 [[crossing]]
 scheme = "other"
