@@ -215,6 +215,10 @@ def _placed(shape, place, orient, size, path):
         return (layer, px + width - x1, py + y0, px + width - x0, py + y1)
     if orient == "FS":
         return (layer, px + x0, py + height - y1, px + x1, py + height - y0)
+    if orient == "W":
+        return (layer, px + height - y1, py + x0, px + height - y0, py + x1)
+    if orient == "E":
+        return (layer, px + y0, py + width - x1, px + y1, py + width - x0)
     raise InputError(f"{path}: a macro with a supply pin stands in orientation {orient}, which is not read")
 
 
