@@ -172,3 +172,12 @@ route after placement. The DRC count is what the detailed router left.
      - 29
      - 0
      - 6,786,175
+   * - `signoff-05 <signoff-05.rst>`_ release 2.0 candidate, figures recorded
+     - 2026-12-25
+     - sign-off from a clean clone, with --record
+     - +0.162 (top), +0.135 (partition), sign-off, slow
+     - 0
+     - +0.107 (top), +0.138 (partition), fast
+     - 34 at the top's route stage
+     - 0
+     - 6,786,175

@@ -5,19 +5,19 @@ lpm_domain,bench_latency_spread_cycles,0
 lpm_domain,bench_peak_from_ns,59902
 lpm_domain,bench_peak_to_ns,63316
 lpm_domain,bench_peak_write_slots_permille,1000
-lpm_domain,cell_area_um2,583535
-lpm_domain,core_area_um2,1.3424e+06
-lpm_domain,die_area_um2,1.37937e+06
+lpm_domain,cell_area_um2,626766
+lpm_domain,core_area_um2,1.32065e+06
+lpm_domain,die_area_um2,1.35783e+06
 lpm_domain,excepted_endpoints,2424
 lpm_domain,exceptions,5
-lpm_domain,hold_slack_ns,0.058557
+lpm_domain,hold_slack_ns,0.137581
 lpm_domain,max_delays_ns,10
 lpm_domain,period_ns,6.667
-lpm_domain,power_mw,61.127
-lpm_domain,setup_slack_ns,0.264388
+lpm_domain,power_mw,61.2343
+lpm_domain,setup_slack_ns,0.135225
 lpm_domain,synth_cells,16191
 lpm_domain,timed_endpoints,50350
-lpm_domain,wire_length_um,2.10128e+06
+lpm_domain,wire_length_um,2.13769e+06
 lpm_top,bench_issue_permille,875
 lpm_top,bench_latency_max_cycles,22
 lpm_top,bench_latency_spread_cycles,0
@@ -28,16 +28,17 @@ lpm_top,bench_peak_write_slots_permille_domain0,976
 lpm_top,bench_peak_write_slots_permille_domain1,976
 lpm_top,bench_peak_write_slots_permille_domain2,976
 lpm_top,bench_peak_write_slots_permille_domain3,980
-lpm_top,cell_area_um2,560590
-lpm_top,core_area_um2,6.41766e+06
-lpm_top,die_area_um2,6.89501e+06
-lpm_top,excepted_endpoints,3250
+lpm_top,cell_area_um2,550611
+lpm_top,core_area_um2,6.33208e+06
+lpm_top,die_area_um2,6.78618e+06
+lpm_top,die_aspect_ratio,1.64088
+lpm_top,excepted_endpoints,3388
 lpm_top,exceptions,18
-lpm_top,hold_slack_ns,0.061407
+lpm_top,hold_slack_ns,0.106739
 lpm_top,max_delays_ns,62.667
 lpm_top,period_ns,6.667
-lpm_top,power_mw,288.272
-lpm_top,setup_slack_ns,0.012537
-lpm_top,synth_cells,24346
-lpm_top,timed_endpoints,48541
-lpm_top,wire_length_um,2.33415e+06
+lpm_top,power_mw,287.65
+lpm_top,setup_slack_ns,0.162343
+lpm_top,synth_cells,24349
+lpm_top,timed_endpoints,48563
+lpm_top,wire_length_um,2.34074e+06
