@@ -192,9 +192,8 @@ which reads macros turned R90 and R270 (the script of 6480140 stops on them):
 The flat timing (6 sessions, worst setup +0.204 ns, hold +0.007 ns), the netlist tests
 (scan through all 20 chains, four-state reset and memory BIST on the final netlists, with
 their fault cases) and the TopMetal2 spacing check passed on the same layouts in the working
-tree (runs lpm_domain-09, lpm_top-06). The stricter antenna deck found no marker on the top GDS
-of the first routed pass of this floorplan; on this clone's final top GDS it was still
-running when this record was written.
+tree (runs lpm_domain-09, lpm_top-06). The stricter antenna deck (make check-antenna) found no marker in 31 rules on
+this clone's top GDS, and the TopMetal2 spacing check no place under 5 um there.
 
 Against release 1.0
 -------------------
