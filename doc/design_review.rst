@@ -309,9 +309,9 @@ Rows D1 to D5 come from a review of the outline with turned macros before its la
        pins on its pin side and a VSS strap between them. Stacked vias join
        these straps to the turned macros' Metal4 supply pins, which run east
        to west.
-     - release run signoff-05: the sign-off grid and macro checks, and the
-       own static IR and current-density checks at 1.25 times peak at both
-       levels
+     - release run signoff-06 (and signoff-05 before it): the sign-off grid
+       and macro checks, and the own static IR and current-density checks at
+       1.25 times peak at both levels
    * - D4
      - A die ceiling raised to 7 mm2 with the partition's raised by 1% would
        pass a partition that starts at 62%, while rounding a new shape to

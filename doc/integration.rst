@@ -7,8 +7,8 @@ with the four route stores, the APB register block, the memory BIST sequencer an
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
 interfaces, APB and the test controller, and nothing else. Figures of the outline, the pins
 and the supply grid are read from the first routed layouts of release 2.0, run lpm_top-06 for
-the top and run lpm_domain-09 for the partition. Figures that name run signoff-04 come from
-the sign-off of release 1.0 on its own layout.
+the top and run lpm_domain-09 for the partition, and sign-off figures from the release run of
+2.0, signoff-06, on the same layouts.
 
 Outline
 -------
@@ -244,8 +244,9 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the top (run signoff-04). The range gives
-the earliest and latest register at the slow corner.
+registers after the pin, from sign-off's timing of the top in the release run of 2.0 (run
+signoff-06, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
+register at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -260,37 +261,37 @@ the earliest and latest register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.51
-     - 2.28
-     - 1.58
-     - 3.41 to 3.65
+     - 3.33
+     - 2.18
+     - 1.52
+     - 3.23 to 3.47
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.13
-     - 0.75
-     - 0.52
-     - 1.10 to 1.15
+     - 1.08
+     - 0.71
+     - 0.49
+     - 1.05 to 1.10
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 3.26
-     - 2.06
-     - 1.42
-     - 3.24 to 3.30
+     - 3.20
+     - 2.02
+     - 1.39
+     - 3.17 to 3.23
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
-     - 3.63
-     - 2.35
-     - 1.63
-     - 3.14 to 3.79
+     - 3.43
+     - 2.24
+     - 1.56
+     - 3.10 to 3.57
 
 The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast
-1.32 V and -40 C). The partition's own tree takes 1.88, 1.18 and 0.78 ns from its clock pin
-to its registers (run signoff-04, partition). The top's tree reaches each partition's clock
-pin earlier by that amount, so the registers inside the partitions share the mean arrival of
-the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
+1.32 V and -40 C). The partition's own tree takes 1.77, 1.13 and 0.77 ns on average from its
+clock pin to its registers (run signoff-06, partition). The top's tree is built to reach each
+partition's clock pin earlier by that amount, so that the registers inside the partitions
+share the mean arrival of the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
 0.05 ns of hold uncertainty on every clock and derates of 0.95 and 1.05 on cells and wires.
 
 Two clock muxes at the top (``u_core_clock_mux`` and ``u_apb_clock_mux``, each a kit
@@ -411,7 +412,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-04.
+run signoff-06.
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +493,11 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - power at peak
      - run
    * - ``lpm_domain``, each partition
-     - 61.13 mW
-     - signoff-04
+     - 61.23 mW
+     - signoff-06
    * - ``lpm_top``, the whole block with its four partitions
-     - 288.3 mW
-     - signoff-04
+     - 287.65 mW
+     - signoff-06
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
 with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
@@ -504,9 +505,10 @@ that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
 partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
-0.132% on VDD and 0.163% on VSS, and the top 0.912% and 0.854%, 1.08% over both levels at
-most (run signoff-04, ``make handoff``). The supply current density is at most 44.2% of the
-budget (70% of the LEF limit) in the partition and 54.9% at the top.
+0.255% on VDD and 0.166% on VSS, and the top 0.815% and 1.117%, 1.37% over both levels at
+most (run signoff-06, ``make signoff`` and ``make handoff``). The supply current density is
+at most 44.6% of the budget (70% of the LEF limit) in the partition and 69.0% at the top, at
+the VSS TopVia1 cuts of the north band.
 
 Hand-off views
 --------------
@@ -678,7 +680,7 @@ in release 2.0.
        checks, section Current density).
    * - Crosstalk
      - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
-       sign-off's checks in run signoff-04 analyses it.
+       sign-off's checks in run signoff-06 analyses it.
    * - Glitch power
      - The activity comes from a simulation without cell delays.
    * - TopMetal2 spacing between the block and the chip
@@ -686,13 +688,14 @@ in release 2.0.
    * - Scan test patterns and fault coverage
      - No patterns were generated. The netlist test shifts a stream through every chain of
        the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
-       leave out the scan outputs (run signoff-04).
+       leave out the scan outputs (run signoff-06).
    * - Some registers of the proof against the RTL
-     - 150 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
-       64 random runs of 20,000 cycles instead of a proof (run signoff-04).
+     - 154 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
+       20,000 random cycles instead of a proof, as sign-off's rtl check reports them (run
+       signoff-06).
    * - Mutants that survive the benches
      - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
-       the reset clears) and top 96, 101 and 106, in run signoff-04 as in signoff-03. Top 101
+       the reset clears) and top 96, 101 and 106, in run signoff-06 as in signoff-03. Top 101
        and 106 change no output (reasons in the record of run signoff-03). Top 96 delays the
        partition's drained status after a flip by up to 18 cycles, which only the length of a
        command shows, and no bench times a command to the cycle.

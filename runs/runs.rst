@@ -181,3 +181,12 @@ route after placement. The DRC count is what the detailed router left.
      - 34 at the top's route stage
      - 0
      - 6,786,175
+   * - `signoff-06 <signoff-06.rst>`_ release 2.0 (commit 644a630), both levels signed off
+     - 2026-12-25
+     - plain sign-off from a clean clone, record compared
+     - +0.162 (top), +0.135 (partition), sign-off, slow
+     - 0
+     - +0.107 (top), +0.138 (partition), fast
+     - 34 at the top's route stage, 2,235 at the partition's
+     - 0
+     - 6,786,175

@@ -232,3 +232,4 @@ Not run
 ``make handoff`` was not run in this clone. In the working tree it stopped at the
 current-density report on the partition's turned macros, which commit 4ef73d8 mends, and was
 not run again. The plain ``make signoff`` that makes a release was not run.
+Run signoff-06 made it on commit 644a630, release 2.0.
