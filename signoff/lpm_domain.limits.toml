@@ -35,7 +35,7 @@ max = 24
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# release 1.0 outline (864.72 x 1,595.16 um) plus 0.3% for rounding a new shape to rows and sites
+# frozen outline of release 2.0, 822.00 x 1,651.86 um
 [[goal]]
 figure = "die_area_um2"
-max = 1383500
+max = 1357829

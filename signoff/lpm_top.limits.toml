@@ -65,10 +65,10 @@ max = 24
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# within 7 mm2 until the outline of release 2.0 is frozen
+# frozen outline of release 2.0, 3,336.96 x 2,033.64 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6786176
 
 # about 1.6 times as wide as tall
 [[goal]]
