@@ -82,18 +82,22 @@ FLAT_PARTITION_NETLIST ?= build/lpm_domain/5_final.v
 FLAT_TOP_SPEF ?= build/lpm_top/5_final.spef
 FLAT_PARTITION_SPEF ?= build/lpm_domain/5_final.spef
 FLAT_CLOCKS ?= propagated
+FLAT_INSTANCES ?= u_domain0 u_domain1 u_domain2 u_domain3
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF)
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=flat-timing-$(mode)-%))
 
 .PHONY: $(FLAT_SESSIONS)
 
+# the inputs of a flat session, $(call flat_inputs,MODE,CORNER,REPORT_DIR)
+flat_inputs = MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  PARTITION_INSTANCES="$(FLAT_INSTANCES)" CLOCKS=$(FLAT_CLOCKS)
+
 # one session, $(call flat_session,MODE,CORNER), with words of make or of the shell
 define flat_session
 log=$(CHECKS_DIR)/flat_timing/$(1)-$(2).log; \
-if MODE=$(1) CORNER=$(2) REPORT_DIR=$(CHECKS_DIR)/flat_timing/$(1)-$(2) \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-  PARTITION_INSTANCES="u_domain0 u_domain1 u_domain2 u_domain3" CLOCKS=$(FLAT_CLOCKS) PENDING=signoff/pending \
+if $(call flat_inputs,$(1),$(2),$(CHECKS_DIR)/flat_timing/$(1)-$(2)) PENDING=signoff/pending \
   $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1; then \
   grep "^pass \|^open \|^FAIL \|^  " $$log; \
 else \
@@ -101,11 +105,11 @@ else \
 fi
 endef
 
-$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
-flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl
+flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@failed=""; \
 	for mode in $(FLAT_MODES); do \
@@ -115,6 +119,47 @@ flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL flat timing:$$failed"; exit 1; fi; \
 	echo "pass flat timing: $(words $(FLAT_SESSIONS)) sessions"
+
+# Port lateness: in the flat session of each mode and corner, how late the registers behind
+# the partitions' inputs, the partitions' outputs and the top's inputs are clocked against the
+# early arrival at the reference pin of the top's port budgets. The last lines give each
+# group's largest lateness over the sessions that ran.
+LATENESS_SESSIONS = $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=port-lateness-$(mode)-%))
+
+.PHONY: port-lateness $(LATENESS_SESSIONS)
+
+define lateness_session
+log=$(CHECKS_DIR)/port_lateness/$(1)-$(2).log; \
+if $(call flat_inputs,$(1),$(2),$(CHECKS_DIR)/port_lateness/$(1)-$(2)) \
+  $(PNR) flow/checks/port_lateness.tcl > $$log 2>&1; then \
+  grep "^reference \|^lateness " $$log; \
+else \
+  grep "^FAIL \|^Error\|^\[ERROR" $$log; echo "FAIL port lateness $(1) $(2) ($$log)"; false; \
+fi
+endef
+
+$(LATENESS_SESSIONS): port-lateness-%: $(FLAT_INPUTS) flow/checks/port_lateness.tcl flow/checks/flat_session.tcl
+	@mkdir -p $(CHECKS_DIR)/port_lateness
+	@$(call lateness_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+port-lateness: $(FLAT_INPUTS) flow/checks/port_lateness.tcl flow/checks/flat_session.tcl
+	@mkdir -p $(CHECKS_DIR)/port_lateness
+	@failed=""; logs=""; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    logs="$$logs $(CHECKS_DIR)/port_lateness/$$mode-$$corner.log"; \
+	    $(call lateness_session,$$mode,$$corner) || failed="$$failed $$mode-$$corner"; \
+	  done; \
+	done; \
+	cat $$logs | awk '$$1 == "lateness" { \
+	    group = $$4; sub(/:$$/, "", group); \
+	    if (!(group in largest)) order[++count] = group; \
+	    if (!(group in largest) || $$5 > largest[group]) { largest[group] = $$5; where[group] = $$2 " " $$3 } } \
+	  END { for (i = 1; i <= count; i++) \
+	    printf "largest lateness %s: %.3f ns (%s)\n", order[i], largest[order[i]], where[order[i]] }' \
+	  | tee $(CHECKS_DIR)/port_lateness/summary.txt; \
+	if [ -n "$$failed" ]; then echo "FAIL port lateness:$$failed"; exit 1; fi; \
+	echo "pass port lateness: $(words $(LATENESS_SESSIONS)) sessions"
 
 # Before routing the flat timing can run on the placed databases, written out as netlists with
 # SPEF estimated from the placement, and with FLAT_CLOCKS=ideal. The databases are named here
