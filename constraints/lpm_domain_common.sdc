@@ -10,3 +10,13 @@ set_timing_derate -late 1.05 -net_delay
 # ports see the top's port buffers
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# Across both levels the port budgets count from the mean clock arrival over the top's and the
+# partitions' registers, and in the port lateness of release 2.0's flat sessions a partition's
+# registers were clocked up to 0.249 ns after that reference at the fast corner (u_domain2,
+# shift), so every input that the top drives may change that much before the partition's own
+# reference. Its minimum budget is lowered by that figure in every mode. The slow corner's
+# largest figure, 0.499 ns, scales with the slow corner's delays, and taken at both corners it
+# padded the inputs' hold at the fast corner enough to miss setup from sts_clear by 0.44 ns
+# (run lpm_domain-10).
+set input_hold_offset 0.25

@@ -12,7 +12,7 @@ set scan [at_mean_arrival scan_clk]
 
 # every port, from the top's test pins or from top flops on scan_clk
 set_input_delay {*}$scan -max 24.0 [get_ports {req*_valid req*_data* upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_in*}]
-set_input_delay {*}$scan -min 0.0 [get_ports {req*_valid req*_data* upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_en test_scan_in*}]
+set_input_delay {*}$scan -min -$input_hold_offset [get_ports {req*_valid req*_data* upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_en test_scan_in*}]
 
 # The scan enable reaches the partitions through the top's own scan enable tree, which took
 # 4.2 ns after the top's 20-ns port budget in the flat timing of run lpm_domain-09, so the

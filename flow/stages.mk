@@ -22,6 +22,11 @@ check-$(1): build/$(1)/2_place.odb
 	LEVEL=$(1) SETTINGS=flow/$(1)/settings.tcl DESIGN=build/$(1)/2_place.odb \
 	LIMITS=signoff/$(1).limits.toml PENDING=signoff/pending $$(PNR) flow/check_floorplan.tcl
 
+# the global route's overflow at the route stage, drawn over the macros
+congestion-$(1): build/$(1)/4_route.def
+	python3 flow/congestion_map.py build/$(1)/reports/4_route_congestion.rpt $$< \
+	  build/$(1)/reports/4_route_congestion.png --lefs $$(filter %.lef,$$($(2)_LEFS))
+
 picture-$(1): build/$(1)/5_final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$$($(2)_LEFS)" DEF_FILE=$$< \
 	PNG_FILE=build/$(1)/reports/5_final.png PICTURE_PIXELS=600 \

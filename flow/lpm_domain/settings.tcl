@@ -58,7 +58,10 @@ set north_anchor_patterns {u_issue.buffer_* u_issue.near_*}
 set south_patterns {u_meta_line.*}
 set place_density 0.70
 set signal_layers Metal2-Metal5
-set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+# In the channels' busiest band of release 2.0's routed partition the detailed router filled
+# 56.9% of the Metal2 tracks and 85.0% of the Metal4 tracks with no violation, so global
+# routing may count on 60% and 85% of them there (run lpm_domain-10).
+set layer_adjustment {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.2}
 set setup_margin 0.05
 # The partition's core has room, and its walk paths between channels missed by up to 5% of
 # the period after routing at the repair's default price of area (run lpm_domain-09). At high
@@ -68,10 +71,5 @@ set repair_effort {-effort high -area_per_period 10 -keep_port_buffers 1}
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
-# Across both levels the port budgets count from a mean clock arrival that takes in the top's
-# registers, and the partition's input registers are clocked up to 0.24 ns after it, so the
-# partition's hold repair keeps 0.15 ns in hand (flat timing -0.030 ns at 0.05, run
-# lpm_domain-09).
-set eco_hold_margin 0.15
 set boundary_partitions ""
-set route_allow_congestion 1
+set route_allow_congestion 0
