@@ -71,5 +71,11 @@ set repair_effort {-effort high -area_per_period 10 -keep_port_buffers 1}
 
 # clock tree and route, as at the other level
 source flow/stages.tcl
+# Four in five registers sit behind 92 clock gates, and the registers of one gate spread over
+# a few hundred um, so leaves of 60 um held fewer than four sinks on average (2,062 buffers in
+# release 2.0). Leaves as wide as channel B hold five, which takes 471 buffers and about a
+# tenth of the power off the clock tree at the same routed slack. Leaves of 100 um and more
+# left the routed setup slack near zero (run lpm_domain-10).
+set cts_cluster_diameter 81
 set boundary_partitions ""
 set route_allow_congestion 0
