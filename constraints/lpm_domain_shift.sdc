@@ -14,10 +14,12 @@ set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 24.0 [get_ports {req*_valid req*_data* upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_in*}]
 set_input_delay {*}$scan -min 0.0 [get_ports {req*_valid req*_data* upd_valid upd_flip upd_mem* upd_copy upd_addr* upd_data* sts_clear bist_start test_scan_en test_scan_in*}]
 
-# The scan enable reaches the partitions through the top's own scan enable tree, which took
-# 4.2 ns after the top's 20-ns port budget in the flat timing of run lpm_domain-09, so the
-# partition takes it 4 ns later than the other ports.
-set_input_delay {*}$scan -max 28.0 [get_ports test_scan_en]
+# The scan enable reaches the partitions through the top's scan enable tree, where a buffer
+# beside each partition pin hangs from a spine of repeaters along the north band. The budget
+# is the top's 20-ns port budget, plus the tree's 1.7 ns to the farthest pin (domain 3, slow
+# corner, placement estimate of the clock tree stage), plus 2.3 ns for the routed wires, which
+# have not been measured on this tree.
+set_input_delay {*}$scan -max 24.0 [get_ports test_scan_en]
 set_output_delay {*}$scan -max 24.0 [get_ports {req*_ready rsp*_valid rsp*_data* upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 set_output_delay {*}$scan -min 0.0 [get_ports {req*_ready rsp*_valid rsp*_data* upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 

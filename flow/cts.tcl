@@ -35,3 +35,5 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/3_cts_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/reports/3_cts_ends.rpt
 report_clock_latency > $build/reports/3_cts_latency.rpt
+
+report_scan_enable 3_cts {estimate_parasitics -placement}

@@ -50,3 +50,5 @@ check_placement
 detailed_route -output_drc $build/reports/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 write_db $::env(ECO_OUT)
+
+report_scan_enable [file rootname [file tail $::env(ECO_OUT)]] {estimate_parasitics -global_routing}

@@ -29,3 +29,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/5_final_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/reports/5_final_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/5_final_worst.rpt
+
+report_scan_enable 5_final {
+  read_spef -corner slow $build/5_final.spef
+  read_spef -corner fast $build/5_final.spef
+}

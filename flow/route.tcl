@@ -26,3 +26,5 @@ check_antennas -report_file $build/reports/4_route_antennas.rpt
 
 write_db $build/4_route.odb
 write_def $build/4_route.def
+
+report_scan_enable 4_route {estimate_parasitics -global_routing}

@@ -22,7 +22,11 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# The scan enable tree is placed here, so that setup repair and legalization take it in.
+build_scan_enable_tree
 detailed_placement
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -47,3 +51,5 @@ global_route -allow_congestion -verbose -congestion_report_file $build/reports/2
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+
+report_scan_enable 2_place {estimate_parasitics -placement} 0

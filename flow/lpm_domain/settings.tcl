@@ -75,3 +75,22 @@ source flow/stages.tcl
 set eco_hold_margin 0.15
 set boundary_partitions ""
 set route_allow_congestion 1
+
+# scan enable tree
+# The port buffer drives one trunk buffer for each region: the north band, the channels east of
+# levels 1 and 3 and of the result, and the port region in three parts by x. A region takes the
+# levels from the leaves up only while its trunk would otherwise drive more than its fanout.
+set scan_enable_regions {
+  north {north {*u_level* *u_result*} 1}
+  A     {east *u_level1*}
+  B     {east *u_level3*}
+  C     {east *u_result*}
+  port  {south {*u_level* *u_result*} 3}
+}
+set scan_enable_port_buffer sg13g2_buf_16
+set scan_enable_trunk {sg13g2_buf_16 8}
+set scan_enable_levels {
+  leaf   sg13g2_buf_4 8
+  branch sg13g2_buf_8 8
+  limb   sg13g2_buf_8 8
+}

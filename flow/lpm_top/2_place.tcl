@@ -12,9 +12,16 @@ scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $s
 global_placement -timing_driven -incremental -density $place_density
 detailed_placement
 
-# test_mode and test_scan_en are held by case analysis, and their nets get a buffer tree all the same
+# test_mode is held by case analysis, and its net gets a buffer tree all the same. The scan
+# enable is left out, since its own tree is built next.
 estimate_parasitics -placement
+set scan_enable_net [get_nets -of_objects [get_ports $scan_enable]]
+set_dont_touch $scan_enable_net
 repair_design -case_ports
+unset_dont_touch $scan_enable_net
+
+build_scan_enable_tree
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
@@ -32,3 +39,5 @@ write_def $build/2_place.def
 
 # a trial global route judges the floorplan; its routes are not kept
 global_route -verbose -congestion_report_file $build/reports/2_place_congestion.rpt -allow_congestion
+
+report_scan_enable 2_place {estimate_parasitics -placement} 0
