@@ -62,7 +62,11 @@ set signal_layers Metal2-Metal5
 # 56.9% of the Metal2 tracks and 85.0% of the Metal4 tracks with no violation, so global
 # routing may count on 60% and 85% of them there (run lpm_domain-10).
 set layer_adjustment {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.2}
-set setup_margin 0.05
+# The walk paths from one level's read data to the next level's registers lost 0.2 to 0.3 ns
+# between the clock tree stage's estimate and the routed wires, which cross the channels'
+# busiest band, so placement and the clock tree aim 0.35 ns further (routed +0.005 ns at an
+# aim of 0.05, +0.100 at 0.25 and +0.208 at 0.35, run lpm_domain-10).
+set setup_margin 0.35
 # The partition's core has room, and its walk paths between channels missed by up to 5% of
 # the period after routing at the repair's default price of area (run lpm_domain-09). At high
 # effort the repairs also take out port buffers that do not pay, which left test_scan_en
