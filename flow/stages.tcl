@@ -131,13 +131,14 @@ proc centroid {points} {
   return [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
 }
 
-# A buffer centred on x y (dbu), with a new net on its output. Returns the instance, its
+# A buffer centred on x y (dbu), with a new net on its output, named apart from the buffer,
+# since netlist readers refuse a cell and a net of one name. Returns the instance, its
 # input pin and the net.
 proc place_buffer {name master x y} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
     if {[$iterm isInputSignal]} { set input $iterm }
