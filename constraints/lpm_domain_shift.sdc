@@ -17,8 +17,8 @@ set_input_delay {*}$scan -min -$input_hold_offset [get_ports {req*_valid req*_da
 # The scan enable reaches the partitions through the top's scan enable tree, where a buffer
 # beside each partition pin hangs from a spine of repeaters along the north band. The budget
 # is the top's 20-ns port budget, plus the tree's 1.7 ns to the farthest pin (domain 3, slow
-# corner, placement estimate of the clock tree stage), plus 2.3 ns for the routed wires, which
-# have not been measured on this tree.
+# corner, placement estimate), plus 2.3 ns for the routed wires. The routed top reaches that
+# pin 1.81 ns after the reference, 2.19 ns inside the budget (run lpm_top-07).
 set_input_delay {*}$scan -max 24.0 [get_ports test_scan_en]
 set_output_delay {*}$scan -max 24.0 [get_ports {req*_ready rsp*_valid rsp*_data* upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]
 set_output_delay {*}$scan -min 0.0 [get_ports {req*_ready rsp*_valid rsp*_data* upd_ready sts_active sts_drained sts_ready sts_err_* sts_cnt_* bist_done bist_fail test_scan_out*}]

@@ -330,3 +330,86 @@ Rows D1 to D5 come from a review of the outline with turned macros before its la
      - The top's north band grows as the die narrows (by about 11 um), and
        the partition is 816 to 829 um wide.
      - the floorplan check (utilization and aspect ratio), run lpm_top-06
+
+Release 2.1 repairs
+-------------------
+
+Rows E1 to E5 come from a review of the plan's repairs for release 2.1, given the
+requirements, the plan and release 2.0's run records, constraints and flow settings, by a
+reader who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Channel A has 204 nets at its busiest height against 195 vertical tracks
+       after the global router's adjustments (150 each on Metal2 and Metal4,
+       adjusted by 0.5 and 0.2), and channel C 160 against 144, while the plan
+       claims 1.3 times its nets in tracks. Keeping each channel's traffic in its
+       own channel leaves this, so the global route stops with the congestion
+       allowance off.
+     - high
+     - Each channel gets a vertical track budget at its busiest height (section
+       Channels). The adjustments follow the detailed router's measured use of
+       Metal2 and Metal4 in release 2.0's channels. Each macro's correction and
+       BIST compare was to sit at the middle of its pin span; the trial that put
+       them there raised the overflow, since the macros' address and control pins
+       already meet there, and was dropped. The route stage runs with the
+       allowance off.
+     - run lpm_domain-10: placement and route-stage trials with the congestion
+       map; the route stage with the allowance off. Open: global routing still
+       ends with overflow against the adjusted capacity in the channels' middle
+       band, which the detailed router clears
+   * - E2
+     - The levels' mean insertion gives the partition's lateness against the
+       flat reference as about 0.01 ns, while the flat hold miss came from the
+       instance that the top's tree reaches last (0.24 ns with the derates). A
+       budget derived from the means leaves the 0.020 to 0.030 ns miss.
+     - medium
+     - The lateness is read from the flat sessions (``make port-lateness``), at
+       the registers behind every partition input, every mode, both corners.
+       The fast corner's largest figure (0.249 ns) lowers every input's
+       minimum budget in every mode's partition constraints. The slow corner's
+       0.499 ns, taken at both corners, broke setup on ``sts_clear``.
+     - flat timing in every mode and corner, and the port lateness, on the
+       release 2.1 layouts (run lpm_domain-10)
+   * - E3
+     - The flat reference lies before the top's own registers, so a top port
+       into a late top register (scan data and enable in shift, APB,
+       ``test_mbist_start``) ends near the flat timing's +0.007 ns whatever the
+       top's scan enable tree looks like, and below 0 if the top's hold margin
+       falls to 0.05 ns.
+     - medium
+     - The top keeps its hold margin of 0.1 ns and its minimum budgets of 0
+       (plan, section Port budgets). The top's planned tree serves the
+       distribution only.
+     - flat timing, shift, fast corner, every top input (run lpm_top-07)
+   * - E4
+     - Channel A keeps 27 um of rows beside its two anchored flop columns over
+       its 784-um height for two levels' correction, address and decode logic
+       with tree, repeater and hold cells, and release 2.0's trial with the
+       level registers held in regions failed to legalize.
+     - medium
+     - The channels were measured before any region: after placement they
+       hold 80 to 95% of their rows' area in cells, against a placement
+       density of 0.70. A region that holds a level's logic in its channel
+       at that density needs more rows than the channel has, which is why the
+       trial of release 2.0 could not legalize, and no region was tried again.
+     - run lpm_domain-10, section Channels
+   * - E5
+     - The scan enable trees are built before the clock tree, but the later
+       stages read only the service constraints, where ``test_scan_en`` is held
+       at 0, and the repairs at high effort removed its port buffer in release
+       2.0.
+     - low
+     - Each level's tree is dont_touch and is reported in the shift mode after
+       every stage from placement on.
+     - the shift-mode scan enable report of each stage (runs lpm_domain-10 and
+       lpm_top-07)
+

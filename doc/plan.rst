@@ -123,30 +123,49 @@ Power), whose vias to the Metal1 rails take about five of each vertical layer's 
      - flops at pins
      - rows
      - tracks between the macros, each of Metal2 and Metal4
-     - nets at the busiest height
+     - vertical track budget
+     - nets at the busiest height, release 2.0 / 2.1
    * - A
      - levels 1 and 2
      - 128
      - 60.74 um
      - 150
-     - 204
+     - 207
+     - 260 / 243
    * - B
      - levels 3 and 4
      - 256
      - 69.38 um
      - 168
-     - 161
+     - 233
+     - 303 / 288
    * - C
      - result
      - 96
      - 47.78 um
      - 111
-     - 160
+     - 151
+     - 212 / 209
 
-The last column counts the nets whose pins all lie in the channel and which pass its busiest
-height, on the placed database of run lpm_domain-09. Nets that leave the channel come on
-top. Two vertical layers give each channel at least twice its own nets in tracks, and the
-global router's adjustments of 0.5 on Metal2 and 0.2 on Metal4 leave 1.3 times.
+The budget is what global routing may use across the channel at one height: 60% of the
+Metal2 tracks and 85% of the Metal4 tracks, less five tracks of each for the vias of the
+channel's supply straps. Those shares are what the detailed router filled in the busiest
+band of release 2.0's channels with no violation (56.9% of Metal2 in channel A and 85.0% of
+Metal4 in channel B), so the global router's adjustments are 0.4 on Metal2 and 0.15 on
+Metal4. Release 2.0 adjusted them by 0.5 and 0.2, which left 195, 218 and 144 tracks.
+
+The last column counts, on the placed databases of runs lpm_domain-09 and lpm_domain-10
+(``flow/channel_nets.tcl``), the nets with a pin in the channel that pass its busiest height,
+with the nets that leave the channel counted from their pins in it to where they leave.
+Every channel is busiest at 1,230 to 1,285 um, the middle of the columns, where each
+macro's address, control and BIST pins stand and where the walk passes from one level's
+correction to the next level's address. Every channel needs more tracks there than its
+budget, by 36, 55 and 58 in release 2.1, and no placement tried brought the count under it
+(run lpm_domain-10): the global route ends with overflow in that band, and the detailed
+router, which fills the tracks beyond the budget, routes it with no violation. An earlier
+version of this table counted only the nets with every pin in the channel and claimed 1.3
+times that in tracks, which its own figures did not give.
+
 The channels take 206.70 um of the width, the five columns 593.90 um and the two gaps
 between backs 6.28 um. Channel B is the widest, because both its macros have a far copy
 of the write at their pins.
@@ -176,7 +195,10 @@ registers inside the partitions and the top's registers share one mean
 arrival. The port budgets count from that arrival, so the insertion does not
 come off them. In each partition the tree runs down the channels and reaches
 all registers, the port registers at the south edge among them, within its
-skew limit.
+skew limit. Four in five of the partition's registers sit behind its 92 clock gates, each
+with leaves of its own, so the leaves may be 81 um across, the width of channel B, to hold
+about five registers each. With 60-um leaves they held 3.7, and the tree took 2,062
+buffers where it now takes about 1,520 (run lpm_domain-10).
 
 A first layout had the partition pins on their south edges, fed along the
 port buffer strip. There are no rows between that strip and the north band,
@@ -187,6 +209,45 @@ lpm_top-02).
 With ``test_mode`` at 1, the clock muxes at the top feed ``scan_clk`` to the
 core tree and the pclk tree, so every flop shifts on ``scan_clk``. Lockup
 latches join chain segments that pass from one tree to another.
+
+Scan enable
+-----------
+
+``test_scan_en`` reaches 6,117 scan enable pins in each partition and 4,392 scan flops and
+the four partition pins at the top. Each level distributes it by a planned buffer tree,
+built in the placement stage after the design repairs, so that the setup repair and
+legalization take it in, and before the clock tree. A port buffer (sg13g2_buf_16) drives a
+spine of sg13g2_buf_16 repeaters at most 450 um apart, from which hangs one trunk buffer
+(sg13g2_buf_16) for each region of the floorplan. Below each trunk, limbs and branches
+(sg13g2_buf_8) and leaves (sg13g2_buf_4) drive at most eight loads each, placed at their
+loads' centroid, with only as many levels as keep the trunk at eight loads or fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - regions
+     - buffers
+     - stages, port to pin
+     - delay, slow / fast
+   * - partition
+     - north band, channels A, B and C, the port region in three parts
+     - 889 (port 1, spine 3, trunk 7, limb 12, branch 98, leaf 768)
+     - 8
+     - 2.35 / 1.07 ns
+   * - top
+     - north band in four parts, one for each partition pin
+     - 649 (port 1, spine 6, trunk 8, limb 12, branch 71, leaf 551)
+     - 11
+     - 1.97 / 0.89 ns
+
+The delays are those of the final layouts (runs lpm_domain-10 and lpm_top-07). The tree's
+buffers and inner nets are dont_touch, so that the repairs, which time the service mode with
+the scan enable held at 0, neither remove nor resize them. Only the port's own net and the
+nets into the partitions' pins stay open, since the boundary diodes join them and the shift
+repair may pad the port's net for hold. Each stage reports the tree in the shift mode after
+writing its database. On the routed top the tree reaches the four partition pins 0.95 to 1.81 ns
+after the flat timing's shift reference at the slow corner (section Port budgets).
 
 Power
 -----
@@ -296,10 +357,13 @@ cycle and the partition 3.067 ns.
 In scan shift every port of the top has half the scan period, 20 ns, outside. The test
 pins lie at the north end of the top's west edge, up to 3.9 mm of wire (3.3 ns) from the
 north pins of the last partition, so each partition port has 24 ns outside and 15.8 ns
-inside. The scan enable is the exception. It reaches every scan flop of the top and of the
-four partitions, and its tree at the top took 4.2 ns after the port in the flat timing of
-run lpm_domain-09, so the partition takes ``test_scan_en`` at 28 ns and keeps 12 ns for its
-own tree of about 6,000 loads.
+inside. The scan enable reaches every scan flop of the top and of the four partitions
+through the planned trees of section Scan enable. The top's tree reaches the farthest
+partition pin 1.7 ns after the port at the slow corner (placement estimate), and the
+partition takes ``test_scan_en`` at 24 ns: the top's 20 ns, its tree's 1.7 ns and 2.3 ns
+for the routed wires of the top's spine, which the estimate leaves out. The routed top
+reaches the farthest partition pin 1.81 ns after the reference, 2.19 ns inside the budget
+(run lpm_top-07). The partition's own tree then has 16 ns.
 
 In the functional and BIST modes the scan pins carry no data, since ``test_scan_en`` is
 0, but their paths exist and are timed: at the top against ``scan_clk`` like the other
@@ -309,7 +373,36 @@ budget, so that its timing views check it. At the top the resets are bounded ins
 no hold check, and so are the paths between the asynchronous clocks. ``rst_core_n`` takes a
 clocked start at the core clock's source, so that the top times the partitions' reset pins
 within that bound. In shift mode the resets clear
-every flop directly and keep a looser bound. Every minimum delay at a port is 0.
+every flop directly and keep a looser bound.
+
+Every minimum delay at a port is 0, except at the partition's inputs. The flat timing
+counts each top port's budget from the mean clock arrival over both levels' registers, and
+the partition's registers are clocked later than that reference in the instance that the
+top's tree reaches last, with the derates on the clock paths that the two ends do not share.
+The port lateness of the flat sessions (``make port-lateness``) reads that lateness at the
+registers behind each partition input, in every mode and at both corners. On release 2.0's
+layouts it was at most 0.249 ns at the fast corner (u_domain2, shift) and 0.499 ns at the
+slow corner. Every input of the partition that the top drives therefore takes its minimum
+budget 0.25 ns before the partition's own reference, in every mode, and the partition's
+hold repair keeps 0.05 ns elsewhere. The slow corner's figure is not taken, because one
+budget serves both corners, and at the fast corner twice the lateness padded the inputs'
+hold until setup from ``sts_clear`` missed by 0.44 ns (run lpm_domain-10). Release 2.0
+kept 0.15 ns of hold margin on every path of the partition instead, which put 3,139 delay
+cells on scan hops that have nothing to do with the ports. With the lowered minimum the
+clock tree stage's hold repair puts 1,511 delay cells into the partition instead of 625,
+most of them on its 606 inputs in the port region and the north band, while the shift and
+service repairs fall from 3,139 and 694 cells to 725 and 34 (section Size).
+
+The partition's outputs are captured at the top by registers clocked up to 0.331 ns after
+the flat reference at the fast corner. Their minimum budget stays at 0, because the top
+times those ends itself, against its own registers' clock arrival, and its hold repair pads
+them. The flat timing reads them at 0.212 ns or more in release 2.0. At the top the flat
+reference also lies before the top's own registers (up to 0.341 ns at the fast corner), so
+a top port into a late top register ends near the flat timing's worst hold whatever the
+top's scan enable tree looks like. The top keeps its hold margin of 0.1 ns for that rather
+than lowering its own minimum budgets: its 51 timed inputs in shift are scan data, scan
+enable, APB and BIST ports whose hold repair costs few cells, while a lowered budget would
+have to be derived anew from each partition layout that moves the top's reference.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +430,7 @@ every flop directly and keep a looser bound. Every minimum delay at a port is 0.
    * - every port but clocks, resets and ``test_mode``
      - shift
      - 20 ns
-     - 24 ns, ``test_scan_en`` 28 ns
+     - 24 ns
    * - bound on resets and on crossings between clocks
      - func, mbist
      - 6.0 ns
@@ -436,6 +529,11 @@ of 0.132 mm2 is used up by a growth of about 20,000 um2 (4%) in the partition's 
 since each partition grows in height and the four stand abreast. A depth of 5 leaves
 0.330 mm2. Clock tree synthesis and repair add cells after the outline is set and raise
 the utilization, not the outline.
+
+In release 2.1 the routed partition holds 26,525 cells of 597,995 um2 without fill, taps and
+diodes, against 29,622 cells of 623,451 um2 in release 2.0. Its hold repairs add 2,270 delay
+cells against 4,458, its clock tree takes 1,522 buffers against 2,062, and its scan enable
+tree 889 buffers in place of 1,077 repeaters (runs lpm_domain-09 and lpm_domain-10).
 
 Aspect ratio
 ~~~~~~~~~~~~
