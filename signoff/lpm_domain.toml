@@ -29,11 +29,13 @@ sdc = ["constraints/lpm_domain_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/lpm_domain_mbist.sdc"]
 
-# port budgets, derived from the top's in the plan
+# Port budgets, derived from the top's in the plan. Every input that the top drives may change
+# 0.25 ns before the partition's reference, the lateness of the partition's registers against
+# the flat timing's reference (plan, section Port budgets).
 [[timing.port]]
 name = "req*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.0]
+input_ns = [-0.25, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -48,24 +50,16 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.4]
+input_ns = [-0.25, 3.4]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The scan enable comes through the top's own scan enable tree, so the partition keeps 12 ns
-# of the scan period for it (plan, section Port budgets).
-[[timing.port]]
-name = "test_scan_en"
-modes = ["shift"]
-input_ns = [0.0, 28.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
+# The scan enable comes through the top's planned tree within the budget of the other ports.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 24.0]
+input_ns = [-0.25, 24.0]
 output_ns = [0.0, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
