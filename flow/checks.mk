@@ -94,16 +94,20 @@ flat_inputs = MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) \
   TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
   PARTITION_INSTANCES="$(FLAT_INSTANCES)" CLOCKS=$(FLAT_CLOCKS)
 
-# one session, $(call flat_session,MODE,CORNER), with words of make or of the shell
-define flat_session
-log=$(CHECKS_DIR)/flat_timing/$(1)-$(2).log; \
-if $(call flat_inputs,$(1),$(2),$(CHECKS_DIR)/flat_timing/$(1)-$(2)) PENDING=signoff/pending \
-  $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1; then \
-  grep "^pass \|^open \|^FAIL \|^  " $$log; \
+# one flat session of a check script, with words of make or of the shell:
+# $(call flat_check,SCRIPT,MODE,CORNER,ENVIRONMENT,LINES KEPT,LINES KEPT ON FAILURE,NAME)
+define flat_check
+log=$(CHECKS_DIR)/$(1)/$(2)-$(3).log; \
+if $(call flat_inputs,$(2),$(3),$(CHECKS_DIR)/$(1)/$(2)-$(3)) $(4) \
+  $(PNR) flow/checks/$(1).tcl > $$log 2>&1; then \
+  grep $(5) $$log; \
 else \
-  grep "^pass \|^open \|^FAIL \|^  \|^Error" $$log; echo "FAIL flat timing $(1) $(2) ($$log)"; false; \
+  grep $(6) $$log; echo "FAIL $(7) $(2) $(3) ($$log)"; false; \
 fi
 endef
+
+flat_session = $(call flat_check,flat_timing,$(1),$(2),PENDING=signoff/pending,"^pass \|^open \|^FAIL \|^  ",\
+  "^pass \|^open \|^FAIL \|^  \|^Error",flat timing)
 
 $(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl
 	@mkdir -p $(CHECKS_DIR)/flat_timing
@@ -128,15 +132,8 @@ LATENESS_SESSIONS = $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS:%=port-lateness-
 
 .PHONY: port-lateness $(LATENESS_SESSIONS)
 
-define lateness_session
-log=$(CHECKS_DIR)/port_lateness/$(1)-$(2).log; \
-if $(call flat_inputs,$(1),$(2),$(CHECKS_DIR)/port_lateness/$(1)-$(2)) \
-  $(PNR) flow/checks/port_lateness.tcl > $$log 2>&1; then \
-  grep "^reference \|^lateness " $$log; \
-else \
-  grep "^FAIL \|^Error\|^\[ERROR" $$log; echo "FAIL port lateness $(1) $(2) ($$log)"; false; \
-fi
-endef
+lateness_session = $(call flat_check,port_lateness,$(1),$(2),,"^reference \|^lateness ",\
+  "^FAIL \|^Error\|^\[ERROR",port lateness)
 
 $(LATENESS_SESSIONS): port-lateness-%: $(FLAT_INPUTS) flow/checks/port_lateness.tcl flow/checks/flat_session.tcl
 	@mkdir -p $(CHECKS_DIR)/port_lateness
