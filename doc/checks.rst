@@ -294,6 +294,39 @@ bounded by the constraint from the reset ports. The check covers setup, hold,
 recovery and removal. Pulse width, slew, capacitance and fanout limits, the
 typical corner and crosstalk are left to sign-off.
 
+Port lateness
+-------------
+
+``make port-lateness`` runs the same six flat sessions with ``flow/checks/port_lateness.tcl``
+and reports how late registers are clocked against the reference of the top's port budgets.
+The reference is the register clock pin that ``at_mean_arrival`` picks in the session, and
+lateness is the latest late clock arrival at the registers of a group minus the reference's
+early arrival, with the session's derates and without common-path credit. The groups are the
+registers inside each partition instance that its inputs reach (clock aside), the top's
+registers that capture the partitions' outputs, and the top's registers behind its own
+inputs on the mode's clock. For each group the report names the latest register, the port
+that reaches it and the worst hold slack at those ends. The partition's lowered minimum input
+budget is derived from it (Plan, section Port budgets).
+
+It is a report, not a pass or fail on a limit. A session fails when the session has no
+reference pin (ideal clocks), when a partition instance named in ``FLAT_INSTANCES`` does not
+exist (``make port-lateness-func-fast FLAT_INSTANCES="u_domain0 u_domain9"`` stops at the
+partition's SPEF), when a group reaches no register, or when an arrival cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - file under ``build/checks/port_lateness/``
+   * - the reference and one line for each group
+     - ``MODE-CORNER.log``
+   * - the group table
+     - ``MODE-CORNER/lateness.rpt``
+   * - one row for each port: registers reached, lateness, worst hold slack
+     - ``MODE-CORNER/ports.rpt``
+   * - each group's largest lateness over the sessions
+     - ``summary.txt``
+
 Floorplan outline
 -----------------
 
