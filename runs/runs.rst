@@ -190,3 +190,21 @@ route after placement. The DRC count is what the detailed router left.
      - 34 at the top's route stage, 2,235 at the partition's
      - 0
      - 6,786,175
+   * - `lpm_domain-10 <lpm_domain-10.rst>`_ release 2.1's partition: inputs' hold budget, scan enable tree, 81-um clock leaves, allowance off
+     - 2026-12-26
+     - GDS
+     - +0.208 (final, slow)
+     - 0
+     - +0.097 (slow), +0.052 (fast)
+     - 324 (433 at the route stage, allowance off)
+     - 0
+     - 1,357,829
+   * - `lpm_top-07 <lpm_top-07.rst>`_ release 2.1's top with its planned scan enable tree
+     - 2026-12-26
+     - GDS
+     - +0.333 (final, slow)
+     - 0
+     - +0.297 (slow), +0.107 (fast)
+     - 11
+     - 0
+     - 6,786,175
