@@ -96,10 +96,15 @@ end is inside the partitions, level 4's SRAM data pin ``A_DIN[59]``, at the part
 hold margin. Sign-off's timing of the final top (``--only slack,electrical``) reads setup
 +0.316 ns and hold +0.121 ns, with every electrical item passed.
 
-Not explained
--------------
+Hold cells at the response outputs
+----------------------------------
 
 The hold repair of the clock tree stage put 1,091 delay cells into the top against 548 in
-release 2.0, 17,887 um2 more cell area. Their chains end, as in release 2.0, mostly at the
-route stores' data pins (``A_DIN``) from the update engine, and none at a partition pin. The
-cause of the increase was not found in this run.
+release 2.0, 17,887 um2 more cell area. In the clock tree stage's database 388 of them drive
+the top's ``rsp*_data`` and ``rsp*_valid`` ports, and 542 stand in the chains before those
+ports; in release 2.0 no delay cell drove a port. These ports pass the partitions' response
+outputs through the port strip, and the top's hold repair keeps 0.1 ns at them against a
+minimum budget of 0. Release 2.0's partition padded its own outputs with its hold margin of
+0.15 ns, so the top found them late enough; with the partition's margin at 0.05 ns that
+padding moves from the partitions to the top. The rest of the delay cells stand before the
+route stores' data pins, as in release 2.0.
