@@ -104,7 +104,7 @@ release 2.0, 17,887 um2 more cell area. In the clock tree stage's database 388 o
 the top's ``rsp*_data`` and ``rsp*_valid`` ports, and 542 stand in the chains before those
 ports; in release 2.0 no delay cell drove a port. These ports pass the partitions' response
 outputs through the port strip, and the top's hold repair keeps 0.1 ns at them against a
-minimum budget of 0. Release 2.0's partition padded its own outputs with its hold margin of
-0.15 ns, so the top found them late enough; with the partition's margin at 0.05 ns that
-padding moves from the partitions to the top. The rest of the delay cells stand before the
+minimum budget of 0. The likely cause, not checked path by path, is the partition's hold
+margin: release 2.0's partition padded its own output paths to 0.15 ns of hold, and with its
+margin at 0.05 ns that padding moves from the partitions to the top. The rest of the delay cells stand before the
 route stores' data pins, as in release 2.0.
