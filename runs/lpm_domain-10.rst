@@ -142,12 +142,14 @@ Trials, with the global router's overflow in tracks against its adjusted capacit
    as above, repairs aim 0.25 ns                           795            686       +0.100
    as above, placement density 0.65                        372            501       +0.066
    as above, repairs aim 0.35 ns (this run)                324            433       +0.208
+   this run, cells of the channels' middle band
+     padded by one or two sites on each side           821, 505        not run       not run
 
 Moving each level's whole correction cone from captured flops to the next registers to the
 middle of its pin span raised the overflow, because the middle band already holds each
 macro's address, control and BIST pins and the walk from one level's correction to the next
 level's address. Capping the density there failed the placement check, since anchored flops
-stand under the cap. Every placement leaves the overflow in the middle band of the channels
+stand under the cap, and padding the cells there spread them no better. Every placement leaves the overflow in the middle band of the channels
 (1,100 to 1,300 um) and, in some trials, at the foot of channel C. With the congestion
 allowance off, global routing ends there with overflow on edges that still have free tracks
 and hands them to the detailed router, which leaves no violation.
