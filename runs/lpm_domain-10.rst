@@ -145,6 +145,16 @@ Trials, with the global router's overflow in tracks against its adjusted capacit
    this run, cells of the channels' middle band
      padded by one or two sites on each side           821, 505        not run       not run
 
+At this run's route stage the 433 tracks of overflow lie on Metal2 (226) and Metal4 (195),
+with 8 on Metal3 and 4 on Metal5, in the band from 1,100 to 1,300 um of every channel (the
+congestion map above). The nets through the worst gcells of channel B at 1,250 um, counted on
+a placed trial, are mostly unnamed logic nets of the correction and decode (137 inside the
+channel and 112 leaving it of 305), with a few of level 3's and level 4's address and ``best``
+registers and the write data. The result's correction stays in the lower part of channel C
+(its cells at a median height of 866 um), but in this run the foot of channel C carries no
+overflow, where release 2.0 had 242 tracks. After this run's placement the channels hold 80%,
+94% and 85% of their rows' area in cells.
+
 Moving each level's whole correction cone from captured flops to the next registers to the
 middle of its pin span raised the overflow, because the middle band already holds each
 macro's address, control and BIST pins and the walk from one level's correction to the next
