@@ -152,8 +152,8 @@ a placed trial, are mostly unnamed logic nets of the correction and decode (137 
 channel and 112 leaving it of 305), with a few of level 3's and level 4's address and ``best``
 registers and the write data. The result's correction stays in the lower part of channel C
 (its cells at a median height of 866 um), but in this run the foot of channel C carries no
-overflow, where release 2.0's settings left 242 tracks after placement. After this run's placement the channels hold 80%,
-94% and 85% of their rows' area in cells.
+overflow, where release 2.0's settings left 242 tracks after placement. After this run's
+placement the channels hold 80%, 94% and 85% of their rows' area in cells.
 
 Moving each level's whole correction cone from captured flops to the next registers to the
 middle of its pin span raised the overflow, because the middle band already holds each
