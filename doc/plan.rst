@@ -152,7 +152,8 @@ Metal2 tracks and 85% of the Metal4 tracks, less five tracks of each for the via
 channel's supply straps. Those shares are what the detailed router filled in the busiest
 band of release 2.0's channels with no violation (56.9% of Metal2 in channel A and 85.0% of
 Metal4 in channel B), so the global router's adjustments are 0.4 on Metal2 and 0.15 on
-Metal4. Release 2.0 adjusted them by 0.5 and 0.2, which left 195, 218 and 144 tracks.
+Metal4. Release 2.0 adjusted them by 0.5 and 0.2, which left 195, 218 and 144 tracks before
+the straps' vias.
 
 The last column counts, on the placed databases of runs lpm_domain-09 and lpm_domain-10
 (``flow/channel_nets.tcl``), the nets with a pin in the channel that pass its busiest height,
@@ -246,8 +247,8 @@ buffers and inner nets are dont_touch, so that the repairs, which time the servi
 the scan enable held at 0, neither remove nor resize them. Only the port's own net and the
 nets into the partitions' pins stay open, since the boundary diodes join them and the shift
 repair may pad the port's net for hold. Each stage reports the tree in the shift mode after
-writing its database. On the routed top the tree reaches the four partition pins 0.95 to 1.81 ns
-after the flat timing's shift reference at the slow corner (section Port budgets).
+writing its database. On the routed top the tree reaches the four partition pins 0.95 to
+1.81 ns after the flat timing's shift reference at the slow corner (section Port budgets).
 
 Power
 -----
@@ -399,10 +400,11 @@ times those ends itself, against its own registers' clock arrival, and its hold 
 them. The flat timing reads them at 0.212 ns or more in release 2.0. At the top the flat
 reference also lies before the top's own registers (up to 0.341 ns at the fast corner), so
 a top port into a late top register ends near the flat timing's worst hold whatever the
-top's scan enable tree looks like. The top keeps its hold margin of 0.1 ns for that rather
-than lowering its own minimum budgets: its 51 timed inputs in shift are scan data, scan
-enable, APB and BIST ports whose hold repair costs few cells, while a lowered budget would
-have to be derived anew from each partition layout that moves the top's reference.
+top's scan enable tree looks like. The top keeps its hold margin of 0.1 ns for that, as in
+release 2.0, rather than lowering its own minimum budgets, which would have to be derived
+anew from each partition layout that moves the top's reference. On release 2.1's layouts
+the top's registers behind its inputs are at most 0.262 ns late at the fast corner, and
+those ends keep +0.146 ns of hold in the flat timing (run lpm_top-07).
 
 .. list-table::
    :header-rows: 1

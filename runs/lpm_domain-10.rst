@@ -159,10 +159,11 @@ Moving each level's whole correction cone from captured flops to the next regist
 middle of its pin span raised the overflow, because the middle band already holds each
 macro's address, control and BIST pins and the walk from one level's correction to the next
 level's address. Capping the density there failed the placement check, since anchored flops
-stand under the cap, and padding the cells there spread them no better. Every placement leaves the overflow in the middle band of the channels
-(1,100 to 1,300 um) and, in some trials, at the foot of channel C. With the congestion
-allowance off, global routing ends there with overflow on edges that still have free tracks
-and hands them to the detailed router, which leaves no violation.
+stand under the cap, and padding the cells there spread them no better. Every placement
+leaves the overflow in the middle band of the channels (1,100 to 1,300 um) and, in some
+trials, at the foot of channel C. With the congestion allowance off, global routing ends
+there with overflow on edges that still have free tracks and hands them to the detailed
+router, which leaves no violation.
 
 Setup aim
 ---------

@@ -106,21 +106,21 @@ ports; in release 2.0 no delay cell drove a port. These ports pass the partition
 outputs through the port strip, and the top's hold repair keeps 0.1 ns at them against a
 minimum budget of 0. The likely cause, not checked path by path, is the partition's hold
 margin: release 2.0's partition padded its own output paths to 0.15 ns of hold, and with its
-margin at 0.05 ns that padding moves from the partitions to the top. The rest of the delay cells stand before the
-route stores' data pins, as in release 2.0.
+margin at 0.05 ns that padding moves from the partitions to the top. The rest of the delay
+cells stand before the route stores' data pins, as in release 2.0.
 
 Recording sign-off
 ------------------
 
 The figures of both release 2.1 layouts were recorded at commit de6fd5d, on the layouts that
-this run and run lpm_domain-10 made, in their build folder, by ``signoff run --record`` of the partition and then of the
-top, each as ``make signoff SIGNOFF_RECORD=--record`` runs it, followed by the own checks and
-netlist tests of ``make signoff``. They took 1,783 s and 3,895 s; the antenna deck and the
-netlist tests ran beside the partition's run. A first run of the top beside the partition's
-was stopped after 283 s, before any figure was written, since the top's power and levels
-checks read the partition's finished run. This is the recording run, not the release:
-the release of 2.1 is a plain ``make signoff`` from a clean clone of the commit that holds
-these figures, which has not been made yet.
+this run and run lpm_domain-10 made, in their build folder, by ``signoff run --record`` of
+the partition and then of the top, each as ``make signoff SIGNOFF_RECORD=--record`` runs it,
+followed by the own checks and netlist tests of ``make signoff``. They took 1,783 s and
+3,895 s; the antenna deck and the netlist tests ran beside the partition's run. A first run
+of the top beside the partition's was stopped after 283 s, before any figure was written,
+since the top's power and levels checks read the partition's finished run. This is the
+recording run, not the release: the release of 2.1 is a plain ``make signoff`` from a clean
+clone of the commit that holds these figures, which has not been made yet.
 
 Partition::
 
