@@ -7,8 +7,9 @@ with the four route stores, the APB register block, the memory BIST sequencer an
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
 interfaces, APB and the test controller, and nothing else. Figures of the outline, the pins
 and the supply grid are read from the first routed layouts of release 2.0, run lpm_top-06 for
-the top and run lpm_domain-09 for the partition, and sign-off figures from the release run of
-2.0, signoff-06, on the same layouts.
+the top and run lpm_domain-09 for the partition, which release 2.1 keeps. Figures of timing,
+power, drop and scan come from release 2.1's layouts (runs lpm_domain-10 and lpm_top-07) and
+their release run, signoff-07.
 
 Outline
 -------
@@ -244,8 +245,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the top in the release run of 2.0 (run
-signoff-06, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
+registers after the pin, from sign-off's timing of the top in the release run of 2.1 (run
+signoff-07, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
 register at the slow corner.
 
 .. list-table::
@@ -261,38 +262,39 @@ register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.33
-     - 2.18
-     - 1.52
-     - 3.23 to 3.47
+     - 3.13
+     - 2.01
+     - 1.38
+     - 3.06 to 3.22
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.08
-     - 0.71
-     - 0.49
-     - 1.05 to 1.10
+     - 1.18
+     - 0.77
+     - 0.53
+     - 1.17 to 1.18
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 3.20
-     - 2.02
-     - 1.39
-     - 3.17 to 3.23
+     - 2.95
+     - 1.85
+     - 1.27
+     - 2.95 to 2.96
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
-     - 3.43
-     - 2.24
-     - 1.56
-     - 3.10 to 3.57
+     - 3.23
+     - 2.07
+     - 1.43
+     - 2.86 to 3.33
 
-The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast
-1.32 V and -40 C). The partition's own tree takes 1.77, 1.13 and 0.77 ns on average from its
-clock pin to its registers (run signoff-06, partition). The top's tree is built to reach each
-partition's clock pin earlier by that amount, so that the registers inside the partitions
-share the mean arrival of the top's registers (Plan, section Clocking). The block was closed with 0.2 ns of setup and
-0.05 ns of hold uncertainty on every clock and derates of 0.95 and 1.05 on cells and wires.
+The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32
+V and -40 C). The partition's own tree takes 1.60, 1.04 and 0.72 ns on average from its
+clock pin to its registers (run signoff-07, partition). The top's tree is built to reach
+each partition's clock pin earlier by that amount, so that the registers inside the
+partitions share the mean arrival of the top's registers (Plan, section Clocking). The block
+was closed with 0.2 ns of setup and 0.05 ns of hold uncertainty on every clock and derates
+of 0.95 and 1.05 on cells and wires.
 
 Two clock muxes at the top (``u_core_clock_mux`` and ``u_apb_clock_mux``, each a kit
 ``sg13g2_mux2_2``) select the trees' source with ``test_mode``. At 0 the core tree, which
@@ -412,7 +414,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-06.
+run signoff-07.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +452,13 @@ and ``pclk`` being unused. ``test_scan_en`` is 1 to shift and 0 to capture, and 
 the test enable of every clock gate. Both resets must stay high while the chains shift,
 because they act on the flops directly. In service ``test_mode`` and ``test_scan_en`` are
 held at 0.
+
+``test_scan_en`` reaches every scan flop through planned buffer trees (Plan, section Scan
+enable). At the slow corner the top's tree reaches its own flops within 1.97 ns of the pin
+and the partitions' pins within 1.81 ns, and each partition's tree adds up to 2.35 ns, so
+the last scan flop sees the enable about 4.2 ns after the pin (runs lpm_top-07 and
+lpm_domain-10). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
+these trees.
 
 Memory BIST
 -----------
@@ -493,11 +502,11 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - power at peak
      - run
    * - ``lpm_domain``, each partition
-     - 61.23 mW
-     - signoff-06
+     - 60.55 mW
+     - signoff-07
    * - ``lpm_top``, the whole block with its four partitions
-     - 287.65 mW
-     - signoff-06
+     - 285.63 mW
+     - signoff-07
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
 with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
@@ -505,10 +514,10 @@ that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
 partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
-0.255% on VDD and 0.166% on VSS, and the top 0.815% and 1.117%, 1.37% over both levels at
-most (run signoff-06, ``make signoff`` and ``make handoff``). The supply current density is
-at most 44.6% of the budget (70% of the LEF limit) in the partition and 69.0% at the top, at
-the VSS TopVia1 cuts of the north band.
+0.204% on VDD and 0.245% on VSS, and the top 0.801% and 1.143%, 1.39% over both levels at
+most (run signoff-07, ``make signoff``). The supply current density is at most 54.3% of the
+budget (70% of the LEF limit) in the partition, on the Metal1 rails of channel B, and 70.4%
+at the top, at the VSS TopVia1 cuts of the north band.
 
 Hand-off views
 --------------
@@ -680,7 +689,7 @@ in release 2.0.
        checks, section Current density).
    * - Crosstalk
      - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
-       sign-off's checks in run signoff-06 analyses it.
+       sign-off's checks in run signoff-07 analyses it.
    * - Glitch power
      - The activity comes from a simulation without cell delays.
    * - TopMetal2 spacing between the block and the chip
@@ -688,14 +697,14 @@ in release 2.0.
    * - Scan test patterns and fault coverage
      - No patterns were generated. The netlist test shifts a stream through every chain of
        the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
-       leave out the scan outputs (run signoff-06).
+       leave out the scan outputs (run signoff-07).
    * - Some registers of the proof against the RTL
      - 154 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
        20,000 random cycles instead of a proof, as sign-off's rtl check reports them (run
-       signoff-06).
+       signoff-07).
    * - Mutants that survive the benches
      - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
-       the reset clears) and top 96, 101 and 106, in run signoff-06 as in signoff-03. Top 101
+       the reset clears) and top 96, 101 and 106, in run signoff-07 as in signoff-03. Top 101
        and 106 change no output (reasons in the record of run signoff-03). Top 96 delays the
        partition's drained status after a flip by up to 18 cycles, which only the length of a
        command shows, and no bench times a command to the cycle.

@@ -208,3 +208,21 @@ route after placement. The DRC count is what the detailed router left.
      - 11
      - 0
      - 6,786,175
+   * - `lpm_top-07 <lpm_top-07.rst>`_ release 2.1 candidate, figures recorded (section Recording sign-off)
+     - 2026-12-26
+     - sign-off with --record, in the working tree
+     - +0.316 (top), +0.286 (partition), sign-off, slow
+     - 0
+     - +0.121 (top), +0.058 (partition), fast
+     - 16 at the top's route stage, 433 at the partition's
+     - 0
+     - 6,786,175
+   * - `signoff-07 <signoff-07.rst>`_ release 2.1 (commit ec54b34), both levels signed off
+     - 2026-12-26
+     - plain sign-off from a clean clone, record compared
+     - +0.316 (top), +0.286 (partition), sign-off, slow
+     - 0
+     - +0.121 (top), +0.058 (partition), fast
+     - 16 at the top's route stage, 433 at the partition's
+     - 0
+     - 6,786,175
