@@ -8,7 +8,8 @@ the sources, ran the full sign-off of the partition and then of the top, each wi
 check against the figures of the recording sign-off in runs/signoff.csv (run lpm_top-07,
 section Recording sign-off), and then the own checks, the stricter antenna deck and the
 netlist tests. It took 7,777 s and ended with exit status 0: SIGNOFF PASS at both
-levels, and every own check and netlist test passed. 
+levels, and every own check and netlist test passed. ``make handoff`` then ran in the same
+clone (960 s, exit status 0).
 
 The layouts are those of runs lpm_domain-10 and lpm_top-07, rebuilt: the final DEF, netlist
 and SPEF of both levels in the clone are byte for byte those from which those runs' pictures
@@ -130,6 +131,17 @@ each the worst rail), against 2%. The netlist tests passed through all 20 chains
 cases failed as it must.
 
 
+
+Hand-off
+--------
+
+``make handoff`` built the views of both levels into ``build/handoff/`` and checked them. The
+top's Liberty agrees with the top's own timing within 2% or 10 ps at every corner (15,512
+figures at each corner), the LEF pins sit on the edges the plan gives (944 south and 128
+north for the partition, 3,776 south and 131 west for the top), the supply pins are on
+TopMetal1 (partition) and TopMetal2 (top), and the top's netlist holds the modules
+``lpm_domain`` and ``lpm_top``. Its own runs of sign-off's parasitics and IR checks pass the
+own drop and current-density checks as above.
 
 Clock insertion
 ---------------
