@@ -15,6 +15,18 @@ set eco_hold_margin 0.05
 set eco_setup_margin 0.2
 set eco_design_margin 15
 
+# scan enable tree, at both levels: the port's buffer, each region's trunk and its fanout, the
+# spine's repeater and its greatest step in um, and the levels from the leaves up with their
+# fanout; each level's settings give the regions
+set scan_enable_port_buffer sg13g2_buf_16
+set scan_enable_trunk {sg13g2_buf_16 8}
+set scan_enable_spine {sg13g2_buf_16 450}
+set scan_enable_levels {
+  leaf   sg13g2_buf_4 8
+  branch sg13g2_buf_8 8
+  limb   sg13g2_buf_8 8
+}
+
 # A stage's session: its database, the constraints (behind the tree with propagated clocks,
 # since the port budgets then count from the registers' mean clock arrival), the kit's wire
 # model, the cells kept out, and the layers and adjustments of global routing.

@@ -84,7 +84,7 @@ set cts_cluster_diameter 81
 set boundary_partitions ""
 set route_allow_congestion 0
 
-# scan enable tree
+# scan enable tree (its cells as flow/stages.tcl gives them)
 # The port buffer drives one trunk buffer for each region: the north band, the channels east of
 # levels 1 and 3 and of the result, and the port region in three parts by x. A region takes the
 # levels from the leaves up only while its trunk would otherwise drive more than its fanout.
@@ -96,12 +96,4 @@ set scan_enable_regions {
   B     {east *u_level3*}
   C     {east *u_result*}
   port  {south {*u_level* *u_result*} 3}
-}
-set scan_enable_port_buffer sg13g2_buf_16
-set scan_enable_trunk {sg13g2_buf_16 8}
-set scan_enable_spine {sg13g2_buf_16 450}
-set scan_enable_levels {
-  leaf   sg13g2_buf_4 8
-  branch sg13g2_buf_8 8
-  limb   sg13g2_buf_8 8
 }

@@ -77,7 +77,7 @@ set eco_hold_margin 0.1
 set boundary_partitions $partition_pattern
 set route_allow_congestion 0
 
-# scan enable tree
+# scan enable tree (its cells as flow/stages.tcl gives them)
 # A trunk buffer stands beside each partition pin and one in each quarter of the band north of
 # the partitions, which holds the top's own scan flops. A region takes the levels from the
 # leaves up only while its trunk would otherwise drive more than its fanout. The trunk buffers
@@ -87,12 +87,4 @@ set route_allow_congestion 0
 set scan_enable_regions {
   north  {north u_domain* 4}
   domain {pins u_domain*}
-}
-set scan_enable_port_buffer sg13g2_buf_16
-set scan_enable_trunk {sg13g2_buf_16 8}
-set scan_enable_spine {sg13g2_buf_16 450}
-set scan_enable_levels {
-  leaf   sg13g2_buf_4 8
-  branch sg13g2_buf_8 8
-  limb   sg13g2_buf_8 8
 }
