@@ -18,6 +18,8 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+source flow/decaps.tcl
+set decaps [record_decaps $decap_cells]
 
 # Sign-off times the slow corner with 12% more capacitance than these nominal parasitics,
 # so the repairs keep that much in hand.
@@ -44,6 +46,10 @@ foreach inst [$block getInsts] {
 puts "eco: wires of $touched nets taken up"
 global_route -end_incremental
 
+# The decaps that the repairs' cells left free go back exactly where the wires were laid round
+# them. Only plain fill goes into the rest, since a new decap could break Metal1 spacing to the
+# wires.
+restore_decaps $decaps $build/reports/[file rootname [file tail $::env(ECO_OUT)]]_decaps.rpt
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -35,15 +35,15 @@ build/lpm_domain/2_place.odb build/lpm_domain/2_place.def &: $(STAMPS)/lpm_domai
 # hold ECO on the routed database; the other stages are those of flow/stages.mk
 # The flow's other stages time the service mode, where the scan enable is constant, so its
 # tree is repaired in scan shift first (run lpm_domain-09), then hold and setup in service.
-$(STAMPS)/lpm_domain-eco-shift.sha: build/lpm_domain/4_route.odb flow/eco.tcl constraints/lpm_domain_shift.sdc \
-	$(LPM_DOMAIN_SETUP)
+$(STAMPS)/lpm_domain-eco-shift.sha: build/lpm_domain/4_route.odb flow/eco.tcl flow/decaps.tcl \
+	constraints/lpm_domain_shift.sdc $(LPM_DOMAIN_SETUP)
 
 build/lpm_domain/4_eco_shift.odb &: $(STAMPS)/lpm_domain-eco-shift.sha
 	ECO_IN=build/lpm_domain/4_route.odb ECO_OUT=$@ \
 	  $(subst SDC_FILE=$(LPM_DOMAIN_SDC),SDC_FILE=constraints/lpm_domain_shift.sdc,$(LPM_DOMAIN_RUN)) \
 	  flow/eco.tcl 2>&1 | tee build/lpm_domain/reports/4_eco_shift.log
 
-$(STAMPS)/lpm_domain-eco.sha: build/lpm_domain/4_eco_shift.odb flow/eco.tcl $(LPM_DOMAIN_SETUP)
+$(STAMPS)/lpm_domain-eco.sha: build/lpm_domain/4_eco_shift.odb flow/eco.tcl flow/decaps.tcl $(LPM_DOMAIN_SETUP)
 
 build/lpm_domain/4_eco.odb &: $(STAMPS)/lpm_domain-eco.sha
 	ECO_IN=build/lpm_domain/4_eco_shift.odb ECO_OUT=build/lpm_domain/4_eco.odb \

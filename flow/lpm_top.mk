@@ -69,13 +69,14 @@ build/lpm_top/2_place.odb build/lpm_top/2_place.def &: $(STAMPS)/lpm_top-place.s
 
 # Hold is repaired in scan shift first, where the core and APB trees both carry scan_clk and
 # meet without the crossings' exceptions, then in service, whose figures the final stage reads.
-$(STAMPS)/lpm_top-eco-shift.sha: build/lpm_top/4_route.odb flow/eco.tcl constraints/lpm_top_shift.sdc $(LPM_TOP_SETUP)
+$(STAMPS)/lpm_top-eco-shift.sha: build/lpm_top/4_route.odb flow/eco.tcl flow/decaps.tcl constraints/lpm_top_shift.sdc \
+	$(LPM_TOP_SETUP)
 
 build/lpm_top/4_eco_shift.odb &: $(STAMPS)/lpm_top-eco-shift.sha
 	ECO_IN=build/lpm_top/4_route.odb ECO_OUT=$@ $(subst SDC_FILE=$(LPM_TOP_SDC),SDC_FILE=constraints/lpm_top_shift.sdc,$(LPM_TOP_RUN)) \
 	  flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco_shift.log
 
-$(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_eco_shift.odb flow/eco.tcl $(LPM_TOP_SETUP)
+$(STAMPS)/lpm_top-eco.sha: build/lpm_top/4_eco_shift.odb flow/eco.tcl flow/decaps.tcl $(LPM_TOP_SETUP)
 
 build/lpm_top/4_eco.odb &: $(STAMPS)/lpm_top-eco.sha
 	ECO_IN=build/lpm_top/4_eco_shift.odb ECO_OUT=$@ $(LPM_TOP_RUN) flow/eco.tcl 2>&1 | tee build/lpm_top/reports/4_eco.log

@@ -7,7 +7,8 @@ $$(STAMPS)/$(1)-cts.sha: build/$(1)/2_place.odb flow/cts.tcl $$($(2)_SETUP)
 build/$(1)/3_cts.odb build/$(1)/3_cts.def &: $$(STAMPS)/$(1)-cts.sha
 	$$($(2)_RUN) flow/cts.tcl 2>&1 | tee build/$(1)/reports/3_cts.log
 
-$$(STAMPS)/$(1)-route.sha: build/$(1)/3_cts.odb flow/route.tcl $$($(2)_SETUP)
+$$(STAMPS)/$(1)-route.sha: build/$(1)/3_cts.odb flow/route.tcl flow/decaps.tcl flow/decap_capacitance.py \
+	$$($(2)_SETUP)
 
 build/$(1)/4_route.odb build/$(1)/4_route.def &: $$(STAMPS)/$(1)-route.sha
 	$$($(2)_RUN) flow/route.tcl 2>&1 | tee build/$(1)/reports/4_route.log

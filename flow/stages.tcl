@@ -15,6 +15,21 @@ set eco_hold_margin 0.05
 set eco_setup_margin 0.2
 set eco_design_margin 15
 
+# decap cells in the free sites before detailed routing, largest first
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+# The partition keeps its channels' busiest band (y in um) for fill, because the router needs
+# the Metal1 room that the decaps' supply shapes take there. The top has no such band.
+set decap_band {}
+# Each spare cell cluster keeps fill alone within this margin (um) of its cells, more than a
+# row on every side, so that a metal-only change finds Metal1 room beside them.
+set decap_spare_margin 5.0
+# Peak power for the droop estimate in mW: a partition and the whole block from release 2.1's
+# sign-off (run signoff-07), and the SRAMs' share of a partition from the plan (section Power).
+set decap_power {partition 60.55 sram 37.0 block 285.63}
+set decap_power_source "release 2.1's sign-off power, run signoff-07"
+# supply in V and clock in MHz
+set decap_droop_supply {1.2 150.0}
+
 # scan enable tree, at both levels: the port's buffer, each region's trunk and its fanout, the
 # spine's repeater and its greatest step in um, and the levels from the leaves up with their
 # fanout; each level's settings give the regions

@@ -83,6 +83,7 @@ source flow/stages.tcl
 set cts_cluster_diameter 81
 set boundary_partitions ""
 set route_allow_congestion 0
+set decap_band {1100.0 1300.0}
 
 # scan enable tree (its cells as flow/stages.tcl gives them)
 # The port buffer drives one trunk buffer for each region: the north band, the channels east of
