@@ -107,6 +107,9 @@ cases must pass, and each bad one must fail with its message.
    * - ``floorplan/domain_unturned.def``
      - a blockage drawn for the column unturned
      - ``FAIL keep_out_blockages``
+   * - ``floorplan/domain.def`` with ``domain_spares.tcl``, ``FAULT=far``
+     - the spare cluster moved 75.7 um from the only register, against a radius of 30 um
+     - ``FAIL spare_reach``
 
 The other four pairs of the drawing keep the rule (a common run of 40 um, two
 4 um lines, two lines of exactly 5 um, and a space of exactly 5 um), so the
@@ -376,6 +379,30 @@ check.
      - the columns' order and row, and the root's place
      - the listed order from west to east on one row, the root from the west edge of the
        column that ``root_strip`` names, its top below the columns' foot
+   * - ``spare_clusters``
+     - both
+     - the cells of each spare cluster, found by the prefix ``spare_N_`` of their names
+     - at least one cluster, each with exactly the cells of ``spare_cluster`` or of
+       ``spare_gate_cluster``
+   * - ``spare_reach``
+     - both
+     - distance from each register's centre to the nearest cluster's centre
+     - ``spare_radius``, 100 um at both levels
+   * - ``spare_ties``
+     - both
+     - inputs, outputs and dont_touch of the clusters' gates and tie cells
+     - every input on the cluster's own tie net, which nothing else reads, no output but
+       the tie cell's on a net with a load, and every gate and tie cell dont_touch
+   * - ``spare_flops``
+     - both
+     - inputs, output and dont_touch of the clusters' flops
+     - as the gates, but not dont_touch, and the tie cell a tie-low, so that the reset is
+       held
+   * - ``spare_band``
+     - partition
+     - where the clusters of gates only stand
+     - their centres, and no other cluster's, in the channels between ``busy_band``
+       (1,100 to 1,300 um)
 
 The aspect ratio's bounds are read from the goal in the level's limits file, so that the
 check and sign-off judge the same figure. A limits file without that goal, or a goal
@@ -400,6 +427,19 @@ swap two columns (``domain_order.def``), leave the cells under the target utiliz
 (``domain_stray.def``) and draw a blockage as if the column were not turned
 (``domain_unturned.def``). ``good.def`` is also run against a limits file without the
 aspect goal (``nogoal.toml``), which must fail.
+
+Each level holds clusters of spare cells for metal-only changes, which the placement stage
+places after its last global placement. A register is a cell whose master matches
+``spare_registers`` (the flops and latches, not the clock gates), and a cluster's centre is the
+middle of its cells' bounding box. The spare flops join no chain and are tied off the scan
+enable, so ``scan_flops``, ``scan_chains`` and ``scan_enable`` leave out every scan flop whose
+name starts with ``spare_N_`` and count them apart. The channels of ``spare_band`` are found
+as in the partition's channel count: the gaps wider than 20 um east of each turned macro.
+A DEF carries no dont_touch, so the spare cases are databases. ``spares.tcl`` in the case
+folder reads ``domain.def``, places the cluster by the flow's own procedure with
+``domain_spares.tcl`` (a radius of 30 um) and writes the database into ``build/checks/faults/``,
+which passes every item. With ``FAULT=far`` it moves the cluster into the north row, and only
+``spare_reach`` fails.
 
 Hand-off views
 --------------

@@ -5,27 +5,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {round(5 * $dbu)}]
 
-# channels: the gaps wider than a keep-out pair between the turned columns, and east of the last
-set columns {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box dy] > [$box dx]} { lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
-}
-if {![llength $columns]} { error "channel nets: no turned macro" }
-set columns [lsort -integer -index 0 $columns]
-set channels {}
-set edges [concat [lrange $columns 1 end] [list [list [[$block getCoreArea] xMax]]]]
-foreach column $columns next $edges {
-  set west [lindex $column 1]
-  set east [lindex $next 0]
-  if {$east - $west > 20 * $dbu} { lappend channels [list $west $east [lindex $column 2] [lindex $column 3]] }
-}
+# channels as the other stages find them: x0 y0 x1 y1
+set channels [macro_channels $block]
+if {![llength $channels]} { error "channel nets: no channel between turned macros" }
 
 # For each channel and height, the nets with a pin in the channel that pass that height: those
 # with every pin inside, and those that leave it, from their pins inside to where they leave.
 set names {A B C D E}
 foreach channel $channels name [lrange $names 0 [expr {[llength $channels] - 1}]] {
-  lassign $channel x0 x1 y0 y1
+  lassign $channel x0 y0 x1 y1
   set inside [dict create]
   set leaving [dict create]
   foreach net [$block getNets] {

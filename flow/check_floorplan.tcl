@@ -392,14 +392,21 @@ proc fanout {net} {
   return $found
 }
 
+# The spare clusters' flops join no chain and take no scan enable, and the spare items judge them.
+proc is_spare {inst} { return [regexp {^spare_\d+_} [$inst getName]] }
+
 set plain {}
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_df} $master]} { lappend plain [$inst getName] }
-  if {[regexp {^sg13g2_sdf} $master]} { incr scan_flops }
+  if {[regexp {^sg13g2_sdf} $master]} {
+    if {[is_spare $inst]} { incr spare_flops } else { incr scan_flops }
+  }
 }
-judge scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, plain flops: [llength $plain] [lrange $plain 0 4]"
+judge scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops and $spare_flops spare flops, plain flops: [llength $plain] [lrange $plain 0 4]"
 
 set lengths {}
 set on_chains 0
@@ -455,9 +462,143 @@ foreach load [fanout [[$block findBTerm $scan_enable] getNet]] {
 set astray {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_(sdf|slgcp)} $master]} { continue }
+  if {![regexp {^sg13g2_(sdf|slgcp)} $master] || [is_spare $inst]} { continue }
   if {![dict exists $reached "[$inst getName]/SCE"]} { lappend astray [$inst getName] }
 }
 judge scan_enable [expr {[llength $astray] == 0}] "enables not on $scan_enable: [llength $astray] [lrange $astray 0 4]"
+
+# spare clusters: their cells, their reach over the registers, their ties, and gates only in the
+# busy band
+if {[info exists spare_radius]} {
+  source flow/spares.tcl
+  set clusters [spare_clusters $block]
+  set expected [dict create full {} gates {}]
+  foreach {kind cluster} [list full $spare_cluster gates [expr {[info exists spare_gate_cluster] ? $spare_gate_cluster : ""}]] {
+    set names {}
+    foreach {name master count} $cluster {
+      for {set copy 1} {$copy <= $count} {incr copy} {
+        lappend names [list [expr {$count > 1 ? "${name}_$copy" : $name}] $master]
+      }
+    }
+    dict set expected $kind [lsort -index 0 $names]
+  }
+
+  set faults {}
+  set gate_clusters 0
+  set spare_cells 0
+  set spare_area 0.0
+  set centres {}
+  set kinds [dict create]
+  dict for {index insts} $clusters {
+    set found [lsort -index 0 [lmap inst $insts {
+      list [string range [$inst getName] [string length "spare_${index}_"] end] [[$inst getMaster] getName]
+    }]]
+    if {$found eq [dict get $expected full]} {
+      dict set kinds $index full
+    } elseif {$found eq [dict get $expected gates]} {
+      dict set kinds $index gates
+      incr gate_clusters
+    } else {
+      lappend faults "cluster $index holds [join [lmap cell $found {join $cell :}] { }]"
+    }
+    incr spare_cells [llength $insts]
+    foreach inst $insts {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    lappend centres [list $index {*}[cluster_centre $insts]]
+  }
+  judge spare_clusters [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
+    [format "%d clusters (%d of gates only), %d cells, %.1f um2; faults: %s" \
+      [dict size $clusters] $gate_clusters $spare_cells $spare_area [lrange $faults 0 4]]
+
+  # each register's distance to the nearest cluster centre
+  set worst 0.0
+  set worst_register none
+  set registers 0
+  set beyond 0
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} { continue }
+    incr registers
+    lassign [inst_centre $inst] x y
+    set distance ""
+    foreach centre $centres {
+      set d [microns [expr {hypot($x - [lindex $centre 1], $y - [lindex $centre 2])}]]
+      if {$distance eq "" || $d < $distance} { set distance $d }
+    }
+    if {$distance eq "" || $distance > $spare_radius} { incr beyond }
+    if {$distance ne "" && $distance > $worst} {
+      set worst $distance
+      set worst_register [$inst getName]
+    }
+  }
+  judge spare_reach [expr {[llength $centres] > 0 && $registers > 0 && $beyond == 0}] \
+    [format "%d registers, %d beyond %s um of a cluster, worst %.1f um (%s)" $registers $beyond $spare_radius $worst $worst_register]
+
+  # Every input of a cluster is on its own tie cell's net, which nothing else reads, and no
+  # output but the tie cell's drives a net. The gates and tie cell are dont_touch, the flop not.
+  set faults {}
+  set flop_faults {}
+  dict for {index insts} $clusters {
+    set tie [lsearch -inline -glob [lmap inst $insts {$inst getName}] spare_${index}_tie]
+    set tie_net NULL
+    if {$tie ne ""} {
+      foreach iterm [[$block findInst $tie] getITerms] {
+        if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] }
+      }
+    }
+    if {$tie_net eq "NULL"} {
+      lappend faults "cluster $index has no tie net"
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {![string match spare_${index}_* [[$iterm getInst] getName]]} {
+        lappend faults "[$tie_net getName] reaches [[$iterm getInst] getName]"
+      }
+    }
+    if {[llength [$tie_net getBTerms]]} { lappend faults "[$tie_net getName] reaches a port" }
+    foreach inst $insts {
+      set name [$inst getName]
+      set flop [string match spare_${index}_flop* $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $net ne $tie_net} {
+          lappend [expr {$flop ? "flop_faults" : "faults"}] "$name/$pin not tied"
+        }
+        if {[$iterm isOutputSignal] && $name ne $tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend [expr {$flop ? "flop_faults" : "faults"}] "$name/$pin drives [$net getName]"
+        }
+      }
+      if {$flop && [$inst isDoNotTouch]} { lappend flop_faults "$name is dont_touch" }
+      if {!$flop && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+    }
+    if {[string match *hi* [[[$block findInst $tie] getMaster] getName]]} {
+      foreach inst $insts {
+        if {[string match spare_${index}_flop* [$inst getName]]} { lappend flop_faults "[$inst getName] has its reset tied high" }
+      }
+    }
+  }
+  judge spare_ties [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] "faults: [llength $faults] [lrange $faults 0 4]"
+  set flop_count [expr {[dict size $clusters] - $gate_clusters}]
+  judge spare_flops [expr {[llength $flop_faults] == 0}] \
+    "$flop_count flops, reset held, off the chains; faults: [llength $flop_faults] [lrange $flop_faults 0 4]"
+
+  # gates only where the centre lies in a channel of the busy band, and a flop everywhere else
+  if {[llength $busy_band]} {
+    set busy [busy_band_boxes $block]
+    set misplaced {}
+    foreach centre $centres {
+      lassign $centre index x y
+      if {![dict exists $kinds $index]} { continue }
+      set inside [in_boxes $x $y $busy]
+      if {$inside != ([dict get $kinds $index] eq "gates")} {
+        lappend misplaced [format "%s cluster %d at %.1f %.1f" [dict get $kinds $index] $index [microns $x] [microns $y]]
+      }
+    }
+    judge spare_band [expr {[llength $busy] > 0 && [llength $misplaced] == 0}] \
+      "$gate_clusters clusters of gates only in [llength $busy] channels from [join $busy_band { to }] um; misplaced: [lrange $misplaced 0 4]"
+  }
+}
 
 counts

@@ -227,6 +227,14 @@ floorplan_case = LEVEL=floorplan_case SETTINGS=$(CHECK_CASES)/floorplan/$(1) DES
 	LEF_FILES="$(CASE_FLOORPLAN_LEFS)" $(PNR) flow/check_floorplan.tcl
 domain_case = $(call floorplan_case,domain.tcl,$(1),/dev/null,domain.toml)
 
+# The spare items on the domain case with a cluster that the flow places, written as a database
+# into CHECKS_DIR, and with that cluster moved out of reach: $(call spares_case,NAME[,FAULT])
+spares_case = LEF_FILES="$(CASE_FLOORPLAN_LEFS)" SETTINGS=$(CHECK_CASES)/floorplan/domain_spares.tcl \
+	DEF=$(CHECK_CASES)/floorplan/domain.def DATABASE=$(CHECKS_DIR)/faults/$(1).odb $(if $(2),FAULT=$(2)) \
+	$(PNR) $(CHECK_CASES)/floorplan/spares.tcl > $(CHECKS_DIR)/faults/$(1)_place.log 2>&1 \
+	&& LEVEL=floorplan_case SETTINGS=$(CHECK_CASES)/floorplan/domain_spares.tcl DESIGN=$(CHECKS_DIR)/faults/$(1).odb \
+	PENDING=/dev/null LIMITS=$(CHECK_CASES)/floorplan/domain.toml $(PNR) flow/check_floorplan.tcl
+
 checks-faults: checks-faults-floorplan
 
 .PHONY: checks-faults-floorplan
@@ -252,3 +260,5 @@ checks-faults-floorplan:
 	$(call check_fault,floorplan_sparse,$(call domain_case,domain_sparse.def),FAIL utilization)
 	$(call check_fault,floorplan_stray,$(call domain_case,domain_stray.def),FAIL keep_out_cells)
 	$(call check_fault,floorplan_unturned,$(call domain_case,domain_unturned.def),FAIL keep_out_blockages)
+	$(call spares_case,spares)
+	$(call check_fault,floorplan_spares_far,$(call spares_case,spares_far,far),FAIL spare_reach)

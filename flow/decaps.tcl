@@ -79,28 +79,6 @@ proc count_free_sites {block spans} {
   return $count
 }
 
-# the channels between the turned macros and east of the last, by the rule of the channel
-# report (gaps over 20 um), as {x0 y0 x1 y1} in dbu from west to east
-proc macro_channels {block} {
-  set columns {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box dy] > [$box dx]} {
-      lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set columns [lsort -integer -index 0 $columns]
-  set channels {}
-  set edges [concat [lrange $columns 1 end] [list [list [[$block getCoreArea] xMax]]]]
-  foreach column $columns next $edges {
-    lassign $column x0 y0 x1 y1
-    if {[lindex $next 0] - $x1 > 20 * [$block getDbUnitsPerMicron]} {
-      lappend channels [list $x1 $y0 [lindex $next 0] $y1]
-    }
-  }
-  return $channels
-}
-
 # Regions of the report as {name {x0 y0 x1 y1}} in dbu. A cell counts in the first region that
 # holds its centre, and in "elsewhere" if none does.
 proc decap_regions {block} {
@@ -209,7 +187,7 @@ proc decap_power {block} {
   error "decaps: no power for level $::env(LEVEL)"
 }
 
-proc insert_decaps {masters band spare_margin report} {
+proc insert_decaps {masters spare_margin report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set units [$block getDbUnitsPerMicron]
@@ -219,15 +197,7 @@ proc insert_decaps {masters band spare_margin report} {
   lassign [decap_capacitance $masters] capacitance capacitance_text
 
   # keep-outs: the channels' busiest band, and the spare clusters
-  set band_boxes {}
-  if {[llength $band]} {
-    lassign $band low high
-    foreach channel [macro_channels $block] {
-      lassign $channel x0 y0 x1 y1
-      lappend band_boxes [list $x0 [expr {max($y0, round($low * $units))}] $x1 [expr {min($y1, round($high * $units))}]]
-    }
-    if {![llength $band_boxes]} { error "decaps: a band is set, but no channel was found" }
-  }
+  set band_boxes [busy_band_boxes $block]
   set spare_boxes [spare_keepouts $block $spare_margin]
 
   set free_sites [count_free_sites $block [taken_spans $block]]
@@ -298,8 +268,8 @@ proc insert_decaps {masters band spare_margin report} {
   foreach name $masters {
     puts $file [format "%-16s %6.2f fF a cell" $name [dict get $capacitance $name]]
   }
-  if {[llength $band]} {
-    puts $file [format "band kept for fill: y %.1f to %.1f um in %d channels" {*}$band [llength $band_boxes]]
+  if {[llength $band_boxes]} {
+    puts $file [format "band kept for fill: y %.1f to %.1f um in %d channels" {*}$::busy_band [llength $band_boxes]]
   } else {
     puts $file "band kept for fill: none at this level"
   }

@@ -1,4 +1,5 @@
 source flow/$::env(LEVEL)/load.tcl
+source flow/spares.tcl
 
 read_db $build/4_eco.odb
 # behind the tree the port budgets count from the registers' mean clock arrival
@@ -29,6 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/5_final_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/reports/5_final_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/5_final_worst.rpt
+report_spares $build/reports/5_final_spares.rpt 5_final
 
 report_scan_enable 5_final {
   read_spef -corner slow $build/5_final.spef

@@ -27,7 +27,7 @@ build/lpm_domain/1_floorplan.odb build/lpm_domain/1_floorplan.def &: $(STAMPS)/l
 
 # placement: scan chains by location, port buffers, repair at the slow corner
 $(STAMPS)/lpm_domain-place.sha: build/lpm_domain/1_floorplan.odb flow/lpm_domain/2_place.tcl \
-	flow/lpm_domain/anchors.tcl flow/scan.tcl $(LPM_DOMAIN_SETUP)
+	flow/lpm_domain/anchors.tcl flow/scan.tcl flow/spares.tcl $(LPM_DOMAIN_SETUP)
 
 build/lpm_domain/2_place.odb build/lpm_domain/2_place.def &: $(STAMPS)/lpm_domain-place.sha
 	$(LPM_DOMAIN_RUN) flow/lpm_domain/2_place.tcl 2>&1 | tee build/lpm_domain/reports/2_place.log

@@ -61,7 +61,7 @@ build/lpm_top/1_floorplan.odb build/lpm_top/1_floorplan.def &: $(STAMPS)/lpm_top
 	$(LPM_TOP_RUN) flow/lpm_top/1_floorplan.tcl 2>&1 | tee build/lpm_top/reports/1_floorplan.log
 
 # placement: scan chains by location, repair at the slow corner, a trial global route
-$(STAMPS)/lpm_top-place.sha: build/lpm_top/1_floorplan.odb flow/lpm_top/2_place.tcl $(LPM_TOP_SETUP)
+$(STAMPS)/lpm_top-place.sha: build/lpm_top/1_floorplan.odb flow/lpm_top/2_place.tcl flow/spares.tcl $(LPM_TOP_SETUP)
 
 build/lpm_top/2_place.odb build/lpm_top/2_place.def &: $(STAMPS)/lpm_top-place.sha
 	mkdir -p build/lpm_top/reports

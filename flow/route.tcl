@@ -18,7 +18,7 @@ report_worst_slack -min -digits 3
 # antennas, then decaps and fill before the wires so that both are clean
 repair_antennas -iterations 5 -ratio_margin 20
 source flow/decaps.tcl
-insert_decaps $decap_cells $decap_band $decap_spare_margin $build/reports/4_route_decaps.rpt
+insert_decaps $decap_cells $decap_spare_margin $build/reports/4_route_decaps.rpt
 filler_placement $fill_cells
 global_connect
 check_placement

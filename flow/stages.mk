@@ -13,7 +13,7 @@ $$(STAMPS)/$(1)-route.sha: build/$(1)/3_cts.odb flow/route.tcl flow/decaps.tcl f
 build/$(1)/4_route.odb build/$(1)/4_route.def &: $$(STAMPS)/$(1)-route.sha
 	$$($(2)_RUN) flow/route.tcl 2>&1 | tee build/$(1)/reports/4_route.log
 
-$$(STAMPS)/$(1)-final.sha: build/$(1)/4_eco.odb flow/final.tcl $$($(2)_SETUP)
+$$(STAMPS)/$(1)-final.sha: build/$(1)/4_eco.odb flow/final.tcl flow/spares.tcl $$($(2)_SETUP)
 
 build/$(1)/5_final.odb build/$(1)/5_final.def build/$(1)/5_final.spef build/$(1)/5_final.v &: $$(STAMPS)/$(1)-final.sha
 	$$($(2)_RUN) flow/final.tcl 2>&1 | tee build/$(1)/reports/5_final.log

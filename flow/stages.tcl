@@ -17,9 +17,6 @@ set eco_design_margin 15
 
 # decap cells in the free sites before detailed routing, largest first
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
-# The partition keeps its channels' busiest band (y in um) for fill, because the router needs
-# the Metal1 room that the decaps' supply shapes take there. The top has no such band.
-set decap_band {}
 # Each spare cell cluster keeps fill alone within this margin (um) of its cells, more than a
 # row on every side, so that a metal-only change finds Metal1 room beside them.
 set decap_spare_margin 5.0
@@ -29,6 +26,31 @@ set decap_power {partition 60.55 sram 37.0 block 285.63}
 set decap_power_source "release 2.1's sign-off power, run signoff-07"
 # supply in V and clock in MHz
 set decap_droop_supply {1.2 150.0}
+
+# spare cell clusters, at both levels: every register within spare_radius (um) of a cluster's
+# centre, planned spare_margin closer; a cluster in a level's busy band holds gates only
+set spare_radius 100
+set spare_margin 5
+set spare_registers {sg13g2_sdf* sg13g2_df* sg13g2_dl[lh]*}
+set spare_cluster {
+  inv   sg13g2_inv_1     2
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    2
+  aoi21 sg13g2_a21oi_1   1
+  mux2  sg13g2_mux2_1    1
+  buf   sg13g2_buf_1     1
+  flop  sg13g2_sdfrbpq_1 1
+  tie   sg13g2_tielo     1
+}
+set spare_gate_cluster {
+  inv   sg13g2_inv_1     2
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    2
+  aoi21 sg13g2_a21oi_1   1
+  mux2  sg13g2_mux2_1    1
+  buf   sg13g2_buf_1     1
+  tie   sg13g2_tielo     1
+}
 
 # scan enable tree, at both levels: the port's buffer, each region's trunk and its fanout, the
 # spine's repeater and its greatest step in um, and the levels from the leaves up with their
@@ -40,6 +62,47 @@ set scan_enable_levels {
   leaf   sg13g2_buf_4 8
   branch sg13g2_buf_8 8
   limb   sg13g2_buf_8 8
+}
+
+# The channels' busiest band, from and to in um, where a level has one: decaps keep off it,
+# since the router needs the Metal1 room that their supply shapes take, and spare clusters
+# there hold gates only.
+set busy_band {}
+
+# channels: the gaps wider than 20 um between the turned macros and east of the last, as
+# {x0 y0 x1 y1} in dbu from west to east
+proc macro_channels {block} {
+  set columns {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box dy] > [$box dx]} {
+      lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set columns [lsort -integer -index 0 $columns]
+  set channels {}
+  set edges [concat [lrange $columns 1 end] [list [list [[$block getCoreArea] xMax]]]]
+  foreach column $columns next $edges {
+    lassign $column x0 y0 x1 y1
+    if {[lindex $next 0] - $x1 > 20 * [$block getDbUnitsPerMicron]} {
+      lappend channels [list $x1 $y0 [lindex $next 0] $y1]
+    }
+  }
+  return $channels
+}
+
+# the channels cut to the busy band, empty where the level has none
+proc busy_band_boxes {block} {
+  if {![llength $::busy_band]} { return {} }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $::busy_band low high
+  set boxes {}
+  foreach channel [macro_channels $block] {
+    lassign $channel x0 y0 x1 y1
+    lappend boxes [list $x0 [expr {max($y0, round($low * $dbu))}] $x1 [expr {min($y1, round($high * $dbu))}]]
+  }
+  if {![llength $boxes]} { error "busy band: a band is set, but no channel lies between turned macros" }
+  return $boxes
 }
 
 # A stage's session: its database, the constraints (behind the tree with propagated clocks,

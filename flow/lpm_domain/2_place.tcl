@@ -2,6 +2,7 @@ source flow/lpm_domain/load.tcl
 source flow/scan.tcl
 source flow/lpm_domain/anchors.tcl
 source flow/lpm_domain/regions.tcl
+source flow/spares.tcl
 
 open_stage $build/1_floorplan.odb
 
@@ -17,6 +18,7 @@ scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $s
 keep_south $south_patterns [lindex $root_strip 1] [lindex $macro_halo 1]
 
 global_placement -timing_driven -incremental -density $place_density
+place_spares
 
 # ports and limits
 estimate_parasitics -placement
@@ -32,6 +34,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement
+fix_spares
 
 write_db $build/2_place.odb
 write_def $build/2_place.def
@@ -44,6 +47,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/2_place_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/2_place_worst.rpt
+report_spares $build/reports/2_place_spares.rpt 2_place
 source flow/lpm_domain/crossings.tcl
 
 # global route as a probe of the floorplan; its routes are not kept

@@ -83,7 +83,7 @@ source flow/stages.tcl
 set cts_cluster_diameter 81
 set boundary_partitions ""
 set route_allow_congestion 0
-set decap_band {1100.0 1300.0}
+set busy_band {1100 1300}
 
 # scan enable tree (its cells as flow/stages.tcl gives them)
 # The port buffer drives one trunk buffer for each region: the north band, the channels east of
@@ -98,3 +98,12 @@ set scan_enable_regions {
   C     {east *u_result*}
   port  {south {*u_level* *u_result*} 3}
 }
+
+# spare cells
+# Every register lies within spare_radius of a cluster's centre on the final layout, and the
+# cover is planned spare_margin closer to leave room for legalization. A circle of 95 um holds a
+# hexagon of 23,400 um2, so the port region (822 x 675 um) takes about 24 clusters. A channel
+# 53 to 81 um wide takes one every 170 um or so of its 784 um, and the north band one every
+# 185 um, about 20 more. Registers at the regions' edges and the lattice's fit bring the cover to
+# 56 clusters on release 2.1's placement, 7,900 um2 or 1.3% of the cell area. The busy band's
+# rows are 80 to 95% full, so clusters there hold gates only.

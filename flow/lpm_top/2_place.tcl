@@ -1,5 +1,6 @@
 source flow/lpm_top/load.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 open_stage $build/1_floorplan.odb
 
@@ -10,6 +11,7 @@ global_placement -density $place_density
 scan_stitch $scan_chains $scan_first_bit $scan_in $scan_out $scan_band_height $sync_first_stage $build/reports/2_place_scan.rpt
 
 global_placement -timing_driven -incremental -density $place_density
+place_spares
 detailed_placement
 
 # test_mode is held by case analysis, and its net gets a buffer tree all the same. The scan
@@ -25,6 +27,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+fix_spares
 
 estimate_parasitics -placement
 report_worst_slack -max
@@ -33,6 +36,7 @@ report_worst_slack -min
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > $build/reports/2_place_paths.txt
 report_checks -path_delay max -fields {fanout capacitance slew} > $build/reports/2_place_worst.txt
+report_spares $build/reports/2_place_spares.rpt 2_place
 
 write_db $build/2_place.odb
 write_def $build/2_place.def

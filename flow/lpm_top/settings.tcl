@@ -88,3 +88,10 @@ set scan_enable_regions {
   north  {north u_domain* 4}
   domain {pins u_domain*}
 }
+
+# spare cells
+# Every own register lies within spare_radius of a cluster's centre on the final layout, and the
+# cover is planned spare_margin closer to leave room for legalization. The port strip is 25 um
+# high, so one cluster covers about 185 um of it and its 3.3 mm take some 18. The north band's
+# registers lie in a few rows below the stores and take about as many, near 40 clusters of
+# 145 um2 in all, about 1% of the top's own cell area.

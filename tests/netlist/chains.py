@@ -5,6 +5,8 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+# the flops of the layout's spare cell clusters, which join no chain
+SPARE = re.compile(r"spare_\d+_")
 
 
 class ChainError(Exception):
@@ -225,11 +227,12 @@ def main():
     except ChainError as error:
         sys.exit(f"scan chains: {error}")
 
-    # every scan flop of every module lies on exactly one chain
+    # every scan flop of every module but the spares lies on exactly one chain
     failed = False
     for name in tracer.traced:
         module = modules[name]
-        flops = {inst for inst, (cell, _) in module.instances.items() if is_scan_flop(cell)}
+        flops = {inst for inst, (cell, _) in module.instances.items()
+                 if is_scan_flop(cell) and not SPARE.match(inst)}
         on_chains = [flop for _, _, members in tracer.traced[name] for flop in members]
         if len(on_chains) != len(set(on_chains)):
             print(f"scan chains: {name} has flops on more than one chain")
