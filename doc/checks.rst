@@ -252,7 +252,10 @@ Each mode (func, shift, mbist) and corner (slow, fast) has a session of its
 own with the kit's standard cell and SRAM Liberty of that corner (slow at
 1.08 V and 125 C, fast at 1.32 V and -40 C, with the SRAMs' fast view at
 -55 C), the mode's SDC and propagated clocks. A session passes when every driver has parasitics
-from a SPEF and the worst setup and hold slacks are at least 0. A session
+from a SPEF and the worst setup and hold slacks are at least 0. An output on no net, such as
+a spare cell's, drives no wire and is counted apart (2,654 of them on release 2.2's layouts).
+With one partition's SPEF left out, the session fails with 26,586 drivers without
+parasitics. A session
 without a constrained path, a Tcl error or a SPEF that cannot be read fails
 it, unless signoff/pending lists the miss as ``lpm_top_flat_MODE_CORNER_CHECK``,
 which is then printed as open. ``flat-timing``

@@ -24,7 +24,7 @@ read_spef $::env(TOP_SPEF)
 foreach instance $::env(PARTITION_INSTANCES) {
   read_spef -path $instance $::env(PARTITION_SPEF)
 }
-report_parasitic_annotation > $reports/annotation.rpt
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 
 # behind the trees the port budgets count from the registers' mean clock arrival
 if {$::env(CLOCKS) eq "propagated"} {
