@@ -10,7 +10,7 @@ FLOW_STAGES += lpm_domain-final lpm_domain-gds
 FLOORPLAN_CHECKS += check-lpm_domain
 
 .PHONY: lpm_domain-floorplan lpm_domain-place lpm_domain-cts lpm_domain-route lpm_domain-final \
-	check-lpm_domain picture-lpm_domain congestion-lpm_domain
+	check-lpm_domain picture-lpm_domain congestion-lpm_domain cells-lpm_domain
 lpm_domain-floorplan: build/lpm_domain/1_floorplan.odb
 lpm_domain-place: build/lpm_domain/2_place.odb
 lpm_domain-cts: build/lpm_domain/3_cts.odb

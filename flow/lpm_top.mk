@@ -21,7 +21,7 @@ FLOW_STAGES += lpm_top-final lpm_top-gds lpm_top-abstract
 FLOORPLAN_CHECKS += check-lpm_top
 
 .PHONY: lpm_top-abstract lpm_top-floorplan lpm_top-place lpm_top-cts lpm_top-route lpm_top-final \
-	check-lpm_top picture-lpm_top congestion-lpm_top
+	check-lpm_top picture-lpm_top congestion-lpm_top cells-lpm_top
 lpm_top-abstract: $(LPM_TOP_VIEWS) $(LPM_TOP_ABSTRACT)/lpm_domain_typ.lib
 lpm_top-floorplan: build/lpm_top/1_floorplan.odb
 lpm_top-place: build/lpm_top/2_place.odb

@@ -28,6 +28,10 @@ congestion-$(1): build/$(1)/4_route.def
 	python3 flow/congestion_map.py build/$(1)/reports/4_route_congestion.rpt $$< \
 	  build/$(1)/reports/4_route_congestion.png --lefs $$(filter %.lef,$$($(2)_LEFS))
 
+# the final layout's cells, with the decaps and the spare clusters in their own colours
+cells-$(1): build/$(1)/5_final.def
+	python3 flow/cell_map.py $$< build/$(1)/reports/5_final_cells.png --lefs $$(filter %.lef,$$($(2)_LEFS))
+
 picture-$(1): build/$(1)/5_final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$$($(2)_LEFS)" DEF_FILE=$$< \
 	PNG_FILE=build/$(1)/reports/5_final.png PICTURE_PIXELS=600 \
