@@ -5,19 +5,19 @@ lpm_domain,bench_latency_spread_cycles,0
 lpm_domain,bench_peak_from_ns,59902
 lpm_domain,bench_peak_to_ns,63316
 lpm_domain,bench_peak_write_slots_permille,1000
-lpm_domain,cell_area_um2,601305
+lpm_domain,cell_area_um2,608947
 lpm_domain,core_area_um2,1.32065e+06
 lpm_domain,die_area_um2,1.35783e+06
 lpm_domain,excepted_endpoints,2424
 lpm_domain,exceptions,5
-lpm_domain,hold_slack_ns,0.057656
+lpm_domain,hold_slack_ns,0.085296
 lpm_domain,max_delays_ns,10
 lpm_domain,period_ns,6.667
-lpm_domain,power_mw,60.5469
-lpm_domain,setup_slack_ns,0.285596
+lpm_domain,power_mw,60.3302
+lpm_domain,setup_slack_ns,0.341961
 lpm_domain,synth_cells,16191
 lpm_domain,timed_endpoints,50350
-lpm_domain,wire_length_um,2.04363e+06
+lpm_domain,wire_length_um,2.06107e+06
 lpm_top,bench_issue_permille,875
 lpm_top,bench_latency_max_cycles,22
 lpm_top,bench_latency_spread_cycles,0
