@@ -413,3 +413,53 @@ reader who had no part in them.
      - the shift-mode scan enable report of each stage (runs lpm_domain-10 and
        lpm_top-07)
 
+
+Release 2.2 decoupling and spare cells
+--------------------------------------
+
+Rows F1 to F3 come from a review of the plan for release 2.2 (decap cells, spare cells and
+the test of a command's length), given the requirements, the plan and release 2.1's run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A decap target from a whole cycle's charge cannot fit. The partition's cells draw
+       about 23.5 mW at peak (131 pC a cycle), a droop of 10% would need about 1.1 nF, and
+       the free rows hold about 0.9 nF. At the top the level's power counts the partitions.
+       Filling every free site would also fill the channels' busiest band, where the
+       router clears the global route's overflow.
+     - high
+     - The decaps take the free rows outside the channels' busiest band and the spare
+       clusters' sites. The top counts only its own power. The droop that the inserted
+       capacitance gives is reported as an estimate, not held to a target.
+     - the route stage with and without the decaps (overflow, router violations, antenna
+       repairs, DRC) and the capacitance by level and region (runs lpm_domain-11 and
+       lpm_top-08)
+   * - F2
+     - The cycles from ``sts_drained`` to the replay's first write lie inside the top, and
+       the testbench may not reach inside the design, so top mutant 96 (the drained status
+       seen up to 18 cycles late after a flip) would survive again.
+     - medium
+     - The specification states a command's length in core cycles as the APB sees it, with
+       the tolerance of the pclk crossing and the polling, and the top's testbench checks
+       it on every command.
+     - ``lpm_top_tb`` on every command, and the mutant run with top mutant 96 caught
+       (run signoff-08)
+   * - F3
+     - About 20 clusters cannot keep every register within 100 um. The port region is about
+       822 x 680 um with 3,072 key FIFO flops, so one cluster an eighth leaves flops about
+       340 um away, and two clusters a channel outside the busy band leave the SEC-DED
+       corrections at least 100 um away.
+     - medium
+     - The cluster count follows from the 100-um radius, about 45 in the partition and 35
+       at the top, with gates-only clusters in the channels' busiest band.
+     - the largest register-to-cluster distance on the final layout (runs lpm_domain-11
+       and lpm_top-08)

@@ -414,7 +414,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-07.
+run signoff-08.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,9 @@ run signoff-07.
      - 1,098
      - 2
 
-The block holds 28,492 scan flops, and a full load takes 1,507 shift cycles. The layout
+The block holds 28,492 scan flops on its chains, and a full load takes 1,507 shift cycles.
+The 251 spare flops (52 in each partition and 43 at the top, section Spare cells) are scan
+flops on no chain. The layout
 stitches each level's chains after placement. It orders the flops by clock tree, then along
 a serpentine of 30.24-um bands, and cuts them into chains of equal count. A lockup latch
 (``sg13g2_dllrq_1``) joins two flops on different trees, and a synchronizer's first stage
@@ -459,6 +461,65 @@ and the partitions' pins within 1.81 ns, and each partition's tree adds up to 2.
 the last scan flop sees the enable about 4.2 ns after the pin (runs lpm_top-07 and
 lpm_domain-10). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
 these trees.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a metal-only change (Plan, section Spare
+cells). A full cluster holds these cells, all inputs tied low by its own tie cell and all
+outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - ``spare_<n>_inv_1``, ``spare_<n>_inv_2``
+     - sg13g2_inv_1
+     - inverter
+   * - ``spare_<n>_nand2_1``, ``spare_<n>_nand2_2``
+     - sg13g2_nand2_1
+     - 2-input NAND
+   * - ``spare_<n>_nor2_1``, ``spare_<n>_nor2_2``
+     - sg13g2_nor2_1
+     - 2-input NOR
+   * - ``spare_<n>_aoi21``
+     - sg13g2_a21oi_1
+     - AND-OR-invert, 2-1
+   * - ``spare_<n>_mux2``
+     - sg13g2_mux2_1
+     - 2-input multiplexer
+   * - ``spare_<n>_buf``
+     - sg13g2_buf_1
+     - buffer
+   * - ``spare_<n>_flop``
+     - sg13g2_sdfrbpq_1
+     - scan flip-flop with asynchronous reset, held in reset
+   * - ``spare_<n>_tie``
+     - sg13g2_tielo
+     - drives net ``spare_<n>_low`` into every input of the cluster
+
+The partition holds 56 clusters (cells numbered 0 to 55 from south to north), 4 of them in
+the channels' busiest band without the flop, and the top 43, all in its north band. Every register lies
+within 100 um of a cluster's centre: at most 97.7 um in the partition and 99.1 um at the top
+on the final layouts (runs lpm_domain-11 and lpm_top-08). Each layout's
+``reports/5_final_spares.rpt`` lists every cluster's centre, cells and the registers nearest
+to it. The spare cells are placed and fixed, the gates and tie cells are dont_touch, and the
+flops are scan flops on no chain, so the scan chains' lengths do not count them. Decap cells
+keep 5 um clear of each cluster, so the rows round a cluster hold plain fill that a change
+may take out.
+
+A metal-only change keeps the base layers: no cell is added, removed or moved, and fill
+stays where it is. It connects spare cells in the routed database: the inputs of a spare
+cell that is used are taken off the tie net and put on the nets of the fix, its output goes
+onto the net that it drives, and the wires of every net whose pins changed are destroyed
+and routed again by an incremental global route and a detailed route, after which the
+layout is extracted, timed and signed off as usual. A spare flop that is used needs its
+reset, clock and scan enable taken off the tie net as well, and its clock net joins the
+clock tree's leaf nearby, with the skew that that gives checked in timing. Sign-off's frozen
+check (base layers) then compares the changed layout with the released one. No metal-only
+change has been run on this release.
 
 Memory BIST
 -----------

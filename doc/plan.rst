@@ -250,6 +250,62 @@ repair may pad the port's net for hold. Each stage reports the tree in the shift
 writing its database. On the routed top the tree reaches the four partition pins 0.95 to
 1.81 ns after the flat timing's shift reference at the slow corner (section Port budgets).
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells, so that a logic fix after tapeout can be made in
+the metal layers alone. A full cluster holds two inverters (sg13g2_inv_1), two NAND2
+(sg13g2_nand2_1), two NOR2 (sg13g2_nor2_1), one AOI21 (sg13g2_a21oi_1), one MUX2
+(sg13g2_mux2_1), one buffer (sg13g2_buf_1), one scan flip-flop with reset
+(sg13g2_sdfrbpq_1) and one tie-low cell (sg13g2_tielo), 11 cells and 145.2 um2. In the
+channels' busiest band (1,100 to 1,300 um), whose rows are 80 to 95% full, a cluster holds
+the gates and the tie cell only (81.6 um2).
+
+The count follows from a radius: every register of the level lies within 100 um of a
+cluster's centre on the final layout. The placement stage plans the cover 5 um closer, on a
+hexagonal lattice fitted to the registers after the last global placement, snaps each
+cluster to a free row run near the middle of its registers, adds clusters for registers that
+the snapped ones miss and drops those that no register needs. The clusters are placed
+before the design repairs, so that legalization takes them in, and are fixed after the
+stage's last legalization, since the clock tree stage would otherwise move the spare flop
+towards its tree.
+
+Every input of a cluster is tied to its tie cell, which holds the flop's reset active and
+its clock, data and scan inputs low, so that its state is defined in every simulation. The
+outputs are left open. The gates, the tie cells and their nets are dont_touch. The flops are
+not, because the clock tree builder stops on a dont_touch flop, and they join no scan
+chain. Every instance and net of a cluster is named ``spare_<cluster>_<kind>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - of gates only
+     - cells
+     - area
+     - largest distance, register to cluster
+   * - partition
+     - 56
+     - 4
+     - 612
+     - 7,874.5 um2 (1.3% of the cell area)
+     - 97.7 um (``u_root_stage.captured[21]``)
+   * - top
+     - 43
+     - 0
+     - 473
+     - 6,241.5 um2 (1.1% of the cell area)
+     - 99.1 um (``u_engine.g_channel[2].u_channel.capture_word[63]``)
+
+The partition's port region (822 x 675 um) holds the 3,072 key FIFO flops and takes about
+24 clusters, at one for each hexagon of 23,400 um2 that a circle of 95 um holds. The three
+channels and the north band take about 20 more, and the registers at the regions' edges
+bring the cover to 56. Every register of the top stands in its north band, where the 43
+clusters lie in rows from 1,690 to 1,865 um.
+The distances are measured on the final layouts (runs lpm_domain-11 and lpm_top-08), and
+their places are listed in each layout's spare report (``reports/5_final_spares.rpt``).
+
 Power
 -----
 
@@ -328,6 +384,86 @@ tables, and so counted 8.6% of the partition's full issue rate: 19.22 mW a parti
 121 mW for the block (run signoff-02). Over the peak window the partition takes 61.13 mW, two
 thirds of it SRAM reads, and the block 288 mW. The top's grid was widened for that load
 (run lpm_top-04).
+
+Decoupling
+~~~~~~~~~~
+
+The decap cells take the free rows, not a capacitance target, because no target worth the
+name fits. The partition's standard cells draw about 23.5 mW at peak (60.55 mW less about
+37 mW of SRAM reads and writes, run signoff-07), 131 pC a cycle at 1.2 V and 150 MHz.
+Holding the droop from a whole cycle's charge to 10% of VDD would take about 1.1 nF, and the
+free rows hold about half of that. At the top only the top's own power counts, 285.6 mW less
+four partitions at 60.55 mW, 43.4 mW or 241 pC a cycle.
+
+The route stage places ``sg13g2_decap_8``, then ``sg13g2_decap_4``, in every free site after
+its global route and before detailed routing, so that the router sees their Metal1 supply
+shapes. Two places keep plain fill: the partition's channels from 1,100 to 1,300 um, where
+the router needs the Metal1 room, and each spare cluster's cells grown by 5 um, which a
+metal-only change needs. Filler placement after routing, in the ECO stages, uses plain fill
+cells only, because a decap placed after routing can break Metal1 spacing to the wires. The
+ECOs put back every decap whose sites their cells leave free, at its old place.
+
+A cell's capacitance follows from its thin-oxide gate area in the kit's cell netlist and the
+oxide thickness of the kit's low-voltage MOS models at the typical corner (2.2404 nm for
+NMOS and 1.9704 nm for PMOS, with a relative permittivity of 3.9). ``sg13g2_decap_8`` has
+0.84 um2 of NMOS and 2.00 um2 of PMOS gate, 48.0 fF, and ``sg13g2_decap_4`` half of that,
+24.0 fF. The route stage computes the figures from the kit's files
+(``flow/decap_capacitance.py``) and reports them with the decaps by region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, region
+     - sg13g2_decap_8
+     - sg13g2_decap_4
+     - capacitance
+   * - partition, port region
+     - 6,643
+     - 1,943
+     - 365.5 pF
+   * - partition, beside the root
+     - 1,293
+     - 168
+     - 66.1 pF
+   * - partition, channels A, B and C
+     - 429, 47, 180
+     - 142, 26, 83
+     - 24.0, 2.9, 10.6 pF
+   * - partition, north band
+     - 370
+     - 68
+     - 19.4 pF
+   * - partition, route stage
+     - 8,962
+     - 2,430
+     - 488.5 pF
+   * - partition, final layout
+     - 8,552
+     - 2,196
+     - 463.2 pF
+   * - top, north band
+     - 8,562
+     - 4,895
+     - 528.5 pF
+   * - top, port strip
+     - 2,088
+     - 653
+     - 115.9 pF
+   * - top, route stage
+     - 10,650
+     - 5,548
+     - 644.4 pF
+   * - top, final layout
+     - 9,666
+     - 5,090
+     - 586.1 pF
+
+The droop that this capacitance gives against one cycle's charge at peak, as an estimate
+that leaves out the rails' own capacitance, the macros and the package: the partition's
+131 pC on 463 pF is about 280 mV (23.5% of VDD), and the top's 241 pC on 586 pF about
+410 mV (34%). The ECOs take out the decaps whose sites their cells need: 620 and 24 in
+the partition's shift and service ECOs, 1,390 and 31 at the top, where the router's antenna
+repair also took the places of 21 (runs lpm_domain-11 and lpm_top-08).
 
 Port budgets
 ------------
@@ -536,6 +672,12 @@ In release 2.1 the routed partition holds 26,525 cells of 597,995 um2 without fi
 diodes, against 29,622 cells of 623,451 um2 in release 2.0. Its hold repairs add 2,270 delay
 cells against 4,458, its clock tree takes 1,522 buffers against 2,062, and its scan enable
 tree 889 buffers in place of 1,077 repeaters (runs lpm_domain-09 and lpm_domain-10).
+
+Release 2.2 adds the spare clusters and the decaps on the same outline. Sign-off counts
+27,863 placed cells of 608,947 um2 in the partition, without fill, decaps and taps, against
+27,133 of 601,305 um2 in release 2.1. The 612 spare cells take 7,874.5 um2 of that, and the
+10,748 decaps fill 72,454 of the 89,632 sites that were free after the global route (run
+lpm_domain-11).
 
 Aspect ratio
 ~~~~~~~~~~~~
