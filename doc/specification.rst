@@ -312,6 +312,91 @@ the old copy. The engine starts the replay only when ``sts_active``
 shows the new copy and ``sts_drained`` is high. No lookup is stalled or
 dropped by an update.
 
+Command length
+~~~~~~~~~~~~~~
+
+A command's length is counted in clk_core edges from edge c, the edge at
+which the core takes the ``CMD`` write. The core takes an APB transfer at the
+third clk_core edge after the pclk edge that begins its access phase (two
+synchronizer flops, then the access). A clk_core edge at the same instant as
+that pclk edge does not count. A status read taken at an edge shows the state
+after the edge before it. Below, a is the first edge at which a read of
+``DOM_STATUS`` or ``CMD_STATUS`` would show the new active copy, and e the
+first at which it would show the command ended (busy low). A command that
+rebuilds is made of these parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - length in edges
+   * - start, from c to the first pass
+     - 2 for set default and refresh, n + 6 to n + 18 for add and delete
+       with n routes stored, and one more for each corrected route-store word
+   * - first pass
+     - at least one write slot for each word that it allocates, more where
+       the scan of the route store leaves the update buffer empty
+   * - flip
+     - issued in the first write slot after the last write of the pass, with
+       a 2 edges later
+   * - drain wait
+     - 0 with no lookup of the old copy in flight, else up to 17, because
+       ``sts_drained`` rises 19 edges after the issue of the last lookup of
+       the old copy and that lookup issues at most one edge before the flip
+   * - replay
+     - begins 3 edges after the flip issues, plus the drain wait, and
+       rebuilds the same table as the first pass
+   * - end
+     - e follows the acceptance of the last write of the replay
+
+The replay takes exactly as many edges as a first pass that begins in the
+same phase of the slot counter, because the rebuild is the same sequence of
+reads and writes. Passes that begin in different phases differ by less than
+one slot period, because a pass that waits for a write slot keeps the phase
+of the slot counter from then on. In simulation of the top's testbench runs
+they differed by up to 6 edges, and (e − a) − (a − c) of a refresh whose
+passes were equal, with no drain wait, lay between −17 and −10 edges. The
+following rules hold for every command, and the top's testbench checks them
+at its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - rule
+   * - rebuilding, code 0
+     - −24 − s ≤ (e − a) − (a − c) ≤ −3 + d
+   * - rebuilding, code 0, with an empty route store and no lookup of the
+       domain from the write to the end
+     - a = c + 2,064 + ((2 − σ) mod 8) and e = a + 2,049
+   * - load, or refused (codes 1 to 3)
+     - the active copy stays, and e ≤ c + s + 8
+
+Here s is 0 for set default and refresh and n + 24 for add, delete and load,
+with 8 more when the command meets an injected route-store fault. d is 0
+when no lookup of the domain is in flight at the write and none is accepted
+until the end, else 17. σ is the value of the slot counter in the cycle after
+edge c, and the counter is 0 in the cycle after the second clk_core edge
+that follows the release of ``rst_core_n``. On an empty route store each pass
+writes 257 words (result 0 and the 256 root entries), one in each write slot.
+The first pass and the flip take 258 consecutive write slots (2,064 =
+8 × 258), and (2 − σ) mod 8 places them on the slot counter. The replay
+begins in time for the write slot after the flip, and the command ends when
+its last word is accepted into the partition's update buffer, 3 edges after
+the slot that issues the word before it (2,049 = 8 × 256 + 1, since a
+follows the flip by 2 edges). Commands ended by a lost route (code 4) or by
+BIST (code 5), and those that meet a core reset, are outside these rules.
+
+Software sees a and e only as lying between the last read that shows the old
+state and the first that shows the new one. With pclk at 50 MHz and clk_core
+at 150 MHz, back-to-back reads of one domain's status from the testbench are
+27 edges apart, and the first rule is checked over those intervals. The
+second rule is exact: a read taken up to 4 edges after a or e shows the new
+state, and one taken up to 5 edges before it the old. A drain wait longer by
+2 edges or more makes the replay miss the write slot after the flip and moves
+e by at least 8 edges, which breaks the second rule. A drain wait longer by
+one edge leaves e where it is, so no read can show it.
+
 Route-store errors
 ~~~~~~~~~~~~~~~~~~
 

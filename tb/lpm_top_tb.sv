@@ -395,6 +395,7 @@ module lpm_top_tb;
   longint  window_first = 0;
   longint  window_end = 0;
   int      window_count [4];
+  longint  last_accepted [4] = '{-1, -1, -1, -1};
 
   initial begin
     for (int p = 0; p < 32; p++) begin
@@ -482,6 +483,7 @@ module lpm_top_tb;
     item.expect_new = command_active[domain] ? target[domain].expect_result(item.request, local_port)
                                              : item.expect_old;
     pending[port].push_back(item);
+    last_accepted[domain] = edge_number;
   endfunction
 
   function automatic int saturate(int value);
@@ -689,7 +691,36 @@ module lpm_top_tb;
     logic [31:0] rdata;
     bit          error;
     bit          aborted;
+    longint      edge_number;
   endclass
+
+  // The core takes a transfer at the third clk_core edge after the pclk edge that starts its access
+  // phase (two synchronizer flops, then the access). An edge at the same instant as that pclk edge
+  // does not count, as in the synchronizer.
+  longint access_edge = 0;
+  longint transfer_edge = 0;
+  bit     access_seen = 1'b0;
+
+  task automatic count_access_edges(realtime launched);
+    int edges = 0;
+    while (edges < 3) begin
+      @(posedge clk_core);
+      if ($realtime > launched)
+        edges++;
+    end
+    access_edge = cycle;
+  endtask
+
+  always @(posedge pclk) begin
+    if (apb_psel !== 1'b1) begin
+      access_seen = 1'b0;
+    end else if (apb_penable && !access_seen) begin
+      access_seen = 1'b1;
+      fork
+        count_access_edges($realtime);
+      join_none
+    end
+  end
 
   mailbox #(apb_item) apb_requests = new;
   mailbox #(apb_item) apb_answers = new;
@@ -705,6 +736,7 @@ module lpm_top_tb;
     rdata = item.rdata;
     error = item.error;
     aborted = item.aborted;
+    transfer_edge = item.edge_number;
   endtask
 
   initial forever begin
@@ -733,6 +765,7 @@ module lpm_top_tb;
       if (apb_pready === 1'b1) begin
         item.rdata = apb_prdata;
         item.error = apb_pslverr;
+        item.edge_number = access_edge;
         transfer_end = $realtime;
         break;
       end
@@ -801,6 +834,17 @@ module lpm_top_tb;
       fail($sformatf("access to %h aborted", address));
   endtask
 
+  task automatic timed_read(input logic [11:0] address, output logic [31:0] rdata, output bit error,
+                            output longint edge_number);
+    bit aborted;
+    apb_lock.get(1);
+    apb_transfer(1'b0, address, '0, rdata, error, aborted);
+    edge_number = transfer_edge;
+    apb_lock.put(1);
+    if (aborted)
+      fail($sformatf("access to %h aborted", address));
+  endtask
+
   task automatic expect_slverr(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                input string what);
     logic [31:0] data;
@@ -823,6 +867,13 @@ module lpm_top_tb;
     bit              inject_held;
     longint          started;
     lpm_domain_model next;
+    longint          issued;
+    longint          old_edge;
+    longint          new_edge;
+    longint          busy_edge;
+    longint          idle_edge;
+    bit              quiet;
+    int              routes_before;
   endclass
 
   int commands_done = 0;
@@ -830,6 +881,18 @@ module lpm_top_tb;
   function automatic logic [31:0] inject_word(int domain, int memory, int copy, int address, int first,
                                               int second, bit double_error);
     return {4'd0, 2'(domain), 1'b1, double_error, 6'(second), 6'(first), 8'(address), 1'(copy), 3'(memory)};
+  endfunction
+
+  // the last sample of each state and the first of the next, as core edges
+  function automatic void note_status(command_state state, logic [31:0] status, longint edge_number);
+    if (int'(status[0]) == active_copy[state.domain])
+      state.old_edge = edge_number;
+    else if (state.new_edge < 0)
+      state.new_edge = edge_number;
+    if (status[2])
+      state.busy_edge = edge_number;
+    else if (state.idle_edge < 0)
+      state.idle_edge = edge_number;
   endfunction
 
   task automatic begin_command(output command_state state, input int domain, input int op,
@@ -900,13 +963,21 @@ module lpm_top_tb;
     serial[domain]++;
     target[domain] = state.next;
     command_active[domain] = 1'b1;
+    state.quiet = domain_idle(domain);
+    state.routes_before = model[domain].routes.size();
     first_new[domain] = -1;
     old_only[domain] = 0;
     new_only[domain] = 0;
     bus_write(REG_CMD, {26'd0, 2'(domain), 1'b0, 3'(op)});
     state.started = cycle;
+    state.issued = transfer_edge;
+    state.old_edge = transfer_edge;
+    state.new_edge = -1;
+    state.busy_edge = transfer_edge;
+    state.idle_edge = -1;
     if (op != OP_LOAD) begin
       bus_read(REG_CMD_STATUS, data);
+      note_status(state, data, transfer_edge);
       if (data[17:16] != 2'(domain) || data[2] == data[3] || data[31:18] != 0 || data[7] || data[1] != 1'b1)
         fail($sformatf("CMD_STATUS reads %h just after a command to domain %0d", data, domain));
     end
@@ -920,6 +991,140 @@ module lpm_top_tb;
     end
   endtask
 
+  // command length, in clk_core edges from the edge that takes the CMD write
+
+  localparam int EMPTY_WORDS = 257;
+  localparam int SEARCH_EDGES = 24;
+  localparam int PASS_SPREAD = 7;
+  localparam int DRAIN_EDGES = 17;
+
+  // (e - a) - (a - c) of a refresh whose two passes are equal, with no drain wait
+  localparam int SPLIT_LOW = -17;
+  localparam int SPLIT_HIGH = -10;
+
+  int lengths_checked = 0;
+  int lengths_exact = 0;
+  int access_delay = 10;
+
+  // reads placed at each flip and end: 1 just before the flip and just after the end, 2 the reverse
+  int exact_side [4] = '{0, 0, 0, 0};
+
+  function automatic int slot_after(longint edge_number);
+    return int'((edge_number - core_release_cycle - 1) % 8);
+  endfunction
+
+  // the empty route store is written at one word per write slot in both passes
+  function automatic longint empty_flip_seen(longint issued);
+    return issued + 8 * (EMPTY_WORDS + 1) + (10 - slot_after(issued)) % 8;
+  endfunction
+
+  function automatic longint empty_end_seen(longint issued);
+    return empty_flip_seen(issued) + 8 * EMPTY_WORDS - 7;
+  endfunction
+
+  function automatic bit exact_length(command_state state);
+    return state.rebuild && state.code == 0 && state.quiet && state.routes_before == 0 &&
+           state.next.routes.size() == 0 && !(state.inject_on && state.inject[2:0] == 3'd6);
+  endfunction
+
+  task automatic status_read_now(command_state state, string what, output longint edge_number);
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+    longint      put = cycle;
+    apb_transfer(1'b0, dom_status(state.domain), '0, status, error, aborted);
+    edge_number = transfer_edge;
+    access_delay = int'(edge_number - put);
+    if (error || aborted)
+      fail($sformatf("DOM_STATUS%0d read near the %s ends with pslverr %0d, aborted %0d", state.domain, what,
+                     error, aborted));
+    note_status(state, status, edge_number);
+  endtask
+
+  // The first read learns the delay of the crossing at the present phase of pclk, so that the
+  // second is taken by the core between edges first and last.
+  task automatic status_read_at(command_state state, longint first, longint last, string what);
+    longint edge_number;
+    while (cycle + access_delay + 40 < first)
+      @(negedge clk_core);
+    apb_lock.get(1);
+    @(negedge pclk);
+    status_read_now(state, what, edge_number);
+    @(negedge pclk);
+    while (cycle + access_delay < first + 1)
+      @(negedge pclk);
+    status_read_now(state, what, edge_number);
+    apb_lock.put(1);
+    if (edge_number < first || edge_number > last)
+      fail($sformatf("bench: DOM_STATUS%0d read for the %s taken at edge %0d, outside %0d to %0d", state.domain,
+                     what, edge_number, first, last));
+  endtask
+
+  task automatic exact_reads(command_state state);
+    longint flip = empty_flip_seen(state.issued);
+    longint stop = empty_end_seen(state.issued);
+    if (exact_side[state.domain] == 1) begin
+      status_read_at(state, flip - 5, flip - 1, "flip");
+      status_read_at(state, stop, stop + 4, "end");
+    end else begin
+      status_read_at(state, flip, flip + 4, "flip");
+      status_read_at(state, stop - 5, stop - 1, "end");
+    end
+  endtask
+
+  function automatic void check_length(command_state state);
+    int     domain = state.domain;
+    int     search = 0;
+    bit     quiet = state.quiet && last_accepted[domain] < state.issued;
+    longint low;
+    longint high;
+    longint flip;
+    longint stop;
+    if (state.code == 4 || state.code == 5)
+      return;
+    if (state.op == OP_ADD || state.op == OP_DELETE || state.op == OP_LOAD)
+      search = state.routes_before + SEARCH_EDGES;
+    if (state.inject_on && state.inject[2:0] == 3'd6)
+      search += 8;
+    lengths_checked++;
+
+    if (!state.rebuild) begin
+      if (state.new_edge >= 0)
+        fail($sformatf("domain %0d command %0d with code %0d shows the other copy active", domain, state.op,
+                       state.code));
+      if (state.busy_edge - state.issued >= search + 8)
+        fail($sformatf("domain %0d command %0d with code %0d still busy %0d edges after its write, limit %0d",
+                       domain, state.op, state.code, state.busy_edge - state.issued, search + 8));
+      return;
+    end
+    if (state.new_edge < 0 || state.idle_edge < 0) begin
+      fail($sformatf("domain %0d command %0d: the flip or the end was never read", domain, state.op));
+      return;
+    end
+
+    // replay against first pass, (e - a) - (a - c) over the reads that bracket a and e
+    low = state.busy_edge + 1 - 2 * state.new_edge + state.issued;
+    high = state.idle_edge - 2 * (state.old_edge + 1) + state.issued;
+    if (high < SPLIT_LOW - PASS_SPREAD - search || low > SPLIT_HIGH + PASS_SPREAD + (quiet ? 0 : DRAIN_EDGES))
+      fail($sformatf("domain %0d command %0d: replay unlike the first pass, flip %0d to %0d, end %0d to %0d edges",
+                     domain, state.op, state.old_edge + 1 - state.issued, state.new_edge - state.issued,
+                     state.busy_edge + 1 - state.new_edge, state.idle_edge - state.old_edge - 1));
+
+    if (exact_length(state) && quiet) begin
+      flip = empty_flip_seen(state.issued);
+      stop = empty_end_seen(state.issued);
+      lengths_exact++;
+      if (flip <= state.old_edge || flip > state.new_edge)
+        fail($sformatf("domain %0d command %0d on an empty store: flip due %0d edges after the write, read %0d to %0d",
+                       domain, state.op, flip - state.issued, state.old_edge + 1 - state.issued,
+                       state.new_edge - state.issued));
+      if (stop <= state.busy_edge || stop > state.idle_edge)
+        fail($sformatf("domain %0d command %0d on an empty store: end due %0d edges after the write, read %0d to %0d",
+                       domain, state.op, stop - state.issued, state.busy_edge + 1 - state.issued,
+                       state.idle_edge - state.issued));
+    end
+  endfunction
+
   task automatic end_command(command_state state, input bit aborted_by_bist = 1'b0);
     int          domain = state.domain;
     logic [31:0] status;
@@ -927,12 +1132,15 @@ module lpm_top_tb;
     logic [31:0] disarmed;
     bit          error;
     int          polls = 0;
+    longint      edge_number;
+    if (exact_side[domain] != 0 && exact_length(state) && !aborted_by_bist)
+      exact_reads(state);
     forever begin
       if (core_epoch != state.epoch) begin
         release_inject(state);
         return;
       end
-      raw_access(1'b0, dom_status(domain), '0, status, error);
+      timed_read(dom_status(domain), status, error, edge_number);
       if (core_epoch != state.epoch) begin
         release_inject(state);
         return;
@@ -941,6 +1149,7 @@ module lpm_top_tb;
         fail($sformatf("DOM_STATUS%0d read ends with pslverr during a command", domain));
       if (status[2] && status[3])
         fail($sformatf("DOM_STATUS%0d shows busy and done together: %h", domain, status));
+      note_status(state, status, edge_number);
       if (state.inject_held && !aborted_by_bist) begin
         reg_read(REG_INJECT, data);
         if (!data[25]) begin
@@ -990,6 +1199,7 @@ module lpm_top_tb;
     if (verbose)
       $display("command %0d in domain %0d: code %0d, %0d routes, ends at cycle %0d after %0d cycles", state.op,
                domain, state.code, state.next.routes.size(), cycle, cycle - state.started);
+    check_length(state);
     model[domain] = state.next;
     target[domain] = state.next;
     command_active[domain] = 1'b0;
@@ -2378,8 +2588,41 @@ module lpm_top_tb;
     $display("FIGURE latency_spread_cycles %0d", alone_max - alone_min);
   endtask
 
+  task automatic host_route_round(int domain);
+    command(domain, OP_ADD, 32'h0a01_0203, 32, entry(16'h1032, 8'h5a, 1), 0);
+    command(domain, OP_DELETE, 32'h0a01_0203, 32, .expect_code(0));
+  endtask
+
+  // refreshes of the empty tables with no lookups, each read where the flip and the end are due
+  task automatic exact_lengths(int domain);
+    repeat (256 * domain) @(negedge clk_core);
+    for (int i = 0; i < 4; i++) begin
+      exact_side[domain] = i < 2 ? 1 : 2;
+      command(domain, OP_REFRESH, .expect_code(0));
+    end
+    exact_side[domain] = 0;
+  endtask
+
   task automatic test_latency();
     command_state states [4];
+
+    // A host route is added and deleted in every domain first, so that the refreshes follow
+    // rebuilds that wrote every level, and not only the state that reset leaves.
+    fork
+      host_route_round(0);
+      host_route_round(1);
+      host_route_round(2);
+      host_route_round(3);
+    join
+
+    fork
+      exact_lengths(0);
+      exact_lengths(1);
+      exact_lengths(2);
+      exact_lengths(3);
+    join
+    if (lengths_exact != 16)
+      fail($sformatf("%0d of 16 refreshes of empty tables had their length checked exactly", lengths_exact));
     base_routes_all();
     for (int d = 0; d < 4; d++)
       begin_command(states[d], d, OP_REFRESH, .expect_code(0));
@@ -2560,6 +2803,9 @@ module lpm_top_tb;
              commands_done, latency_top);
     if (lookups_checked == 0)
       fail("no lookup was checked");
+    $display("run %s: %0d command lengths checked, %0d of them exactly", test_name, lengths_checked, lengths_exact);
+    if (lengths_checked == 0)
+      fail("no command length was checked");
     if (errors == 0)
       $display("BENCH PASS");
     else
