@@ -22,11 +22,7 @@ proc taken_spans {block {boxes {}}} {
     set box [$inst getBBox]
     lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { continue }
-    set box [$blockage getBBox]
-    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  lappend shapes {*}[hard_blockages $block]
   foreach shape $shapes {
     lassign $shape x0 y0 x1 y1
     for {set y [expr {$bottom + max(0, ($y0 - $bottom) / $height) * $height}]} {$y < $y1} {incr y $height} {

@@ -71,11 +71,7 @@ proc place_spares {} {
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { continue }
-    set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  lappend obstacles {*}[hard_blockages $block]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]

@@ -27,9 +27,9 @@ set decap_power_source "release 2.1's sign-off power, run signoff-07"
 # supply in V and clock in MHz
 set decap_droop_supply {1.2 150.0}
 
-# spare cell clusters, at both levels: every register within spare_radius (um) of a cluster's
-# centre, planned spare_margin closer; a cluster in a level's busy band holds gates only
-set spare_radius 100
+# spare cell clusters, for a level whose settings give spare_radius: every register within
+# that radius (um) of a cluster's centre, planned spare_margin closer; a cluster in a level's
+# busy band holds gates only
 set spare_margin 5
 set spare_registers {sg13g2_sdf* sg13g2_df* sg13g2_dl[lh]*}
 set spare_cluster {
@@ -42,14 +42,9 @@ set spare_cluster {
   flop  sg13g2_sdfrbpq_1 1
   tie   sg13g2_tielo     1
 }
-set spare_gate_cluster {
-  inv   sg13g2_inv_1     2
-  nand2 sg13g2_nand2_1   2
-  nor2  sg13g2_nor2_1    2
-  aoi21 sg13g2_a21oi_1   1
-  mux2  sg13g2_mux2_1    1
-  buf   sg13g2_buf_1     1
-  tie   sg13g2_tielo     1
+set spare_gate_cluster {}
+foreach {kind master count} $spare_cluster {
+  if {$kind ne "flop"} { lappend spare_gate_cluster $kind $master $count }
 }
 
 # scan enable tree, at both levels: the port's buffer, each region's trunk and its fanout, the
@@ -89,6 +84,17 @@ proc macro_channels {block} {
     }
   }
   return $channels
+}
+
+# hard placement blockages as {x0 y0 x1 y1} in dbu
+proc hard_blockages {block} {
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
 }
 
 # the channels cut to the busy band, empty where the level has none

@@ -107,3 +107,4 @@ set scan_enable_regions {
 # 185 um, about 20 more. Registers at the regions' edges and the lattice's fit bring the cover to
 # 56 clusters on release 2.1's placement, 7,900 um2 or 1.3% of the cell area. The busy band's
 # rows are 80 to 95% full, so clusters there hold gates only.
+set spare_radius 100

@@ -90,8 +90,9 @@ set scan_enable_regions {
 }
 
 # spare cells
-# Every own register lies within spare_radius of a cluster's centre on the final layout, and the
-# cover is planned spare_margin closer to leave room for legalization. The port strip is 25 um
-# high, so one cluster covers about 185 um of it and its 3.3 mm take some 18. The north band's
-# registers lie in a few rows below the stores and take about as many, near 40 clusters of
-# 145 um2 in all, about 1% of the top's own cell area.
+# Every register lies within spare_radius of a cluster's centre on the final layout, and the
+# cover is planned spare_margin closer to leave room for legalization. All the top's own
+# registers stand in its north band, about 220 um high and 3.3 mm wide, which a lattice of
+# 95-um hexagons covers with two to three rows of clusters: 43 on release 2.2's placement,
+# 6,241.5 um2 or about 1.1% of the top's cell area.
+set spare_radius 100
