@@ -42,10 +42,14 @@ set spare_cluster {
   flop  sg13g2_sdfrbpq_1 1
   tie   sg13g2_tielo     1
 }
-set spare_gate_cluster {}
-foreach {kind master count} $spare_cluster {
-  if {$kind ne "flop"} { lappend spare_gate_cluster $kind $master $count }
-}
+# derived in a scope of its own, so that no loop variable is left behind in the stage
+set spare_gate_cluster [apply {{cluster} {
+  set gates {}
+  foreach {kind master count} $cluster {
+    if {$kind ne "flop"} { lappend gates $kind $master $count }
+  }
+  return $gates
+}} $spare_cluster]
 
 # scan enable tree, at both levels: the port's buffer, each region's trunk and its fanout, the
 # spine's repeater and its greatest step in um, and the levels from the leaves up with their
