@@ -542,6 +542,26 @@ anew from each partition layout that moves the top's reference. On release 2.1's
 the top's registers behind its inputs are at most 0.262 ns late at the fast corner, and
 those ends keep +0.146 ns of hold in the flat timing (run lpm_top-07).
 
+The response outputs (``rsp*``) leave the partitions' result registers through the top's port
+buffers, and their hold at the top counts from the top's own registers, with a minimum budget
+of 0. The top's tree clocks the partitions' registers 0.11 to 0.15 ns before its own at the
+fast corner, so those paths need padding. In release 2.0 the partition's hold repair, at
+0.15 ns, put delay cells into 399 of its 416 ``rsp`` port buffers, and its fast view's
+clock-to-output was 1.071 ns on average. At 0.05 ns the partition meets its own ``rsp``
+hold at +0.078 ns without them, the view reads 0.839 ns, and the padding moved to the top.
+Of the 1,091 delay cells of the top's clock tree stage in release 2.1, 542 went onto the
+``rsp`` paths, where 622 of 1,664 ends missed hold at the fast corner before the repair
+(worst -0.053 ns), 546 onto the route stores' SRAM pins and 3 onto the top's registers.
+The same placement with release 2.0's views took 529, and a repair margin of 0 still took
+1,064, so every cell serves a hold check that sign-off makes in the func mode at the fast
+corner and none was removed (1,157 in release 2.2, run lpm_top-08). Balancing the two
+levels' clock arrivals, as section Clocking intends, would remove most of the ``rsp``
+cells, but it would also tighten hold at the partition's inputs, whose 0.25-ns budget was
+measured with the present balance, and it is not part of release 2.2. The top's hold margin
+of 0.1 ns applies to every end, because the repair takes one margin for the whole design,
+so the shift ECO also pads the top's inner ends from 0.05 to 0.1 ns, where the flat timing
+reads what the top reads.
+
 .. list-table::
    :header-rows: 1
 
