@@ -21,13 +21,19 @@ set lines [split [read $file] \n]
 close $file
 
 # An input port that no pin reads starts no path, so it is no unconstrained path: the
-# interface ignores the APB address bits below the word. Any other listed endpoint fails.
+# interface ignores the APB address bits below the word. A spare flop's clock is tied low,
+# so it is no unclocked register. Any other listed endpoint or pin fails.
 set gaps {}
 set unread {}
+set spare_clocks {}
 set listing ""
 foreach line $lines {
   if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.} $line]} {
     set listing endpoints
+  } elseif {[regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.} $line]} {
+    set listing unclocked
+  } elseif {$listing eq "unclocked" && [regexp {^\s+(spare_\d+_flop)/CLK$} $line -> name]} {
+    lappend spare_clocks $name
   } elseif {[regexp {^Warning: } $line]} {
     set listing ""
     lappend gaps $line
@@ -44,7 +50,7 @@ foreach line $lines {
   }
 }
 judge constraints [expr {[llength $gaps] == 0}] \
-  "[llength $gaps] gaps in $setup_report [lrange $gaps 0 1], unread inputs without loads: [llength $unread] $unread"
+  "[llength $gaps] gaps in $setup_report [lrange $gaps 0 1], unread inputs without loads: [llength $unread] $unread, spare flops with a tied clock: [llength $spare_clocks]"
 
 # macros placed, fixed, inside the core and apart
 set core [$block getCoreArea]
