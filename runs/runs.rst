@@ -226,3 +226,13 @@ route after placement. The DRC count is what the detailed router left.
      - 16 at the top's route stage, 433 at the partition's
      - 0
      - 6,786,175
+   * - `lpm_domain-11 <lpm_domain-11.rst>`_ release 2.2's partition with decaps and spare
+       clusters
+     - 2026-12-26
+     - GDS, sign-off with --record
+     - +0.342 (sign-off)
+     - 0
+     - +0.282 (slow), +0.085 (fast), sign-off
+     - 62 (255 at the route stage, allowance off)
+     - 0
+     - 1,357,829

@@ -28,17 +28,17 @@ lpm_top,bench_peak_write_slots_permille_domain0,976
 lpm_top,bench_peak_write_slots_permille_domain1,976
 lpm_top,bench_peak_write_slots_permille_domain2,976
 lpm_top,bench_peak_write_slots_permille_domain3,980
-lpm_top,cell_area_um2,568551
+lpm_top,cell_area_um2,576286
 lpm_top,core_area_um2,6.33208e+06
 lpm_top,die_area_um2,6.78618e+06
 lpm_top,die_aspect_ratio,1.64088
 lpm_top,excepted_endpoints,3390
 lpm_top,exceptions,18
-lpm_top,hold_slack_ns,0.12102
+lpm_top,hold_slack_ns,0.14118
 lpm_top,max_delays_ns,62.667
 lpm_top,period_ns,6.667
-lpm_top,power_mw,285.769
-lpm_top,setup_slack_ns,0.315759
+lpm_top,power_mw,284.662
+lpm_top,setup_slack_ns,0.341611
 lpm_top,synth_cells,24349
 lpm_top,timed_endpoints,48565
-lpm_top,wire_length_um,2.3407e+06
+lpm_top,wire_length_um,2.32396e+06
