@@ -236,3 +236,13 @@ route after placement. The DRC count is what the detailed router left.
      - 62 (255 at the route stage, allowance off)
      - 0
      - 1,357,829
+   * - `lpm_top-08 <lpm_top-08.rst>`_ release 2.2's top with decaps and spare clusters,
+       figures of both levels recorded
+     - 2026-12-26
+     - GDS, sign-off with --record
+     - +0.342 (sign-off)
+     - 0
+     - +0.368 (slow), +0.141 (fast), sign-off
+     - 24 (59 at the route stage)
+     - 0
+     - 6,786,175
