@@ -109,11 +109,11 @@ endef
 flat_session = $(call flat_check,flat_timing,$(1),$(2),PENDING=signoff/pending,"^pass \|^open \|^FAIL \|^  ",\
   "^pass \|^open \|^FAIL \|^  \|^Error",flat timing)
 
-$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl flow/checks/annotation.tcl
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
-flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl
+flat-timing: $(FLAT_INPUTS) flow/checks/flat_timing.tcl flow/checks/flat_session.tcl flow/checks/annotation.tcl
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@failed=""; \
 	for mode in $(FLAT_MODES); do \

@@ -166,7 +166,7 @@ VIEW_PERCENT = 2
 VIEW_FLOOR_PS = 10
 
 $(HANDOFF_WORK)/views/layout_%.csv: build/lpm_top/5_final.odb build/lpm_top/5_final.spef \
-	$(LPM_TOP_ABSTRACT)/lpm_domain_%.lib $(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl
+	$(LPM_TOP_ABSTRACT)/lpm_domain_%.lib $(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl flow/checks/annotation.tcl
 	@mkdir -p $(@D)
 	VIEW=layout LIBERTY="$(call HANDOFF_LIBERTY_lpm_top,$*)" DESIGN=build/lpm_top/5_final.odb \
 	  SPEF=build/lpm_top/5_final.spef SDC_FILE=$(HANDOFF_VIEWS_SDC) OUTPUT=$@ \
@@ -181,7 +181,7 @@ view_session = VIEW=liberty LIBERTY=$(strip $(1)) SHELL_NETLIST=$(strip $(2)) SH
 	> $(patsubst %.csv,%.log,$(strip $(3))) 2>&1
 
 $(HANDOFF_WORK)/views/view_%.csv: $(HANDOFF)/lpm_top_%.lib $(HANDOFF_WORK)/views/lpm_top_%_shell.v \
-	$(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl
+	$(HANDOFF_VIEWS_SDC) flow/checks/view_timing.tcl flow/checks/annotation.tcl
 	$(call view_session,$<,$(word 2,$^),$@)
 
 # the sessions' files stay for handoff-faults

@@ -24,36 +24,16 @@ proc result {ok message} {
 
 # Every driver must have its wires from a SPEF, or its delays are too short. An output on no
 # net, such as a spare cell's, drives no wire and is counted apart.
+source flow/checks/annotation.tcl
 set file [open $reports/annotation.rpt]
-set annotation [split [read $file] "\n"]
+set annotation [read $file]
 close $file
-set counts [lsearch -all -inline -regexp $annotation {^Found \d+ (partially )?unannotated drivers}]
-if {[llength $counts] != 2
-    || ![regexp {^Found (\d+) unannotated} [lindex $counts 0] -> listed]
-    || ![regexp {^Found (\d+) partially} [lindex $counts 1] -> partial]} {
-  result 0 "parasitics: no annotation counts in $reports/annotation.rpt"
+if {[catch {unannotated_drivers $annotation} drivers]} {
+  result 0 "parasitics: $drivers in $reports/annotation.rpt"
 } else {
-  set section [lrange $annotation [expr {[lsearch -exact $annotation [lindex $counts 0]] + 1}] end]
-  set open 0
-  set unannotated 0
-  set names {}
-  foreach line $section {
-    set name [string trim $line]
-    if {$name eq ""} { continue }
-    if {[string match "Found *" $name]} { break }
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
-      incr open
-    } else {
-      incr unannotated
-      lappend names $name
-    }
-  }
-  if {$open + $unannotated != $listed} {
-    result 0 "parasitics: $listed unannotated drivers counted, [expr {$open + $unannotated}] listed"
-  } else {
-    result [expr {$unannotated + $partial == 0}] \
-      "parasitics: $unannotated drivers without parasitics, $partial in part, $open outputs on no net left out [lrange $names 0 4]"
+  dict with drivers {
+    result [expr {$missing + $partial == 0}] \
+      "parasitics: $missing drivers without parasitics, $partial in part, $open outputs on no net left out [lrange $names 0 4]"
   }
 }
 

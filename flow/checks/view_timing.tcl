@@ -9,13 +9,11 @@ if {$::env(VIEW) eq "layout"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "no annotation count from report_parasitic_annotation"
-  }
-  if {$unannotated + $partial > 0} {
-    error "$unannotated drivers without parasitics, $partial in part"
+  source flow/checks/annotation.tcl
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set drivers [unannotated_drivers $annotation]
+  if {[dict get $drivers missing] + [dict get $drivers partial] > 0} {
+    error "[dict get $drivers missing] drivers without parasitics, [dict get $drivers partial] in part"
   }
 } else {
   read_verilog $::env(SHELL_NETLIST)
