@@ -7,9 +7,9 @@ with the four route stores, the APB register block, the memory BIST sequencer an
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
 interfaces, APB and the test controller, and nothing else. Figures of the outline, the pins
 and the supply grid are read from the first routed layouts of release 2.0, run lpm_top-06 for
-the top and run lpm_domain-09 for the partition, which release 2.1 keeps. Figures of timing,
-power, drop and scan come from release 2.1's layouts (runs lpm_domain-10 and lpm_top-07) and
-their release run, signoff-07.
+the top and run lpm_domain-09 for the partition, which releases 2.1 and 2.2 keep. Figures of
+timing, power, drop and scan come from release 2.2's layouts (runs lpm_domain-11 and
+lpm_top-08) and their release run, signoff-08.
 
 Outline
 -------
@@ -245,8 +245,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the top in the release run of 2.1 (run
-signoff-07, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
+registers after the pin, from sign-off's timing of the top in the release run of 2.2 (run
+signoff-08, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
 register at the slow corner.
 
 .. list-table::
@@ -262,35 +262,35 @@ register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.13
+     - 3.16
      - 2.01
-     - 1.38
-     - 3.06 to 3.22
+     - 1.36
+     - 3.10 to 3.22
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.18
-     - 0.77
+     - 1.14
+     - 0.75
      - 0.53
-     - 1.17 to 1.18
+     - 1.09 to 1.15
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 2.95
-     - 1.85
-     - 1.27
-     - 2.95 to 2.96
+     - 2.91
+     - 1.83
+     - 1.25
+     - 2.90 to 2.93
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
-     - 3.23
+     - 3.27
      - 2.07
-     - 1.43
+     - 1.40
      - 2.86 to 3.33
 
 The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32
-V and -40 C). The partition's own tree takes 1.60, 1.04 and 0.72 ns on average from its
-clock pin to its registers (run signoff-07, partition). The top's tree is built to reach
+V and -40 C). The partition's own tree takes 1.64, 1.06 and 0.72 ns on average from its
+clock pin to its registers (run signoff-08, partition). The top's tree is built to reach
 each partition's clock pin earlier by that amount, so that the registers inside the
 partitions share the mean arrival of the top's registers (Plan, section Clocking). The block
 was closed with 0.2 ns of setup and 0.05 ns of hold uncertainty on every clock and derates
@@ -456,10 +456,10 @@ because they act on the flops directly. In service ``test_mode`` and ``test_scan
 held at 0.
 
 ``test_scan_en`` reaches every scan flop through planned buffer trees (Plan, section Scan
-enable). At the slow corner the top's tree reaches its own flops within 1.97 ns of the pin
-and the partitions' pins within 1.81 ns, and each partition's tree adds up to 2.35 ns, so
-the last scan flop sees the enable about 4.2 ns after the pin (runs lpm_top-07 and
-lpm_domain-10). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
+enable). At the slow corner the top's tree reaches its own flops within 1.98 ns of the pin
+and the partitions' pins within 1.81 ns (release 2.1, run lpm_top-07), and each partition's
+tree adds up to 2.41 ns, so the last scan flop sees the enable about 4.2 ns after the pin
+(runs lpm_top-08 and lpm_domain-11). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
 these trees.
 
 Spare cells
@@ -563,11 +563,11 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - power at peak
      - run
    * - ``lpm_domain``, each partition
-     - 60.55 mW
-     - signoff-07
+     - 60.33 mW
+     - signoff-08
    * - ``lpm_top``, the whole block with its four partitions
-     - 285.63 mW
-     - signoff-07
+     - 284.58 mW
+     - signoff-08
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
 with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
@@ -575,10 +575,11 @@ that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
 partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
-0.204% on VDD and 0.245% on VSS, and the top 0.801% and 1.143%, 1.39% over both levels at
-most (run signoff-07, ``make signoff``). The supply current density is at most 54.3% of the
-budget (70% of the LEF limit) in the partition, on the Metal1 rails of channel B, and 70.4%
-at the top, at the VSS TopVia1 cuts of the north band.
+0.154% on VDD and 0.175% on VSS, and the top 0.827% and 1.111%, 1.29% over both levels at
+most (run signoff-08, ``make signoff``). The supply current density is at most 44.0% of the
+budget (70% of the LEF limit) in the partition, on the Metal1 rails of channel B, and 69.5%
+at the top, at the VSS TopVia1 cuts of the north band. The decap cells (Plan, section
+Decoupling) leak under 10 uW a level and move neither figure.
 
 Hand-off views
 --------------
@@ -750,7 +751,7 @@ in release 2.0.
        checks, section Current density).
    * - Crosstalk
      - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
-       sign-off's checks in run signoff-07 analyses it.
+       sign-off's checks in run signoff-08 analyses it.
    * - Glitch power
      - The activity comes from a simulation without cell delays.
    * - TopMetal2 spacing between the block and the chip
@@ -758,17 +759,20 @@ in release 2.0.
    * - Scan test patterns and fault coverage
      - No patterns were generated. The netlist test shifts a stream through every chain of
        the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
-       leave out the scan outputs (run signoff-07).
+       leave out the scan outputs (run signoff-08).
    * - Some registers of the proof against the RTL
      - 154 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
        20,000 random cycles instead of a proof, as sign-off's rtl check reports them (run
-       signoff-07).
+       signoff-08).
    * - Mutants that survive the benches
      - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
-       the reset clears) and top 96, 101 and 106, in run signoff-07 as in signoff-03. Top 101
-       and 106 change no output (reasons in the record of run signoff-03). Top 96 delays the
-       partition's drained status after a flip by up to 18 cycles, which only the length of a
-       command shows, and no bench times a command to the cycle.
+       the reset clears) and top 101 and 106, in run signoff-08 as in signoff-03. Top 101
+       and 106 change no output (reasons in the record of run signoff-03). Top 96, which
+       delays a partition's drained status after a flip, is caught since release 2.2 by the
+       top's testbench, which checks every command's length at the APB (Specification,
+       section Command length).
+   * - Spare cells
+     - No metal-only change has been made with them (section Spare cells).
    * - Reset arcs of the timing views
      - The views do not carry the bound on the reset paths, and their reset arcs are not
        compared with the layout (section Hand-off views).

@@ -246,3 +246,12 @@ route after placement. The DRC count is what the detailed router left.
      - 24 (59 at the route stage)
      - 0
      - 6,786,175
+   * - `signoff-08 <signoff-08.rst>`_ release 2.2 (commit a3cffec), both levels signed off
+     - 2026-12-26
+     - plain sign-off from a clean clone, record compared
+     - +0.342 (top), +0.342 (partition), sign-off, slow
+     - 0
+     - +0.141 (top), +0.085 (partition), fast
+     - 59 at the top's route stage, 255 at the partition's
+     - 0
+     - 6,786,175
