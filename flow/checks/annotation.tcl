@@ -15,8 +15,9 @@ proc unannotated_drivers {text} {
     set name [string trim $line]
     if {$name eq ""} { continue }
     if {[string match "Found *" $name]} { break }
+    # a netlist gives an open pin no net, a database the net NULL
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
       incr open
     } else {
       lappend names $name
