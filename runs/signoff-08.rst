@@ -9,7 +9,7 @@ check against the figures of the recording sign-off in runs/signoff.csv (run lpm
 section Recording sign-off), and then the own checks, the stricter antenna deck and the
 netlist tests. It took 8,222 s and ended with exit status 0: SIGNOFF PASS at both
 levels, and every own check and netlist test passed. ``make handoff`` then ran in the same
-clone and stopped (section Hand-off).
+clone, stopped in its view check, and passed after that check was mended (section Hand-off).
 
 The layouts are those of runs lpm_domain-11 and lpm_top-08, rebuilt: the final DEF and
 netlist of both levels in the clone are those from which those runs' pictures and figures
@@ -136,8 +136,19 @@ top's timing views against the layout stopped at the slow corner::
 
 The 430 drivers are the outputs of the top's spare cells (387 gates and 43 flops), which
 stand on no net and drive no wire. Commit b14419f counts such outputs apart, with the same
-procedure that the flat timing uses, and changes no layout script. The clone was moved to
-b14419f and ``make handoff`` was run again on the same build.
+procedure that the flat timing uses, and changes no layout script. Run again there on the
+same build, the view check still failed, because a database gives an open pin the net NULL
+where a netlist gives none. Commit 048b0c0 takes both, and ``make handoff`` at 048b0c0 in the
+same clone, on the layouts of a3cffec, ended with exit status 0 (23 s, after the 1,193 s of
+the first attempt had built the rest). The top's views agree with its timing within 2% or
+10 ps at every corner::
+
+   pass views lpm_top slow: 15512 figures agree
+   pass views lpm_top typ: 15512 figures agree
+   pass views lpm_top fast: 15512 figures agree
+
+Without the SPEF the same count finds 38,241 drivers missing, so the check still fails where
+parasitics are absent.
 
 CI
 --
