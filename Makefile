@@ -36,6 +36,7 @@ include tools/equiv.mk
 include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
 
 # synthesis
 .PHONY: synth synth-lpm_domain synth-lpm_top

@@ -6,6 +6,11 @@ GDS_MERGE = $(PYTHON_EXE) flow/gds.py --map $(GDS_PLATFORM)/sg13g2.map \
 GDS_KIT_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
+# the partition's GDS from a DEF: $(call partition_gds,DEF,GDS,PICTURE)
+partition_gds = $(GDS_MERGE) --level lpm_domain --def $(1) --lef $(LPM_DOMAIN_LEFS) \
+	--gds $(GDS_KIT_CELLS) $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+	--out $(2) --picture $(3)
+
 .PHONY: lpm_domain-gds lpm_top-gds
 lpm_domain-gds: build/lpm_domain/final.gds
 lpm_top-gds: build/lpm_top/final.gds
@@ -13,9 +18,7 @@ lpm_top-gds: build/lpm_top/final.gds
 build/lpm_domain/final.gds: build/lpm_domain/5_final.def flow/gds.py $(LPM_DOMAIN_LEFS) $(GDS_KIT_CELLS) \
 	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 	mkdir -p build/lpm_domain/reports
-	$(GDS_MERGE) --level lpm_domain --def $< --lef $(LPM_DOMAIN_LEFS) \
-	  --gds $(GDS_KIT_CELLS) $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
-	  --out $@ --picture build/lpm_domain/reports/final.png 2>&1 | tee build/lpm_domain/reports/gds.log
+	$(call partition_gds,$<,$@,build/lpm_domain/reports/final.png) 2>&1 | tee build/lpm_domain/reports/gds.log
 
 # The partition's instances take its own GDS, which must carry every pin of the abstract that
 # the top was laid out with.

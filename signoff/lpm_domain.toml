@@ -1,11 +1,15 @@
-include = "signoff/lpm_domain.limits.toml"
+# The released layout, or with -D change=-metal_eco the metal-only change made on it with
+# spare cells (plan, section Spare cells): each has its layout's files in a file of its own.
+name = "lpm_domain$change"
+include = ["signoff/lpm_domain.limits.toml", "signoff/lpm_domain$change.layout.toml"]
 design = "designs/lpm_domain.json"
 patience = 2
 
+[vars]
+change = ""
+
 [files]
 synth = "build/lpm_domain/synth.v"
-def = "build/lpm_domain/5_final.def"
-gds = "build/lpm_domain/final.gds"
 
 # The layout is made with the kit's own LEF, whose TopMetal2 carries the wide-metal spacing
 # rule, so sign-off reads the same views.
