@@ -33,3 +33,10 @@ $(METAL_ECO)/final.gds: $(METAL_ECO)/5_final.def flow/gds.py $(LPM_DOMAIN_LEFS) 
 # the whole sign-off of the changed layout, into build/signoff/lpm_domain-metal_eco
 signoff-metal-eco: build/lpm_domain/synth.v build/lpm_domain/5_final.def $(METAL_ECO)/5_final.def $(METAL_ECO)/final.gds
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml -D change=-metal_eco
+
+# the change's window, round cluster 22 and the register, before and after (um)
+METAL_ECO_AREA = 305 275 365 375
+metal-eco: $(METAL_ECO)/reports/metal_eco_map.png
+$(METAL_ECO)/reports/metal_eco_map.png: build/lpm_domain/5_final.def $(METAL_ECO)/5_final.def flow/eco_map.py flow/layout_png.py
+	python3 flow/eco_map.py build/lpm_domain/5_final.def $(METAL_ECO)/5_final.def $@ \
+	  --lefs $(filter-out %tech.lef,$(LPM_DOMAIN_LEFS)) --area $(METAL_ECO_AREA)
