@@ -518,8 +518,17 @@ and routed again by an incremental global route and a detailed route, after whic
 layout is extracted, timed and signed off as usual. A spare flop that is used needs its
 reset, clock and scan enable taken off the tie net as well, and its clock net joins the
 clock tree's leaf nearby, with the skew that that gives checked in timing. Sign-off's frozen
-check (base layers) then compares the changed layout with the released one. No metal-only
-change has been run on this release.
+check (base layers) then compares the changed layout with the released one.
+
+One metal-only change has been run, on the partition of release 2.2, as a demonstration that
+keeps the function (run lpm_domain-12). ``make metal-eco`` puts the two inverters of cluster
+22 in series before the data pin of the register ``g_port[3].u_key_fifo.g_slot[5].held[38]``,
+47.5 um away, and routes the changed nets again (``flow/metal_eco.tcl``). ``make
+signoff-metal-eco`` signs the result off as ``lpm_domain-metal_eco``, a variant of the
+partition's configuration whose frozen check holds the base layers, pins, outline, ports and
+the grid's layers (TopVia1 to TopMetal2) to the released DEF. It passed with no cell added,
+removed, resized or moved and 5 nets rerouted: the four whose pins changed and one neighbour.
+No change of function, no use of a spare flop and no change at the top has been run.
 
 Memory BIST
 -----------
@@ -772,7 +781,9 @@ in release 2.0.
        top's testbench, which checks every command's length at the APB (Specification,
        section Command length).
    * - Spare cells
-     - No metal-only change has been made with them (section Spare cells).
+     - One metal-only change, which keeps the function, has been run on the partition
+       (run lpm_domain-12); no change of function, spare flop or change at the top has
+       (section Spare cells).
    * - Reset arcs of the timing views
      - The views do not carry the bound on the reset paths, and their reset arcs are not
        compared with the layout (section Hand-off views).

@@ -306,6 +306,14 @@ clusters lie in rows from 1,690 to 1,865 um.
 The distances are measured on the final layouts (runs lpm_domain-11 and lpm_top-08), and
 their places are listed in each layout's spare report (``reports/5_final_spares.rpt``).
 
+A metal-only change is a stage of its own on the final database (``flow/metal_eco.tcl``):
+it takes a cluster's gates off the tie net, connects them into the nets of the fix, takes up
+the wires of every net whose pins changed, and routes them again by an incremental global
+route and a detailed route, with no cell added, moved or removed. The changed layout is
+signed off as a variant of the partition's configuration whose frozen check compares it with
+the released layout. ``make metal-eco`` runs it on the partition as a demonstration that
+keeps the function (run lpm_domain-12).
+
 Power
 -----
 

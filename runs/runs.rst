@@ -255,3 +255,13 @@ route after placement. The DRC count is what the detailed router left.
      - 59 at the top's route stage, 255 at the partition's
      - 0
      - 6,786,175
+   * - `lpm_domain-12 <lpm_domain-12.rst>`_ a metal-only change with two spare inverters on
+       release 2.2's partition, signed off against the released layout
+     - 2026-12-26
+     - GDS, sign-off of the variant lpm_domain-metal_eco with --record
+     - +0.342 (sign-off)
+     - 0
+     - +0.085 (fast), sign-off
+     - none (incremental route of 5 nets)
+     - 0
+     - 1,357,829

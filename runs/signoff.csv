@@ -18,6 +18,25 @@ lpm_domain,setup_slack_ns,0.341961
 lpm_domain,synth_cells,16191
 lpm_domain,timed_endpoints,50350
 lpm_domain,wire_length_um,2.06107e+06
+lpm_domain-metal_eco,bench_issue_permille,875
+lpm_domain-metal_eco,bench_latency_max_cycles,22
+lpm_domain-metal_eco,bench_latency_spread_cycles,0
+lpm_domain-metal_eco,bench_peak_from_ns,59902
+lpm_domain-metal_eco,bench_peak_to_ns,63316
+lpm_domain-metal_eco,bench_peak_write_slots_permille,1000
+lpm_domain-metal_eco,cell_area_um2,608947
+lpm_domain-metal_eco,core_area_um2,1.32065e+06
+lpm_domain-metal_eco,die_area_um2,1.35783e+06
+lpm_domain-metal_eco,excepted_endpoints,2424
+lpm_domain-metal_eco,exceptions,5
+lpm_domain-metal_eco,hold_slack_ns,0.085296
+lpm_domain-metal_eco,max_delays_ns,10
+lpm_domain-metal_eco,period_ns,6.667
+lpm_domain-metal_eco,power_mw,60.3305
+lpm_domain-metal_eco,setup_slack_ns,0.341961
+lpm_domain-metal_eco,synth_cells,16191
+lpm_domain-metal_eco,timed_endpoints,50350
+lpm_domain-metal_eco,wire_length_um,2.06114e+06
 lpm_top,bench_issue_permille,875
 lpm_top,bench_latency_max_cycles,22
 lpm_top,bench_latency_spread_cycles,0
