@@ -57,6 +57,12 @@ and failed only the record check, which had no figures for the new name. The rec
    PASS  equiv, rtl, structure, crossings, gatesim, routing, antenna, lvs, drc, slack, ir, ...
    SIGNOFF PASS lpm_domain-metal_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The recorded figures were committed, and a plain ``make signoff-metal-eco
+SIGNOFF_CORES=5`` then compared them (1,175 s, beside a clean clone's own checks)::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lpm_domain-metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Its figures equal those of the released partition in run signoff-08: setup +0.342 ns and hold
 +0.085 ns over every mode and corner, 60.33 mW at peak, 608,947 um2 of cells. The five
 rerouted nets are the four whose pins changed and ``net44051``, a neighbour whose wire the

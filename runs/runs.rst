@@ -258,7 +258,7 @@ route after placement. The DRC count is what the detailed router left.
    * - `lpm_domain-12 <lpm_domain-12.rst>`_ a metal-only change with two spare inverters on
        release 2.2's partition, signed off against the released layout
      - 2026-12-26
-     - GDS, sign-off of the variant lpm_domain-metal_eco with --record
+     - GDS, sign-off of the variant lpm_domain-metal_eco, recorded, then compared
      - +0.342 (sign-off)
      - 0
      - +0.085 (fast), sign-off
