@@ -3,12 +3,7 @@
 and the spare clusters' cells in red, drawn at least three pixels wide. Fill and taps stay white."""
 import argparse
 
-from layout_png import Canvas, placed_size, read_def, read_sizes
-
-DECAP = (70, 110, 220)
-SPARE = (220, 30, 30)
-LOGIC = (225, 205, 160)
-BLOCK = (170, 170, 170)
+from layout_png import BLOCK, DECAP, LOGIC, SPARE, Canvas, placed_size, read_def, read_sizes
 
 
 def main():

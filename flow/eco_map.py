@@ -6,12 +6,8 @@ in a colour of its own; nets that only one layout holds are drawn in that one.""
 import argparse
 import re
 
-from layout_png import Canvas, placed_size, read_def, read_sizes
+from layout_png import BLOCK, DECAP, LOGIC, SPARE, Canvas, placed_size, read_def, read_sizes
 
-DECAP = (70, 110, 220)
-SPARE = (220, 30, 30)
-LOGIC = (225, 205, 160)
-BLOCK = (170, 170, 170)
 GAP = (255, 255, 255)
 NET_COLOURS = [(0, 150, 0), (150, 0, 170), (0, 150, 170), (230, 120, 0), (0, 0, 0), (120, 80, 0)]
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")

@@ -4,6 +4,12 @@ import struct
 import sys
 import zlib
 
+# the cell maps' colours
+DECAP = (70, 110, 220)
+SPARE = (220, 30, 30)
+LOGIC = (225, 205, 160)
+BLOCK = (170, 170, 170)
+
 COMPONENT = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
