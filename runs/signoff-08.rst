@@ -155,3 +155,27 @@ CI
 
 ``.ci/run`` on a clean clone of a3cffec, at low priority beside this run, passed with exit
 status 0 in 2,264 s.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The build machine was replaced after the release, and every result was rebuilt there from
+committed files. A clean clone of commit 0478aa1, whose layout scripts, constraints, RTL and
+sign-off settings are those of a3cffec, ran a plain ``make signoff SIGNOFF_CORES=14`` with an
+empty home beside the locked limits (4,828 s, exit status 0) and then ``make handoff`` (620 s,
+exit status 0). A clean clone of commit 57c28ff, in which the partition's sign-off
+configuration reads its layout files from a file per variant (run lpm_domain-12), did the same
+in 5,170 s and 671 s. Both gave::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lpm_domain: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS lpm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with every own check and netlist test passing as in the release run (flat timing setup
++0.247 ns and hold +0.098 ns, IR 0.175% and 1.111%, current density 44.0% and 69.5%), and
+``pass views lpm_top`` with 15,512 figures agreeing at each corner. The cell maps drawn from
+the rebuilt final DEFs (``flow/cell_map.py``) are byte for byte those committed as
+lpm_domain-11-cells.png and lpm_top-08-cells.png, and the partition's final DEF was the same
+file in both clones. The sign-off took about 60% of the release run's time on this machine.
+``.ci/run`` on a clean clone of d336160 passed in 1,542 s.
