@@ -405,8 +405,11 @@ is in reset. ``apb_pready`` comes from a flop that is low in reset.
 
 After reset, software waits for ``STATUS`` bit 0, then loads each domain's routes with load
 commands, sets the default result and ends with a refresh. Later changes are made one
-command at a time per domain, polling ``DOM_STATUS`` for done. A route lost to a route-store
-error is reported in ``LOST_PREFIX`` and ``LOST_INFO`` and must be added again by software.
+command at a time per domain, polling ``DOM_STATUS`` for done. After a command ends with
+code 4, software loads the domain's routes again and ends with one refresh. ``LOST_PREFIX``
+and ``LOST_INFO`` hold only the last route lost, and where its key word was the
+uncorrectable one they hold that word's data bits as read, which can name a route that was
+never stored.
 
 Scan
 ----

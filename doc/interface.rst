@@ -339,7 +339,11 @@ Every register is 32 bits wide; unlisted bits read 0 and ignore writes. An
 access to an unlisted address ends with ``apb_pslverr``. Every access but
 one to ``ID`` or ``STATUS`` crosses to ``clk_core`` and takes several ``pclk``
 cycles. While the core is in reset such an access ends with ``apb_pslverr``
-and read data 0, and has no effect.
+and read data 0, and has no effect (for an access near the release of
+``rst_core_n``, see Specification, section Reset). ``CMD_PREFIX``, ``CMD_LENGTH``,
+``CMD_RESULT``, ``LOST_PREFIX``, ``LOST_INFO`` and ``INJECT`` are 0 after
+``rst_core_n``. A write to a read-only register has no effect, and a read of
+``CMD`` or ``BIST_CTRL`` returns 0, both without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +382,15 @@ and read data 0, and has no effect.
    * - 0x018
      - ``CMD_STATUS``
      - R
-     - the ``DOM_STATUS`` bits of the domain named by the last ``CMD`` write,
-       with that domain in bits 17:16
+     - the ``DOM_STATUS`` bits of the domain named by the last ``CMD`` write
+       that was taken (domain 0 before the first), with that domain in bits
+       17:16
    * - 0x01C
      - ``LOST_PREFIX``
      - R
-     - 31:0 prefix of the last route lost to a route-store error
+     - 31:0 prefix of the last route lost to a route-store error, in the order in
+       which the engine finds the losses; of losses found in the same cycle in
+       several domains, that of the lowest domain
    * - 0x020
      - ``LOST_INFO``
      - R
@@ -398,7 +405,8 @@ and read data 0, and has no effect.
      - ``DOM_STATUS``
      - R
      - 0 active copy of domain d; 1 partition ready; 2 busy; 3 done (the last
-       command has ended, 0 from reset); 6:4 code of the last command;
+       command has ended, 0 from reset); 6:4 code of the last command that
+       has ended (0 from reset);
        15:8 routes stored
    * - 0x034 + 16d
      - ``DOM_ERROR``
@@ -420,7 +428,9 @@ and read data 0, and has no effect.
    * - 0x074
      - ``BIST_STATUS``
      - R
-     - 0 running; 1 done; 2 fail; 7:4 fail of domains 3 to 0; 8 fail of the route stores
+     - 0 running; 1 done (the last run has ended; 0 from reset and while a run
+       is in progress); 2 fail; 7:4 fail of domains 3 to 0; 8 fail of the route
+       stores
 
 Command codes in ``CMD_STATUS``:
 

@@ -597,14 +597,24 @@ reads what the top reads.
      - shift
      - 20 ns
      - 24 ns
-   * - bound on resets and on crossings between clocks
+   * - resets; crossings from ``clk_core`` to ``pclk`` and between ``scan_clk``
+       and ``clk_core``
      - func, mbist
-     - 6.0 ns
-     - 3.0 ns
+     - bound of 6.0 ns
+     - ``rst_n`` with the north input budget, 3.4 ns; no crossings
+   * - crossing from ``pclk`` to ``clk_core``
+     - func, mbist
+     - bound of 6.667 ns
+     - none
    * - bound on resets
      - shift
      - 10 ns
      - 10 ns
+
+The APB command words cross from ``pclk`` to ``clk_core`` with a bound of one core period,
+6.667 ns, because the core reads them two or more of its cycles after the request rises,
+behind the request's two-flop synchronizer. The response words and the other crossings are
+bounded by 6.0 ns. None of the top's bounded paths has a hold check.
 
 Size
 ----

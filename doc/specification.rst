@@ -138,8 +138,11 @@ memory, table address, copy, and whether it was uncorrectable. Two 8-bit
 counters count corrected and uncorrectable errors and stop at 255. Errors
 are taken in the order in which they are detected. Errors detected in one
 cycle belong to different lookups, are all counted, and the one of the
-lowest memory number is recorded. An error detected in the cycle of an
-``sts_clear`` is kept, and is recorded after the clear.
+lowest memory number is recorded. An error is taken at the edge after the
+one that corrects its word (edges 6, 9, 12, 15, 18 and 21 for a lookup issued
+at edge 2) and shows in the record and counters after that edge. An
+``sts_clear`` sampled at that edge keeps it, and it is recorded after the
+clear.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -188,9 +191,11 @@ there is one and no lookup. A domain therefore issues at most 7 lookups in 8
 cycles, 875 per 1000 cycles.
 
 The key FIFO of each port holds ``KEY_FIFO_DEPTH`` requests (a parameter of
-``lpm_domain``, accepted range 2 to 12). ``req{l}_ready`` is high while the
-FIFO and the input register can take another request, and low while the
-partition is in reset, in its table clear or in BIST.
+``lpm_domain``, accepted range 2 to 12). A port holds at most
+``KEY_FIFO_DEPTH`` requests accepted and not yet issued, its input register
+included, and ``req{l}_ready`` is high after an edge at which it holds fewer.
+``req{l}_ready`` is low while the partition is in reset, in its table clear or
+in BIST. ``lpm_top`` uses ``KEY_FIFO_DEPTH`` = 6.
 
 Table update
 ------------
@@ -298,7 +303,8 @@ buffer and issues it in the next write slot. The write then travels down the
 pipeline as a lookup would, and writes memory m in the cycle in which a lookup
 issued in that slot would have read memory m. A write therefore never meets a
 lookup on a memory. A write of result 0 also writes the partition's default
-register for that copy.
+register for that copy. ``upd_valid`` is held low while ``sts_ready`` is low,
+and a flip names the copy that ``sts_active`` does not show.
 
 A flip uses the same buffer, so it never overtakes a write. It takes effect
 at the issue register in its write slot: every lookup issued before it reads
@@ -317,10 +323,10 @@ Command length
 
 A command's length is counted in clk_core edges from edge c, the edge at
 which the core takes the ``CMD`` write. The core takes an APB transfer at the
-third clk_core edge after the pclk edge that begins its access phase (two
-synchronizer flops, then the access). A clk_core edge at the same instant as
-that pclk edge does not count. A status read taken at an edge shows the state
-after the edge before it. Below, a is the first edge at which a read of
+third clk_core edge after the first pclk edge that samples ``apb_penable``
+high (two synchronizer flops, then the access). A clk_core edge at the same
+instant as that pclk edge does not count. A status read taken at an edge
+shows the state after the edge before it. Below, a is the first edge at which a read of
 ``DOM_STATUS`` or ``CMD_STATUS`` would show the new active copy, and e the
 first at which it would show the command ended (busy low). A command that
 rebuilds is made of these parts.
@@ -417,7 +423,8 @@ written back nor counted.
 
 An uncorrectable route-store read,
 in any command or pass, makes the engine remove that route slot as in a
-delete, record it in ``LOST_*`` (as far as its key word can still be read),
+delete, record it in ``LOST_*`` with the data bits of its key word as read,
+uncorrected where that word was the uncorrectable one,
 count it, and start the command's rebuild again from the first pass. The
 command then ends with code 4. A lost route never stays in either copy.
 A loss always makes the command rebuild both copies, a load or a command
@@ -431,11 +438,12 @@ Error injection
 ``INJECT`` arms a one-time fault for the test of error correction. The next
 engine write to the named domain, memory, copy and address has the first bit
 of its code word inverted, and the second too when double is set. The write
-then disarms the register. A bit number beyond the code word's length
-inverts nothing. For the route store, copy is ignored and the address is the
-store word, and the write-back of a corrected word is an engine write that
-takes a fault armed for that word. A word that no pass allocates is not written, so an injection
-aimed at it stays armed.
+then disarms the register. With both bit numbers equal, that bit is
+inverted once. A bit number beyond the code word's length inverts nothing.
+For the route store, copy is ignored and the address is the store word, and
+the write-back of a corrected word is an engine write that takes a fault
+armed for that word. A word that no pass allocates is not written, so an
+injection aimed at it stays armed.
 
 A fault meant for lookups names the shadow copy of the next command: the
 first pass writes it and the flip makes it active. A fault in the other copy
@@ -462,8 +470,11 @@ whose two halves are reset by either reset. The half in the domain that is
 not being reset sees the other reset through a synchronizer and clears its
 crossing flops synchronously, so a reset of one domain never disturbs flops
 that are still running in the other. An APB access that starts while the core is
-in reset ends with ``apb_pslverr`` and read data 0. For an access in progress
-when ``rst_core_n`` falls the outcome is free: the core may have performed it
+in reset ends with ``apb_pslverr`` and read data 0. An access that starts within
+three pclk cycles before, or one after, the release of ``rst_core_n`` may end
+either way: with ``apb_pslverr`` and read data 0, or performed once the core is
+out of reset. For an access in progress when ``rst_core_n`` falls the
+outcome is free: the core may have performed it
 just before the reset (the transfer then ends OKAY and a command write may
 have started a command, which the reset then ends) or not (``apb_pslverr``).
 Software reads ``DOM_STATUS`` after a core reset in any case. An APB reset during a
@@ -488,6 +499,8 @@ cycle and raises ``A_BIST_EN``. It runs a March C- test (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) on its six macros one after another
 through their BIST ports at clk_core, then lowers ``A_BIST_EN``, leaves the
 macros idle for one cycle, clears its tables as after reset and becomes ready.
+A BIST start during the table clear after reset ends it, and the ports stay
+not ready until BIST and its table clear are done.
 The route stores are tested the same way and are empty afterwards, and the
 default results return to 0. The drain includes the partition's update
 buffer. The active copy of each partition is kept through BIST. A command
