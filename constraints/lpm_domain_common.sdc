@@ -7,8 +7,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# ports see the top's port buffers
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input is driven by sg13g2_buf_1, the weakest of the top's drivers of the partition's
+# pins: the top's repair leaves its port strip's buffers on the req* pins as sg13g2_buf_1 or
+# sg13g2_buf_2, and the north-edge inputs come from flops of its north band (sg13g2_sdfrbpq_1
+# at the weakest) and from small buffers and inverters (sg13g2_inv_1 at the weakest), all of
+# them of lower drive resistance than sg13g2_buf_1. The clock and the scan enable come from
+# buffers of the top's trees, sg13g2_buf_4 or stronger; each pin feeds one cell in the
+# partition, so the weaker driver only delays the edge that all of its registers share.
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Across both levels the port budgets count from the mean clock arrival over the top's and the

@@ -9,8 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_corner_spef $::env(SPEF)
 set block [ord::get_db_block]
 
 # every endpoint constrained and clocked

@@ -14,8 +14,7 @@ define_process_corner -ext_model_index 0 X
 set fault_option [expr {$route_allow_congestion ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules {*}$fault_option
 write_spef $build/5_final.spef
-read_spef -corner slow $build/5_final.spef
-read_spef -corner fast $build/5_final.spef
+read_corner_spef $build/5_final.spef
 
 write_db $build/5_final.odb
 write_def $build/5_final.def
@@ -33,6 +32,5 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/repor
 report_spares $build/reports/5_final_spares.rpt 5_final
 
 report_scan_enable 5_final {
-  read_spef -corner slow $build/5_final.spef
-  read_spef -corner fast $build/5_final.spef
+  read_corner_spef $build/5_final.spef
 }

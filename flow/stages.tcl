@@ -15,6 +15,28 @@ set eco_hold_margin 0.05
 set eco_setup_margin 0.2
 set eco_design_margin 15
 
+# Sign-off reads the extracted parasitics with their capacitance scaled to 1.12 at the slow
+# corner and 0.88 at the fast one (its SPEF's C_UNIT), and a weak cell that drives a long wire
+# at a high slew gains far more than 12% of delay from that: 0.63 ns on one path of the
+# partition whose nominal reading kept 0.31 ns (run lpm_domain-14). The stages on routed
+# wires therefore read each corner's parasitics as sign-off does.
+set corner_cap_scale {slow 1.12 fast 0.88}
+proc read_corner_spef {spef} {
+  foreach {corner scale} $::corner_cap_scale {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+      error "read_corner_spef: $spef has no C_UNIT line of 1 PF"
+    }
+    set scaled [file rootname $spef]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $text
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
 # decap cells in the free sites before detailed routing, largest first
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 # Each spare cell cluster keeps fill alone within this margin (um) of its cells, more than a

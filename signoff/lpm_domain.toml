@@ -41,14 +41,14 @@ name = "req*"
 modes = ["func", "mbist"]
 input_ns = [-0.25, 3.0]
 output_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_1"
 load_ff = 10
 
 [[timing.port]]
 name = "rsp*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_1"
 load_ff = 10
 
 [[timing.port]]
@@ -56,7 +56,7 @@ name = "*"
 modes = ["func", "mbist"]
 input_ns = [-0.25, 3.4]
 output_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_1"
 load_ff = 10
 
 # The scan enable comes through the top's planned tree within the budget of the other ports.
@@ -65,7 +65,7 @@ name = "*"
 modes = ["shift"]
 input_ns = [-0.25, 24.0]
 output_ns = [0.0, 24.0]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_1"
 load_ff = 10
 
 [[macro]]
