@@ -110,11 +110,9 @@ signoff-lpm_top: signoff-lpm_domain build/lpm_top/synth.v build/lpm_top/5_final.
 
 # CI: the checks on the sources with coverage and mutants, both layout flows to GDS, the constraints
 # and taps on each final layout, the floorplan targets, the routed layouts against the open list,
-# the own checks on bad inputs, the netlist tests, flat timing, and the metal-only change with
-# sign-off's frozen check
+# the own checks on bad inputs, the netlist tests and flat timing
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan $(LEVELS:%=early-%)
-ci: ci-function ci-flow ci-early ci-floorplan check-flow check-flow-faults checks-faults check-antenna-faults tests flat-timing \
-	ci-metal-eco
+ci: ci-function ci-flow ci-early ci-floorplan check-flow check-flow-faults checks-faults check-antenna-faults tests flat-timing
 
 ci-function:
 	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml --only lock,design,bench,coverage,mutants

@@ -1,15 +1,16 @@
 # A metal-only change on the partition's final layout with its spare cells, built beside it
 # under build/lpm_domain_metal_eco and signed off as the configuration's variant
-# lpm_domain-metal_eco, whose frozen check compares it with the released layout. Outside
-# make's default goal and the release sign-off; CI builds it and runs the frozen check alone
-# (plan, section Spare cells).
+# lpm_domain-metal_eco, whose frozen check compares it with the released layout (plan,
+# section Spare cells). Its cluster, reach and window were chosen on release 2.2's layout, at
+# whose commit 9ab231e it runs as recorded (run lpm_domain-12). It is outside make's default
+# goal, the release sign-off and CI.
 METAL_ECO = build/lpm_domain_metal_eco
 # the cluster whose two inverters the change takes, and how far from it the register may lie (um)
 METAL_ECO_CLUSTER = 22
 METAL_ECO_REACH = 60
 METAL_ECO_RUN = $(subst BUILD_DIR=build/lpm_domain,BUILD_DIR=$(METAL_ECO),$(LPM_DOMAIN_RUN))
 
-.PHONY: metal-eco signoff-metal-eco ci-metal-eco
+.PHONY: metal-eco signoff-metal-eco
 metal-eco: $(METAL_ECO)/5_final.def $(METAL_ECO)/final.gds
 
 $(STAMPS)/lpm_domain-metal-eco.sha: build/lpm_domain/5_final.odb build/lpm_domain/5_final.spef flow/metal_eco.tcl \
@@ -41,8 +42,3 @@ metal-eco: $(METAL_ECO)/reports/metal_eco_map.png
 $(METAL_ECO)/reports/metal_eco_map.png: build/lpm_domain/5_final.def $(METAL_ECO)/5_final.def flow/eco_map.py flow/layout_png.py
 	python3 flow/eco_map.py build/lpm_domain/5_final.def $(METAL_ECO)/5_final.def $@ \
 	  --lefs $(filter-out %tech.lef,$(LPM_DOMAIN_LEFS)) --area $(METAL_ECO_AREA)
-
-# in CI: the change and sign-off's frozen check against the released layout, with its own output folder
-ci-metal-eco: metal-eco build/lpm_domain/5_final.def
-	signoff run -j $(SIGNOFF_CORES) signoff/lpm_domain.toml -D change=-metal_eco --only frozen \
-	  --out build/signoff/lpm_domain-metal_eco-ci
