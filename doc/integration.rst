@@ -523,8 +523,9 @@ reset, clock and scan enable taken off the tie net as well, and its clock net jo
 clock tree's leaf nearby, with the skew that that gives checked in timing. Sign-off's frozen
 check (base layers) then compares the changed layout with the released one.
 
-One metal-only change has been run, on the partition of release 2.2, as a demonstration that
-keeps the function (run lpm_domain-12). ``make metal-eco`` puts the two inverters of cluster
+One metal-only change has been run, on the partition of release 2.2 at commit 9ab231e, as a
+demonstration that keeps the function (run lpm_domain-12). It was chosen on that layout and
+is outside CI. ``make metal-eco`` puts the two inverters of cluster
 22 in series before the data pin of the register ``g_port[3].u_key_fifo.g_slot[5].held[38]``,
 47.5 um away, and routes the changed nets again (``flow/metal_eco.tcl``). ``make
 signoff-metal-eco`` signs the result off as ``lpm_domain-metal_eco``, a variant of the

@@ -286,24 +286,24 @@ chain. Every instance and net of a cluster is named ``spare_<cluster>_<kind>``.
      - area
      - largest distance, register to cluster
    * - partition
-     - 56
-     - 4
-     - 612
-     - 7,874.5 um2 (1.3% of the cell area)
-     - 97.7 um (``u_root_stage.captured[21]``)
+     - 53
+     - 3
+     - 580
+     - 7,502.5 um2 (1.2% of the cell area)
+     - 96.4 um (``g_port[5].u_key_fifo.g_slot[4].held[48]``)
    * - top
-     - 43
+     - 42
      - 0
-     - 473
-     - 6,241.5 um2 (1.1% of the cell area)
-     - 99.1 um (``u_engine.g_channel[2].u_channel.capture_word[63]``)
+     - 462
+     - 6,096.4 um2 (1.1% of the cell area)
+     - 98.9 um (``u_engine.g_channel[1].u_channel.next_node[2][4]``)
 
 The partition's port region (822 x 675 um) holds the 3,072 key FIFO flops and takes about
 24 clusters, at one for each hexagon of 23,400 um2 that a circle of 95 um holds. The three
 channels and the north band take about 20 more, and the registers at the regions' edges
-bring the cover to 56. Every register of the top stands in its north band, where the 43
+bring the cover to 53. Every register of the top stands in its north band, where the 42
 clusters lie in rows from 1,690 to 1,865 um.
-The distances are measured on the final layouts (runs lpm_domain-11 and lpm_top-08), and
+The distances are measured on the final layouts (runs lpm_domain-14 and lpm_top-09), and
 their places are listed in each layout's spare report (``reports/5_final_spares.rpt``).
 
 A metal-only change is a stage of its own on the final database (``flow/metal_eco.tcl``):
@@ -311,8 +311,9 @@ it takes a cluster's gates off the tie net, connects them into the nets of the f
 the wires of every net whose pins changed, and routes them again by an incremental global
 route and a detailed route, with no cell added, moved or removed. The changed layout is
 signed off as a variant of the partition's configuration whose frozen check compares it with
-the released layout. ``make metal-eco`` runs it on the partition as a demonstration that
-keeps the function (run lpm_domain-12).
+the released layout. ``make metal-eco`` ran it on release 2.2's partition as a demonstration
+that keeps the function (run lpm_domain-12); its cluster, register and window were chosen on
+that layout, so it runs as recorded at commit 9ab231e and is outside CI.
 
 Power
 -----
@@ -426,52 +427,52 @@ NMOS and 1.9704 nm for PMOS, with a relative permittivity of 3.9). ``sg13g2_deca
      - sg13g2_decap_4
      - capacitance
    * - partition, port region
-     - 6,643
-     - 1,943
-     - 365.5 pF
+     - 6,921
+     - 2,000
+     - 380.2 pF
    * - partition, beside the root
-     - 1,293
-     - 168
-     - 66.1 pF
+     - 1,228
+     - 191
+     - 63.5 pF
    * - partition, channels A, B and C
-     - 429, 47, 180
-     - 142, 26, 83
-     - 24.0, 2.9, 10.6 pF
+     - 399, 60, 261
+     - 160, 63, 96
+     - 23.0, 4.4, 14.8 pF
    * - partition, north band
-     - 370
-     - 68
-     - 19.4 pF
+     - 284
+     - 50
+     - 14.8 pF
    * - partition, route stage
-     - 8,962
-     - 2,430
-     - 488.5 pF
+     - 9,153
+     - 2,560
+     - 500.8 pF
    * - partition, final layout
-     - 8,552
-     - 2,196
-     - 463.2 pF
+     - 8,835
+     - 2,424
+     - 482.3 pF
    * - top, north band
-     - 8,562
-     - 4,895
-     - 528.5 pF
+     - 8,570
+     - 4,869
+     - 528.2 pF
    * - top, port strip
-     - 2,088
-     - 653
-     - 115.9 pF
+     - 2,179
+     - 746
+     - 122.5 pF
    * - top, route stage
-     - 10,650
-     - 5,548
-     - 644.4 pF
+     - 10,749
+     - 5,615
+     - 650.7 pF
    * - top, final layout
-     - 9,666
-     - 5,090
-     - 586.1 pF
+     - 9,951
+     - 5,157
+     - 601.4 pF
 
 The droop that this capacitance gives against one cycle's charge at peak, as an estimate
 that leaves out the rails' own capacitance, the macros and the package: the partition's
-131 pC on 463 pF is about 280 mV (23.5% of VDD), and the top's 241 pC on 586 pF about
-410 mV (34%). The ECOs take out the decaps whose sites their cells need: 620 and 24 in
-the partition's shift and service ECOs, 1,390 and 31 at the top, where the router's antenna
-repair also took the places of 21 (runs lpm_domain-11 and lpm_top-08).
+131 pC on 482 pF is about 270 mV (22.6% of VDD), and the top's 241 pC on 601 pF about
+400 mV (33.4%). The ECOs take out the decaps whose sites their cells need: 439 and 15 in
+the partition's shift and service ECOs, 1,194 and 42 at the top, where the router's antenna
+repair also took the places of 20 (runs lpm_domain-14 and lpm_top-09).
 
 Port budgets
 ------------
@@ -485,11 +486,17 @@ Long wires are reckoned at 0.84 ns per mm, the delay at the slow corner of a lin
 by sg13g2_buf_4 every 250 um with the kit's signal wire capacitance (0.173 fF/um).
 
 Each top pin of a neighbor interface lies directly under its partition pin, with one
-buffer of the port strip (sg13g2_buf_2) and about 30 um of wire between them. The buffer
-takes 0.13 ns at the slow corner between the neighbor's driver and a 10 fF load. The top
-keeps 0.3 ns for the buffer, its wire, the derates and later repair, so the partition's
+buffer of the port strip (sg13g2_buf_2 as placed) and about 30 um of wire between them. The
+buffer takes 0.13 ns at the slow corner between the neighbor's driver and a 10 fF load. The
+top keeps 0.3 ns for the buffer, its wire, the derates and later repair, so the partition's
 port interfaces have 3.0 ns outside, in and out, and 3.467 ns inside for the input and
-output registers at the pins.
+output registers at the pins. The top's repair sizes most of these buffers down to
+sg13g2_buf_1 (2,072 of the 2,080 on ``req`` pins in run lpm_top-09), and the north-edge
+inputs come from flops of the top's north band (sg13g2_sdfrbpq_1 at the weakest) and from
+small buffers and inverters (sg13g2_inv_1 at the weakest). The partition's constraints and
+its sign-off configuration therefore drive every input with sg13g2_buf_1, whose drive
+resistance is the highest of these, the clock and the scan enable too, which come from
+buffers of the top's trees (sg13g2_buf_4 or stronger).
 
 The update bus, the status outputs and the BIST control run between flops in the top's
 north band and flops of the partition. The core registers and the BIST sequencer serve
@@ -562,10 +569,11 @@ Of the 1,091 delay cells of the top's clock tree stage in release 2.1, 542 went 
 (worst -0.053 ns), 546 onto the route stores' SRAM pins and 3 onto the top's registers.
 The same placement with release 2.0's views took 529, and a repair margin of 0 still took
 1,064, so every cell serves a hold check that sign-off makes in the func mode at the fast
-corner and none was removed (1,157 in release 2.2, run lpm_top-08). Balancing the two
+corner and none was removed (1,157 in release 2.2, run lpm_top-08, and 1,459 in release 2.3,
+run lpm_top-09, not read path by path). Balancing the two
 levels' clock arrivals, as section Clocking intends, would remove most of the ``rsp``
 cells, but it would also tighten hold at the partition's inputs, whose 0.25-ns budget was
-measured with the present balance, and it is not part of release 2.2. The top's hold margin
+measured with the present balance, and it is not part of release 2.3. The top's hold margin
 of 0.1 ns applies to every end, because the repair takes one margin for the whole design,
 so the shift ECO also pads the top's inner ends from 0.05 to 0.1 ns, where the flat timing
 reads what the top reads.
@@ -715,7 +723,9 @@ Release 2.2 adds the spare clusters and the decaps on the same outline. Sign-off
 27,863 placed cells of 608,947 um2 in the partition, without fill, decaps and taps, against
 27,133 of 601,305 um2 in release 2.1. The 612 spare cells take 7,874.5 um2 of that, and the
 10,748 decaps fill 72,454 of the 89,632 sites that were free after the global route (run
-lpm_domain-11).
+lpm_domain-11). Release 2.3, laid out again with the real input drivers, counts 27,196 placed
+cells of 603,789 um2, of which 580 spare cells take 7,502.5 um2, and 11,259 decaps (run
+lpm_domain-14).
 
 Aspect ratio
 ~~~~~~~~~~~~

@@ -265,3 +265,33 @@ route after placement. The DRC count is what the detailed router left.
      - none (incremental route of 5 nets)
      - 0
      - 1,357,829
+   * - `lpm_domain-13 <lpm_domain-13.rst>`_ release 2.2's partition signed off with the
+       top's real input drivers (sg13g2_buf_1)
+     - 2026-12-27
+     - sign-off of the released layout
+     - +0.341 (sign-off)
+     - 0
+     - +0.085 (fast), sign-off
+     - 255 at the route stage (released layout)
+     - 0
+     - 1,357,829
+   * - `lpm_domain-14 <lpm_domain-14.rst>`_ release 2.3's partition, laid out with the real
+       input drivers, routed stages on sign-off's corner parasitics
+     - 2026-12-27
+     - GDS, sign-off with --record
+     - +0.091 (sign-off)
+     - 0
+     - +0.062 (fast), sign-off
+     - 467 (543 at the route stage)
+     - 0
+     - 1,357,829
+   * - `lpm_top-09 <lpm_top-09.rst>`_ release 2.3's top on the partition of lpm_domain-14,
+       figures of both levels recorded
+     - 2026-12-27
+     - GDS, sign-off with --record
+     - +0.324 (sign-off)
+     - 0
+     - +0.134 (fast), sign-off
+     - 40 (43 at the route stage)
+     - 0
+     - 6,786,175
