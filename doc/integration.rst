@@ -7,9 +7,9 @@ with the four route stores, the APB register block, the memory BIST sequencer an
 muxes, 28 SRAMs in all. The chip supplies its clocks, resets and supply, the 32 neighbor port
 interfaces, APB and the test controller, and nothing else. Figures of the outline, the pins
 and the supply grid are read from the first routed layouts of release 2.0, run lpm_top-06 for
-the top and run lpm_domain-09 for the partition, which releases 2.1 and 2.2 keep. Figures of
-timing, power, drop and scan come from release 2.2's layouts (runs lpm_domain-11 and
-lpm_top-08) and their release run, signoff-08.
+the top and run lpm_domain-09 for the partition, which releases 2.1 to 2.3 keep. Figures of
+timing, power, drop and scan come from release 2.3's layouts (runs lpm_domain-14 and
+lpm_top-09) and their release run, signoff-09.
 
 Outline
 -------
@@ -245,8 +245,8 @@ Clocks
 
 The three clocks are asynchronous to each other. The block takes each clock at its pin and
 has its own trees. The insertion delay is the mean arrival of the clock at the top's
-registers after the pin, from sign-off's timing of the top in the release run of 2.2 (run
-signoff-08, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
+registers after the pin, from sign-off's timing of the top in the release run of 2.3 (run
+signoff-09, ``flow/checks/clock_insertion.py``). The range gives the earliest and latest
 register at the slow corner.
 
 .. list-table::
@@ -262,35 +262,36 @@ register at the slow corner.
    * - ``clk_core``
      - 6.667 ns (150 MHz)
      - lookups, update engine, BIST
-     - 3.16
-     - 2.01
-     - 1.36
-     - 3.10 to 3.22
+     - 3.44
+     - 2.17
+     - 1.45
+     - 3.38 to 3.50
    * - ``pclk``
      - 20 ns (50 MHz)
      - APB block
-     - 1.14
-     - 0.75
-     - 0.53
-     - 1.09 to 1.15
+     - 1.13
+     - 0.74
+     - 0.52
+     - 1.10 to 1.14
    * - ``scan_clk``, ``test_mode`` at 0
      - 40 ns (25 MHz)
      - test interface only
-     - 2.91
-     - 1.83
-     - 1.25
-     - 2.90 to 2.93
+     - 3.04
+     - 1.91
+     - 1.29
+     - 3.04 to 3.05
    * - ``scan_clk``, ``test_mode`` at 1
      - 40 ns (25 MHz)
      - every flop
-     - 3.27
-     - 2.07
-     - 1.40
-     - 2.86 to 3.33
+     - 3.53
+     - 2.22
+     - 1.49
+     - 2.93 to 3.61
 
 The corners are those of the kit (slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32
-V and -40 C). The partition's own tree takes 1.64, 1.06 and 0.72 ns on average from its
-clock pin to its registers (run signoff-08, partition). The top's tree is built to reach
+V and -40 C). The partition's own tree takes 1.81, 1.17 and 0.79 ns on average to its
+registers from the edge at the driver of its clock pin, an sg13g2_buf_1 in the partition's
+sign-off (run signoff-09, partition). The top's tree is built to reach
 each partition's clock pin earlier by that amount, so that the registers inside the
 partitions share the mean arrival of the top's registers (Plan, section Clocking). The block
 was closed with 0.2 ns of setup and 0.05 ns of hold uncertainty on every clock and derates
@@ -417,7 +418,7 @@ Scan
 Every flop is a scan flop, and ``test_scan_in`` and ``test_scan_out`` carry 20 chains: four
 in each partition and four of the top's own. Bit 4d + k is chain k of partition d, and bits
 16 to 19 are the top's chains 0 to 3. The lengths below are counted in the final netlists of
-run signoff-08.
+run signoff-09.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +445,7 @@ run signoff-08.
      - 2
 
 The block holds 28,492 scan flops on its chains, and a full load takes 1,507 shift cycles.
-The 251 spare flops (52 in each partition and 43 at the top, section Spare cells) are scan
+The 242 spare flops (50 in each partition and 42 at the top, section Spare cells) are scan
 flops on no chain. The layout
 stitches each level's chains after placement. It orders the flops by clock tree, then along
 a serpentine of 30.24-um bands, and cuts them into chains of equal count. A lockup latch
@@ -459,10 +460,10 @@ because they act on the flops directly. In service ``test_mode`` and ``test_scan
 held at 0.
 
 ``test_scan_en`` reaches every scan flop through planned buffer trees (Plan, section Scan
-enable). At the slow corner the top's tree reaches its own flops within 1.98 ns of the pin
+enable). At the slow corner the top's tree reaches its own flops within 2.07 ns of the pin
 and the partitions' pins within 1.81 ns (release 2.1, run lpm_top-07), and each partition's
-tree adds up to 2.41 ns, so the last scan flop sees the enable about 4.2 ns after the pin
-(runs lpm_top-08 and lpm_domain-11). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
+tree adds up to 2.16 ns, so the last scan flop sees the enable about 4.0 ns after the pin
+(runs lpm_top-09 and lpm_domain-14). The port budget of 20 ns in scan test leaves the rest of the 40-ns period to
 these trees.
 
 Spare cells
@@ -503,10 +504,10 @@ outputs open:
      - sg13g2_tielo
      - drives net ``spare_<n>_low`` into every input of the cluster
 
-The partition holds 56 clusters (cells numbered 0 to 55 from south to north), 4 of them in
-the channels' busiest band without the flop, and the top 43, all in its north band. Every register lies
-within 100 um of a cluster's centre: at most 97.7 um in the partition and 99.1 um at the top
-on the final layouts (runs lpm_domain-11 and lpm_top-08). Each layout's
+The partition holds 53 clusters (cells numbered 0 to 52 from south to north), 3 of them in
+the channels' busiest band without the flop, and the top 42, all in its north band. Every
+register lies within 100 um of a cluster's centre: at most 96.4 um in the partition and
+98.9 um at the top on the final layouts (runs lpm_domain-14 and lpm_top-09). Each layout's
 ``reports/5_final_spares.rpt`` lists every cluster's centre, cells and the registers nearest
 to it. The spare cells are placed and fixed, the gates and tie cells are dont_touch, and the
 flops are scan flops on no chain, so the scan chains' lengths do not count them. Decap cells
@@ -576,11 +577,11 @@ is that of the whole block. Glitch power is left out, as the simulation has no c
      - power at peak
      - run
    * - ``lpm_domain``, each partition
-     - 60.33 mW
-     - signoff-08
+     - 60.05 mW
+     - signoff-09
    * - ``lpm_top``, the whole block with its four partitions
-     - 284.58 mW
-     - signoff-08
+     - 283.60 mW
+     - signoff-09
 
 Earlier runs averaged power over the whole workload run, most of which builds the tables
 with few lookups. Run signoff-02 gave 19.22 mW for a partition and 121.09 mW for the block in
@@ -588,11 +589,11 @@ that way, which is not the peak.
 
 The static drop limit is 2% per rail at 1.25 times peak power, shared as 0.6% in the
 partition and 1.35% at the top (Plan, section Power). At 1.25 times peak the partition drops
-0.154% on VDD and 0.175% on VSS, and the top 0.827% and 1.111%, 1.29% over both levels at
-most (run signoff-08, ``make signoff``). The supply current density is at most 44.0% of the
-budget (70% of the LEF limit) in the partition, on the Metal1 rails of channel B, and 69.5%
-at the top, at the VSS TopVia1 cuts of the north band. The decap cells (Plan, section
-Decoupling) leak under 10 uW a level and move neither figure.
+0.207% on VDD and 0.203% on VSS, and the top 0.809% and 1.158%, 1.37% over both levels at
+most (run signoff-09, ``make signoff``). The supply current density is at most 47.9% of the
+budget (70% of the LEF limit) in the partition, on the VSS Metal1 rails of the port region,
+and 70.0% at the top, at a VSS TopVia1 cut at (572.64, 1906.12) um, just north of the north
+band. The decap cells (Plan, section Decoupling) leak under 10 uW a level.
 
 Hand-off views
 --------------
@@ -764,7 +765,7 @@ in release 2.0.
        checks, section Current density).
    * - Crosstalk
      - The flat timing leaves it to sign-off (Layout checks, section Flat timing), and none of
-       sign-off's checks in run signoff-08 analyses it.
+       sign-off's checks in run signoff-09 analyses it.
    * - Glitch power
      - The activity comes from a simulation without cell delays.
    * - TopMetal2 spacing between the block and the chip
@@ -772,22 +773,32 @@ in release 2.0.
    * - Scan test patterns and fault coverage
      - No patterns were generated. The netlist test shifts a stream through every chain of
        the final netlists, and the proofs against the RTL hold ``test_scan_en`` at 0 and
-       leave out the scan outputs (run signoff-08).
+       leave out the scan outputs (run signoff-09).
    * - Some registers of the proof against the RTL
      - 154 of 20,099 compare points in the partition and 130 of 18,468 at the top rest on
        20,000 random cycles instead of a proof, as sign-off's rtl check reports them (run
-       signoff-08).
+       signoff-09).
    * - Mutants that survive the benches
      - Partition 96 and 109 (walk-stage flops without a reset, which the first clock inside
-       the reset clears) and top 101 and 106, in run signoff-08 as in signoff-03. Top 101
+       the reset clears) and top 101 and 106, in run signoff-09 as in signoff-03. Top 101
        and 106 change no output (reasons in the record of run signoff-03). Top 96, which
        delays a partition's drained status after a flip, is caught since release 2.2 by the
        top's testbench, which checks every command's length at the APB (Specification,
        section Command length).
    * - Spare cells
-     - One metal-only change, which keeps the function, has been run on the partition
-       (run lpm_domain-12); no change of function, spare flop or change at the top has
-       (section Spare cells).
+     - One metal-only change, which keeps the function, has been run on release 2.2's
+       partition (run lpm_domain-12, commit 9ab231e); no change of function, spare flop or
+       change at the top has (section Spare cells).
+   * - Parasitics of the flat timing and the timing views
+     - Sign-off and the routed layout stages scale the extracted capacitance to 1.12 at the
+       slow corner and 0.88 at the fast one. The flat timing and the partition's timing
+       views read the nominal parasitics at both corners. With sign-off's scaling a one-off
+       flat session read setup +0.123 ns and hold +0.086 ns, against +0.293 ns and +0.085 ns
+       on the nominal ones (run lpm_top-09).
+   * - Drivers of the partition's inputs
+     - The partition's constraints name sg13g2_buf_1 from the top's final netlist as read
+       once for each of releases 2.2 and 2.3 (runs lpm_domain-13 and lpm_top-09). No
+       check compares them with a later top's netlist.
    * - Reset arcs of the timing views
      - The views do not carry the bound on the reset paths, and their reset arcs are not
        compared with the layout (section Hand-off views).

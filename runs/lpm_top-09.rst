@@ -18,6 +18,13 @@ at both levels as the working tree.
 The second picture is the final layout's cells: the partitions and the route stores in grey,
 the top's logic in tan, decaps in blue and the spare clusters in red.
 
+The same one-off script as in run lpm_domain-13 read the drivers of the partition pins in
+this top's final netlist: sg13g2_buf_1 on all 2,048 ``req`` data pins and on 24 of the 32
+``req`` valid pins (sg13g2_buf_2 on 8), sg13g2_sdfrbpq_1 or _2 on the update bus,
+sg13g2_buf_1 or sg13g2_sdfrbpq_1 on ``sts_clear``, sg13g2_inv_1 at the weakest on
+``test_mode``, and sg13g2_buf_4 on every clock pin and sg13g2_buf_16 on ``test_scan_en``.
+None is weaker than sg13g2_buf_1, which the partition's constraints name.
+
 The flow's own reading, now on sign-off's scaled parasitics::
 
    before eco slow: setup 0.086 hold 0.201        (service ECO)
