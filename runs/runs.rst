@@ -295,3 +295,12 @@ route after placement. The DRC count is what the detailed router left.
      - 40 (43 at the route stage)
      - 0
      - 6,786,175
+   * - `signoff-09 <signoff-09.rst>`_ release 2.3 (commit c63f98d), both levels signed off
+     - 2026-12-27
+     - plain sign-off from a clean clone, record compared
+     - +0.324 (top), +0.091 (partition), sign-off, slow
+     - 0
+     - +0.134 (top), +0.062 (partition), fast
+     - 43 at the top's route stage, 543 at the partition's
+     - 0
+     - 6,786,175
