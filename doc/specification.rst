@@ -323,9 +323,16 @@ Command length
 
 A command's length is counted in clk_core edges from edge c, the edge at
 which the core takes the ``CMD`` write. The core takes an APB transfer at the
-third clk_core edge after the first pclk edge that samples ``apb_penable``
-high (two synchronizer flops, then the access). A clk_core edge at the same
-instant as that pclk edge does not count. A status read taken at an edge
+third clk_core edge (two synchronizer flops, then the access) after the later
+of two pclk edges: the first that samples ``apb_penable`` high, and the third
+after the third clk_core edge that follows the pclk edge that raised
+``apb_pready`` for the previous transfer that the core took (the handshake of
+that transfer must first return). At 150 MHz and 50 MHz, where three clk_core
+periods equal one pclk period, the second is the later only when a clk_core
+edge falls at that pclk edge or so close to it that a synchronizer flop takes
+the change one edge late; the transfer then waits one pclk cycle more. An edge
+of one clock at the same instant as the edge of the other clock that it is
+counted from does not count. A status read taken at an edge
 shows the state after the edge before it. Below, a is the first edge at which a read of
 ``DOM_STATUS`` or ``CMD_STATUS`` would show the new active copy, and e the
 first at which it would show the command ended (busy low). A command that

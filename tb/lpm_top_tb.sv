@@ -694,9 +694,12 @@ module lpm_top_tb;
     longint      edge_number;
   endclass
 
-  // The core takes a transfer at the third clk_core edge after the pclk edge that starts its access
-  // phase (two synchronizer flops, then the access). An edge at the same instant as that pclk edge
-  // does not count, as in the synchronizer.
+  // The core takes a transfer at the edge that the specification gives (section Command length).
+  // The driver below leaves the bus idle for a pclk cycle between transfers, so with clk_core
+  // periods below 13.3 ns the previous transfer's handshake has returned in time, and that edge is
+  // the third clk_core edge after the first pclk edge that samples apb_penable high (two
+  // synchronizer flops, then the access). An edge at the same instant as that pclk edge does not
+  // count, as in the synchronizer.
   longint access_edge = 0;
   longint transfer_edge = 0;
   bit     access_seen = 1'b0;
